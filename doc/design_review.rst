@@ -1,0 +1,210 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work started,
+by working concrete cases through it: full-rate operation, limits, errors and
+mode changes, and the budgets. Each fault below was shown with a failing case
+and the plan was fixed. A second reading of the plan added the cases S1 to S6.
+The bench runs named in the last column are those of the top-level testbench
+(tb/fbc_tb.sv).
+
+Serious findings
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The staging memory takes one 64-bit word a NoC cycle. With one read ID
+       per slice, a slice's eight beats can return back to back, the two-beat
+       skid fills, and RREADY falls three cycles in four: decode drops to
+       about 2.9 pixels a cycle.
+     - serious
+     - One read ID, so data returns in issue order. Per-channel requests of
+       one or two beats granted round robin over the slices, so no slice gets
+       more than two of any eight beats while all have requests. Per-slice
+       skid credits in the read master.
+     - run workload (7.95 pixels a cycle and an assertion that RREADY never
+       falls while data is offered); run axi (frame end with one slice left)
+   * - R2
+     - Round robin per line loses rate at common widths: a 1,920-pixel line
+       gives slices 0 to 5 four blocks and 6 and 7 three, 7.5 pixels a
+       cycle; 1,280 pixels give 6.7.
+     - serious
+     - Block n of the frame, counted across lines, goes to slice n mod 8.
+     - run widths (1,920 and 1,344 pixels, at least 7.95 each way)
+   * - R3
+     - A register stage at each slice column and a fixed four-way rotation of
+       staging reads make the far column's latency 81.8 cycles; writing
+       words in arrival order makes it about 92.
+     - serious
+     - At most one spine stage to a slice; a new beat's first word goes ahead
+       of an older beat of another channel; the emptiest channel gets the
+       next staging read; first beats of all channels before second beats.
+       Budget 76 cycles (Decode latency in the specification).
+     - decode-latency measurement on the far column's slice, with channels
+       of one beat
+   * - R4
+     - With a two-word bit buffer the decode loop idles one to four cycles at
+       block ends and after runs of short codes (opaque alpha, k = 0):
+       7.5 to 7.88 pixels a cycle.
+     - serious
+     - Three-word (192-bit) bit buffer per channel, refilled by need across
+       block boundaries.
+     - run content (flat, opaque, one-bit codes, escapes, at least 7.95)
+   * - R5
+     - The plan first measured the 80-cycle limit only for blocks that did
+       not queue; a queued block lands about 110 cycles after its last beat.
+     - serious
+     - No design change: no design that fetches ahead meets the literal
+       reading at eight pixels a cycle over a NoC of varying latency. The
+       specification states the reading and the reason, and the measurement
+       reports both the bounded figure and the worst block.
+     - decode-latency measurement, both figures
+   * - R6
+     - A reset of one domain alone cuts AXI bursts: rst_vdec_n clears beats
+       that the NoC waits for, rst_noc_n leaves stale read beats in the NoC,
+       rst_core_n flushes part of a burst whose AW is out.
+     - serious
+     - rst_noc_n and rst_vdec_n are the links' ARESETn. Every write is one
+       beat whose AW goes out with its data ready. The link control drains
+       the clk_noc side before resetting it and resets both halves of every
+       crossing together.
+     - reset runs (each alone at 64 ns, all together); the bench's AXI
+       checker counts every burst's beats
+   * - R7
+     - A configuration reset or a base write changes a running frame: a block
+       written just after rst_cfg_n lands at address 0 + 256 n.
+     - serious
+     - Shadow copies in clk_core, loaded at frame start from a pending set
+       that only COMMIT changes.
+     - reset run for rst_cfg_n; run registers (writes outside the frame
+       buffer and header table fail)
+   * - R8
+     - Header bursts of one line cross 4 KB (line 4 of a 7,680-pixel frame
+       spans bytes 3,840 to 4,799), and a slot at base 0x...F80 crosses too.
+     - serious
+     - The header table is read in aligned 256-byte bursts that ignore line
+       boundaries, and bases are 256-byte aligned.
+     - run axi (bases just below a 4 KB boundary; the checker fails a burst
+       across 4 KB)
+   * - R9
+     - A spine of 48 um gives about 1,312 east-west tracks after derating,
+       below the 1,350 wires that pass between the middle columns.
+     - serious
+     - Spine of about 64 um, slices of about 130 x 122 um, die about
+       576 x 318 um.
+     - first top placement and global route (congestion map and overflow in
+       the run record)
+
+Minor findings
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The BIST select held by case analysis in func was never timed.
+     - minor
+     - An ordinary timed register in func, set only while the slice is idle;
+       held at 1 only in mbist.
+     - func timing; run mbist after traffic
+   * - M2
+     - Full credits at reset release let a beat reach a slice still in reset.
+     - minor
+     - Credits start at zero and each slice returns them once out of reset.
+     - reset runs (an access in the first cycle after each reset)
+   * - M3
+     - Releasing all resets together could set STATUS abort at power-on.
+     - minor
+     - Abort only while a frame is active.
+     - reset run with all resets together checks STATUS
+   * - M4
+     - In shift mode the flow's timer leaves clock-gated registers untimed,
+       because ASAP7's ICG held open by test_mode passes no edge in the
+       timer.
+     - minor
+     - The flow's SDC leaves test_mode and scan_en free; sign-off's modes
+       hold them.
+     - sign-off timing in shift mode
+   * - M5
+     - The slice's flop estimate was below what the memory widths force, and
+       placed cells were not counted.
+     - minor
+     - About 9,000 flops a slice, 208,000 counted on placed cells, and
+       ``HDR_ENTRIES`` set from the first placement.
+     - cell counts at first synthesis and placement in the run records
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - At a frame's end only slice 7 has reads left. The two-in-eight spacing
+       either hangs it, or spaces its reads so that a stalled NoC returns
+       them back to back and the third beat finds the skid full.
+     - serious
+     - The spacing is a property of round-robin grants, never a blocking
+       rule. The read master keeps each slice's skid credits and lowers
+       RREADY when the next beat's slice has none.
+     - run axi (frame end with one slice left, NoC stalls then back-to-back
+       returns)
+   * - S2
+     - One Gray write pointer for the staging memory cannot tell which words
+       are valid when a newer beat's first word overtakes an older beat.
+     - serious
+     - A Gray-coded word count per channel crosses to clk_core, and a word
+       overtakes only words of other channels.
+     - run axi (irregular read-data spacing, every pixel checked)
+   * - S3
+     - rst_noc_n alone clears the clk_noc half of a write FIFO while the
+       clk_core half keeps its pointer, so stale beats are written after
+       release and scanout waits for reads that are gone.
+     - serious
+     - The link control resets both halves of every crossing together and
+       aborts both frames; traffic restarts when both halves are ready.
+     - reset run for rst_noc_n (no write after release that the model does
+       not expect, scanout recovers)
+   * - S4
+     - A frame start between two register writes loads a mixed set of
+       addresses, so pixels go to one buffer and headers over another.
+     - serious
+     - COMMIT copies all of a direction's registers to a pending set at
+       once; a frame start loads its shadow copy from that set.
+     - run registers (second set programmed while frames run)
+   * - S5
+     - A header that does not match its slot (a frame read while it is
+       encoded, or after an abort) leaves the decoder waiting for a beat that
+       was never requested, and scanout hangs.
+     - serious
+     - Lengths are clamped to 1 to 64 bytes, data past the length reads as
+       zero, every block gives 64 pixels, and STATUS.HDR_ERROR is set.
+     - run damaged
+   * - S6
+     - After rst_core_n alone the compositor still offers a mid-frame beat;
+       waiting for a frame start hangs, taking the beat as pixel 0 shifts
+       the frame.
+     - serious
+     - After rst_core_n, beats are accepted and discarded until one carries
+       wb_tuser.
+     - reset run for rst_core_n with a source that is not reset
