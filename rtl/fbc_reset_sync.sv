@@ -8,6 +8,7 @@ module fbc_reset_sync (
 
   logic stage1;
   logic stage2;
+  logic functional;
 
   // The asynchronous clear is the one place where an outside reset reaches a flop.
   always_ff @(posedge clk or negedge rst_in_n) begin
@@ -20,6 +21,20 @@ module fbc_reset_sync (
     end
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // BYPASS MULTIPLEXER
+  // Kit cells keep the raw reset on a term that test_mode alone enables; a
+  // synthesized multiplexer may add a redundant term that passes it in func mode.
+  INVx1_ASAP7_75t_R u_test_inv (
+    .A (test_mode),
+    .Y (functional)
+  );
+
+  AO22x1_ASAP7_75t_R u_bypass (
+    .A1 (test_mode),
+    .A2 (rst_in_n),
+    .B1 (functional),
+    .B2 (stage2),
+    .Y  (rst_out_n)
+  );
 
 endmodule
