@@ -1,0 +1,34 @@
+# A failed step prints the end of its log.
+# $(call log_tail,LOG)
+log_tail = { tail -n 30 $(1); false; }
+
+# SYNTHESIS
+SYNTH = gatesyn
+SYNTH_SCRIPT = tools/synth.tcl
+
+# The synthesis tool lets an SDC read files only in named folders, and the
+# constraints source sign-off's helper.
+export SDC_HELPER_DIR = /opt/signoff
+
+# $(call run_synth,LOG)
+run_synth = $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1 || $(call log_tail,$(1))
+
+# PLACE AND ROUTE
+PNR = laypnr
+
+# $(call run_pnr,SCRIPT,LOG)
+run_pnr = $(PNR) -no_splash -threads $(NUM_CORES) -log $(2) -exit $(1) > /dev/null || $(call log_tail,$(2))
+
+# The CI checks. As run_pnr, but a constraint that matches nothing, or
+# anything else that the tool would drop or guess, stops the run.
+# $(call run_checks,LOG)
+run_checks = $(PNR) -no_splash -threads $(NUM_CORES) --no-guess -log $(1) -exit tools/strict_checks.tcl > /dev/null \
+  || $(call log_tail,$(1))
+
+# EQUIVALENCE
+EQUIV_WALL ?= 900
+export EQUIV_WALL
+
+# $(call run_equiv,NETLIST,LOG)
+run_equiv = tools/equiv.sh $(DESIGN_NAME) $(1) $(RESULTS_DIR)/synth_stages $(RESULTS_DIR)/equiv > $(2) 2>&1 \
+  || $(call log_tail,$(2))
