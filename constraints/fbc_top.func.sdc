@@ -1,0 +1,15 @@
+# PERIODS (ps)
+set core_period 1176
+set cfg_divide 2
+set noc_period 1000
+set vdec_period 1000
+source constraints/fbc_top.clocks.sdc
+
+# TEST CONTROLS
+# Functional operation holds the scan enable and the test mode low.
+set_case_analysis 0 [get_ports test_mode]
+# Scan shift is off in functional operation.
+set_case_analysis 0 [get_ports scan_en]
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
+source constraints/fbc_top.ports.sdc

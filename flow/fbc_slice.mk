@@ -1,0 +1,50 @@
+# SYNTHESIS
+export DESIGN_NAME = fbc_slice
+LEVEL_PREFIX = slice
+export SDC_FILE = constraints/fbc_slice.flow.sdc
+export SYNTH_BLACKBOXES =
+export LIB_FILES = $(SLOW_LIB_FILES) $(MEMORY_LIBS)
+export ADDITIONAL_LEFS = $(MEMORY_LEFS)
+
+# FLOORPLAN
+# The first synthesis gave 6,983 um2 of cells, 16,102 of them flops. The
+# scan swap adds 0.073 um2 a flop (8,157 um2), placement repair about 4%,
+# and taps and macros 3,389 um2: 11,872 um2 at 53% is a core of 22,400 um2.
+# It keeps the planned aspect of 130:122, on whole sites and rows, inside a
+# 1.08 um margin for the pins. The die width is a multiple of 0.432 um so
+# that the slice lands on the top's M3 and M5 tracks.
+export DIE_AREA = 0 0 156.384 147.15
+export CORE_AREA = 1.08 1.08 155.304 146.07
+
+# MACROS
+export MACRO_PLACE_HALO = 2.0 2.0
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+
+# PINS
+# Groups along the north edge, west to east, in the order of the spine's
+# buses: the NoC side toward the AXI ports, the pixels toward the streams.
+# The read beats and the writeback pixels take the two ends, above the
+# register files that they write.
+export PIN_LAYERS = M5 M3
+export PIN_GROUPS = rd_beat_* / rd_req_* / hdr_in_* / hdr_out_* / wr_req_* wr_beat_* / \
+  clk_noc rst_noc_n / test_mode scan_en scan_in* scan_out* / clk_core rst_core_n / \
+  cfg_* bist_* / px_out_* / px_in_*
+
+# GRID
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+
+# SCAN
+export SCAN_CHAINS = clk_core:0-23 clk_noc:24-39
+export SCAN_MAX_LENGTH = 400
+export SCAN_AVOID_END = *stage1*
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+
+# REPORTS
+export REPORT_CLOCKS = clk_core clk_noc
+
+# EQUIVALENCE
+export EQUIV_CLOCKS = clk_core clk_noc

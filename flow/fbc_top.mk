@@ -1,0 +1,58 @@
+# SYNTHESIS
+# The slices are black boxes, timed by the placed slice's slow view.
+export DESIGN_NAME = fbc_top
+LEVEL_PREFIX = top
+export SDC_FILE = constraints/fbc_top.flow.sdc
+export SYNTH_BLACKBOXES = fbc_slice
+LOWER_LEVEL = fbc_slice
+SLICE_VIEWS = $(BUILD)/fbc_slice/views
+export LIB_FILES = $(SLOW_LIB_FILES) $(SLICE_VIEWS)/fbc_slice_slow.lib
+export ADDITIONAL_LEFS = $(SLICE_VIEWS)/fbc_slice.lef
+export SET_RC_TCL = flow/top_rc.tcl
+
+# FLOORPLAN
+# Four slices of 156.384 um and three 10.8 um channels, with 10 um at the
+# west and east edges, make 677.97 um. Two rows of 147.15 um, the 64 um
+# spine and 5 um at the north and south edges make 368.55 um (1.84:1).
+export DIE_AREA = 0 0 677.97 368.55
+export CORE_AREA = 1.08 1.08 676.89 367.47
+
+# MACROS
+export SLICE_CHANNEL = 10.8
+export SPINE_HEIGHT = 64
+export MACRO_PLACE_HALO = 2.0 2.0
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+MACRO_VARS = SLICE_CHANNEL SPINE_HEIGHT
+
+# PINS
+# Buses face the spine on the west and east edges, and the through bus
+# crosses on M7 from south to north. PIN_GROUPS is not used at this level.
+export PIN_LAYERS = M4 M6
+export PIN_VERTICAL_LAYERS = M7
+PIN_VARS = PIN_VERTICAL_LAYERS SLICE_CHANNEL SPINE_HEIGHT
+
+# GRID
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export BUMP_PITCH = 50
+GRID_VARS = BUMP_PITCH
+
+# SCAN
+# The top's own chains, 320 to 359. Those of the slices pass through.
+export SCAN_CHAINS = clk_core:320-331 clk_noc:332-352 clk_cfg:353-354 clk_vdec:355-359
+export SCAN_MAX_LENGTH = 400
+export SCAN_AVOID_END = *stage1*
+
+# PLACEMENT
+export PLACE_DENSITY = 0.55
+
+# REPORTS
+# The picture shows the spine, at about 0.2 um a pixel, because the viewer
+# leaves out cells smaller than a pixel.
+export REPORT_CLOCKS = clk_core clk_noc clk_cfg clk_vdec
+export PICTURE_AREA = 0 145 677.97 224
+export PICTURE_WIDTH = 3600
+
+# EQUIVALENCE
+export EQUIV_CLOCKS = clk_core clk_cfg clk_noc clk_vdec

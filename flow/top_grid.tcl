@@ -1,0 +1,100 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_design 4_pins
+
+# TAPS
+# The channels between slices are narrower than 14 um, so their rows are cut
+# away with the halo and only the spine and the edges keep cells.
+tapcell -tapcell_master $::env(TAP_CELL_NAME) -endcap_master $::env(TAP_CELL_NAME) \
+  -distance 25 \
+  -halo_width_x $::env(MACRO_ROWS_HALO_X) -halo_width_y $::env(MACRO_ROWS_HALO_Y) \
+  -row_min_width 14
+
+# SUPPLY NETS
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# CORE GRID
+# M1 rails and M5 and M6 straps serve the spine's cells, and stop at the
+# slices, whose abstract covers M1 to M6. M7 straps take both the spine and
+# the slices' M6 straps up to the M8 and M9 meshes. A pair of M7 straps every
+# 10.8 um blocks about 12% of the M7 tracks above a slice.
+define_pdn_grid -name core -voltage_domains CORE
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.0
+
+# M9 carries a VDD strap 3 um west and a VSS strap 3 um east of every bump
+# column. The offset places a strap's centre.
+set bump_offset [expr {$::env(BUMP_PITCH) / 2.0}]
+add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 2.0 -pitch $::env(BUMP_PITCH) \
+  -offset [expr {$bump_offset - 3.0}] -starts_with POWER
+
+add_pdn_connect -grid core -layers {M1 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+# The default cut arrays between M6 and M7 and between M8 and M9 break the
+# via spacing rules, so the cuts are spread.
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
+add_pdn_connect -grid core -layers {M7 M8}
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
+
+# SLICE GRID
+define_pdn_grid -name slices -voltage_domains CORE -macro -cells fbc_slice
+add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
+
+pdngen
+
+# BUMPS
+# VDD and VSS bumps alternate on a 50 um checkerboard over the outline. Each
+# is a 16 um long pad of M9 on the nearest strap of its own net, and a pin of
+# that net.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_height [ord::dbu_to_microns [$die dy]]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set core_right [ord::dbu_to_microns [$core xMax]]
+set m9 [[ord::get_db_tech] findLayer M9]
+
+set straps {}
+foreach net_name {VDD VSS} {
+  set net [$block findNet $net_name]
+  set port [odb::dbBTerm_create $net $net_name]
+  $port setIoType INOUT
+  $port setSigType [$net getSigType]
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia] && [$wire getTechLayer] eq $m9} {
+        dict lappend straps $net_name [list [$wire xMin] [$wire xMax]]
+      }
+    }
+  }
+}
+
+set column 0
+for {set x [expr {$core_left + $bump_offset}]} {$x + 5.0 <= $core_right} {set x [expr {$x + $::env(BUMP_PITCH)}]} {
+  set row 0
+  for {set y $bump_offset} {$y < $die_height} {set y [expr {$y + $::env(BUMP_PITCH)}]} {
+    set net_name [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
+    set best {}
+    foreach strap [dict get $straps $net_name] {
+      lassign $strap left right
+      set distance [expr {abs(($left + $right) / 2 - [ord::microns_to_dbu $x])}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $left $right]
+      }
+    }
+    lassign $best distance left right
+    set pin [odb::dbBPin_create [$block findBTerm $net_name]]
+    odb::dbBox_create $pin $m9 $left [ord::microns_to_dbu [expr {$y - 8.0}]] \
+      $right [ord::microns_to_dbu [expr {$y + 8.0}]]
+    $pin setPlacementStatus FIRM
+    incr row
+  }
+  incr column
+}
+
+save_design 5_grid

@@ -1,0 +1,82 @@
+source [file join [file dirname [info script]] setup.tcl]
+load_design 3_macros
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_height [ord::dbu_to_microns [$die dy]]
+
+# Returns the names of the ports that match the patterns.
+proc port_names {patterns} {
+  set names {}
+  foreach port [get_ports $patterns] {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -dictionary $names]
+}
+
+# SPINE BUSES
+# The AXI master and the register slave face west toward the NoC bridge,
+# the pixel streams east toward the blender, both on the spine's height.
+set spine_bottom [expr {[ord::dbu_to_microns [[[$block findInst u_slice0] getBBox] yMax]] + 2.0}]
+set spine_top [expr {[ord::dbu_to_microns [[[$block findInst u_slice4] getBBox] yMin]] - 2.0}]
+set spine [format %.3f-%.3f $spine_bottom $spine_top]
+set_io_pin_constraint -pin_names [port_names {m_axi_* s_axil_* irq}] -region left:$spine
+set_io_pin_constraint -pin_names [port_names {wb_* so_*}] -region right:$spine
+
+# THROUGH BUS
+# Each slice column takes a quarter of the data and strobes, south edge in
+# and north edge out, spread evenly over the column's width, so that the bus
+# crosses the rows on M7 above the slices. The handshake goes with the first
+# column.
+set die_top [ord::dbu_to_microns [$die yMax]]
+for {set column 0} {$column < 4} {incr column} {
+  set box [[$block findInst u_slice$column] getBBox]
+  set left [ord::dbu_to_microns [$box xMin]]
+  set width [expr {[ord::dbu_to_microns [$box xMax]] - $left}]
+  foreach {side y} [list in 0 out $die_top] {
+    set names {}
+    for {set bit [expr {128 * $column}]} {$bit < 128 * ($column + 1)} {incr bit} {
+      lappend names "vdec_${side}_wdata\[$bit\]"
+    }
+    for {set bit [expr {16 * $column}]} {$bit < 16 * ($column + 1)} {incr bit} {
+      lappend names "vdec_${side}_wstrb\[$bit\]"
+    }
+    if {$column == 0} {
+      lappend names {*}[port_names "vdec_${side}_wlast vdec_${side}_wvalid vdec_${side}_wready"]
+    }
+    set step [expr {$width / [llength $names]}]
+    set x [expr {$left + $step / 2.0}]
+    foreach name $names {
+      place_pin -pin_name $name -layer $::env(PIN_VERTICAL_LAYERS) -location [list $x $y] \
+        -pin_size {0.032 0.2} -force_to_die_boundary
+      set x [expr {$x + $step}]
+    }
+  }
+}
+
+# CLOCKS, RESETS AND SCAN
+# Outside the bus groups, on the west and east edges beside the slice rows.
+# The chains of each slice leave on the edge and row nearest to it, and the
+# top's own chains split between the two south corners.
+set south_side [format %.3f-%.3f 0 [expr {$spine_bottom - 2.0}]]
+set north_side [format %.3f-%.3f [expr {$spine_top + 2.0}] $die_height]
+
+# Returns the scan ports of chains first to last.
+proc chain_ports {first last} {
+  set names {}
+  for {set chain $first} {$chain <= $last} {incr chain} {
+    lappend names "scan_in\[$chain\]" "scan_out\[$chain\]"
+  }
+  return $names
+}
+
+set_io_pin_constraint -pin_names [concat [port_names {clk_* rst_* test_mode scan_en}] \
+  [chain_ports 0 79] [chain_ports 320 339]] -region left:$south_side
+set_io_pin_constraint -pin_names [chain_ports 160 239] -region left:$north_side
+set_io_pin_constraint -pin_names [concat [chain_ports 80 159] [chain_ports 340 359]] -region right:$south_side
+set_io_pin_constraint -pin_names [chain_ports 240 319] -region right:$north_side
+
+# PLACEMENT
+place_pins -hor_layers $::env(PIN_LAYERS) -ver_layers $::env(PIN_VERTICAL_LAYERS)
+
+save_design 4_pins

@@ -1,0 +1,152 @@
+include = "signoff/fbc_top.limits.toml"
+design = "designs/fbc_top.json"
+# The top simulates all eight slices as RTL, so its tools get three times their time-outs.
+patience = 3
+
+[files]
+synth = "build/fbc_top/1_synth.v"
+def = "build/fbc_top/final.def"
+gds = "build/fbc_top/final.gds"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/fbc_top.func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/fbc_top.mbist.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/fbc_top.shift.sdc"]
+
+# SLICES AND MEMORIES
+[[macro]]
+name = "fbc_slice"
+lef = "build/fbc_slice/fbc_slice.lef"
+gds = "build/fbc_slice/final.gds"
+lib = { slow = "build/fbc_slice/fbc_slice.SS.lib", typical = "build/fbc_slice/fbc_slice.TT.lib", fast = "build/fbc_slice/fbc_slice.FF.lib" }
+model = ["rtl/fbc_slice.sv"]
+
+# The kit's register-file models have the wrong ports, so all three macros use the project's models.
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["tb/models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["tb/models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps the top's flops for scan flops after the floorplan and stitches chains 320 to 359 after global placement"
+
+# FIXED PORTS
+[[allow]]
+what = "constant_output"
+names = [
+  "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
+  "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]",
+  "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
+  "m_axi_awlen", "m_axi_awid", "m_axi_arid", "m_axi_awsize", "m_axi_arsize",
+  "m_axi_awburst", "m_axi_arburst", "m_axi_awlock", "m_axi_arlock", "m_axi_awcache",
+  "m_axi_arcache", "m_axi_awprot", "m_axi_arprot", "m_axi_awqos", "m_axi_arqos",
+  "m_axi_wlast", "m_axi_bready", "s_axil_bresp", "s_axil_rresp",
+]
+reason = "fixed by the interface: 32-byte aligned beats, one ID a direction, INCR bursts of one write beat or at most eight read beats, zero lock, cache, protection and QoS, bready high, and a register slave that always answers OKAY"
+
+[[allow]]
+what = "unread_input"
+names = [
+  "m_axi_bid", "m_axi_rid", "m_axi_bresp[0]", "m_axi_rresp[0]", "s_axil_awaddr[0]",
+  "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awprot", "s_axil_arprot",
+]
+reason = "IDs are fixed a direction and answered in order, bit 1 of a response alone tells an error, the register slave ignores address bits 1:0, and it takes no protection"
+
+# RESET CROSSINGS
+[[crossing]]
+scheme = "reset"
+from = ["rst_core_n", "rst_cfg_n", "rst_noc_n", "rst_vdec_n"]
+modes = ["func", "mbist"]
+reason = "outside resets, asserted asynchronously and released through the two-stage synchronizers of the link control"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_core_n", "rst_cfg_n", "rst_noc_n", "rst_vdec_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the tester's resets reach the logic directly and stay high while shifting"
+
+# CLK_CORE AND CLK_NOC CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["*.wr_gray*", "*.rd_gray*"]
+gated_by = ["u_link.core_up", "u_link.noc_up"]
+reason = "Gray pointers of the encode and decode frame command FIFOs, whose synchronizers clear while their half of the link is down"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*enc_done_gray*", "*bus_error_gray*"]
+gated_by = ["u_link.core_up"]
+reason = "Gray counts of encode frames completed and bus errors seen on clk_noc, whose synchronizers clear while the clk_core half is down"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_link.ready_noc*", "u_link.u_core_rst.stage2*"]
+reason = "ready flags of the link handshake, each a level taken through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["*.storage*"]
+reason = "frame command words, read only where the synchronized Gray write pointer shows them written"
+
+# CONSTANT SLICE OUTPUTS
+[[crossing]]
+scheme = "static"
+from = [
+  "u_slice*.hdr_out_data[7]", "u_slice*.hdr_out_data[12]", "u_slice*.hdr_out_data[13]", "u_slice*.hdr_out_data[14]", "u_slice*.hdr_out_data[15]",
+  "u_slice*.hdr_out_data[23]", "u_slice*.hdr_out_data[28]", "u_slice*.hdr_out_data[29]", "u_slice*.hdr_out_data[30]", "u_slice*.hdr_out_data[31]",
+  "u_slice*.hdr_out_data[39]", "u_slice*.hdr_out_data[44]", "u_slice*.hdr_out_data[45]", "u_slice*.hdr_out_data[46]", "u_slice*.hdr_out_data[47]",
+  "u_slice*.hdr_out_data[55]", "u_slice*.hdr_out_data[60]", "u_slice*.hdr_out_data[61]", "u_slice*.hdr_out_data[62]", "u_slice*.hdr_out_data[63]",
+]
+reason = "bit 7 of each channel's length and the zero field 15:12 of each encoded header entry, tied low inside the slice"
+
+# POWER
+# VDD and VSS bumps are M9 pads on a 50 um checkerboard, from (25, 25) um over the whole outline. A bump at
+# column i and row j is VDD where i + j is even. They are the only sources of the grid.
+[power]
+sources.VDD = [
+  ["M9", 25.0, 25.0], ["M9", 125.0, 25.0], ["M9", 225.0, 25.0], ["M9", 325.0, 25.0],
+  ["M9", 425.0, 25.0], ["M9", 525.0, 25.0], ["M9", 625.0, 25.0], ["M9", 75.0, 75.0],
+  ["M9", 175.0, 75.0], ["M9", 275.0, 75.0], ["M9", 375.0, 75.0], ["M9", 475.0, 75.0],
+  ["M9", 575.0, 75.0], ["M9", 25.0, 125.0], ["M9", 125.0, 125.0], ["M9", 225.0, 125.0],
+  ["M9", 325.0, 125.0], ["M9", 425.0, 125.0], ["M9", 525.0, 125.0], ["M9", 625.0, 125.0],
+  ["M9", 75.0, 175.0], ["M9", 175.0, 175.0], ["M9", 275.0, 175.0], ["M9", 375.0, 175.0],
+  ["M9", 475.0, 175.0], ["M9", 575.0, 175.0], ["M9", 25.0, 225.0], ["M9", 125.0, 225.0],
+  ["M9", 225.0, 225.0], ["M9", 325.0, 225.0], ["M9", 425.0, 225.0], ["M9", 525.0, 225.0],
+  ["M9", 625.0, 225.0], ["M9", 75.0, 275.0], ["M9", 175.0, 275.0], ["M9", 275.0, 275.0],
+  ["M9", 375.0, 275.0], ["M9", 475.0, 275.0], ["M9", 575.0, 275.0], ["M9", 25.0, 325.0],
+  ["M9", 125.0, 325.0], ["M9", 225.0, 325.0], ["M9", 325.0, 325.0], ["M9", 425.0, 325.0],
+  ["M9", 525.0, 325.0], ["M9", 625.0, 325.0],
+]
+sources.VSS = [
+  ["M9", 75.0, 25.0], ["M9", 175.0, 25.0], ["M9", 275.0, 25.0], ["M9", 375.0, 25.0],
+  ["M9", 475.0, 25.0], ["M9", 575.0, 25.0], ["M9", 25.0, 75.0], ["M9", 125.0, 75.0],
+  ["M9", 225.0, 75.0], ["M9", 325.0, 75.0], ["M9", 425.0, 75.0], ["M9", 525.0, 75.0],
+  ["M9", 625.0, 75.0], ["M9", 75.0, 125.0], ["M9", 175.0, 125.0], ["M9", 275.0, 125.0],
+  ["M9", 375.0, 125.0], ["M9", 475.0, 125.0], ["M9", 575.0, 125.0], ["M9", 25.0, 175.0],
+  ["M9", 125.0, 175.0], ["M9", 225.0, 175.0], ["M9", 325.0, 175.0], ["M9", 425.0, 175.0],
+  ["M9", 525.0, 175.0], ["M9", 625.0, 175.0], ["M9", 75.0, 225.0], ["M9", 175.0, 225.0],
+  ["M9", 275.0, 225.0], ["M9", 375.0, 225.0], ["M9", 475.0, 225.0], ["M9", 575.0, 225.0],
+  ["M9", 25.0, 275.0], ["M9", 125.0, 275.0], ["M9", 225.0, 275.0], ["M9", 325.0, 275.0],
+  ["M9", 425.0, 275.0], ["M9", 525.0, 275.0], ["M9", 625.0, 275.0], ["M9", 75.0, 325.0],
+  ["M9", 175.0, 325.0], ["M9", 275.0, 325.0], ["M9", 375.0, 325.0], ["M9", 475.0, 325.0],
+  ["M9", 575.0, 325.0],
+]
