@@ -1,0 +1,217 @@
+// Writeback stream input: frame and block counting, and beats sent to their slices against credits.
+module fbc_distributor (
+  input  logic         clk_core,
+  input  logic         rst_n,                 // low while the link is down
+  input  logic         test_mode,
+  // WRITEBACK STREAM
+  input  logic [255:0] wb_tdata,
+  input  logic         wb_tvalid,
+  output logic         wb_tready,
+  input  logic         wb_tlast,
+  input  logic         wb_tuser,
+  // FRAME CONTROL
+  input  logic         enc_start_enable,
+  input  logic         enc_start_ready,
+  output logic         enc_start,
+  output logic         enc_in_frame,
+  input  logic [39:8]  enc_next_base,
+  input  logic [6:0]   enc_next_width,
+  input  logic [11:0]  enc_next_lines,
+  input  logic [6:0]   enc_width,
+  output logic         wb_framing,            // one-cycle pulse
+  // SLICES
+  input  logic [7:0]   px_in_credit,
+  output logic [7:0]   px_in_valid,
+  output logic [255:0] px_in_data,
+  output logic [31:0]  px_in_slot
+);
+
+  localparam int BEAT_BITS = 258;               // tdata, tlast, tuser
+
+  // INPUT SKID
+  logic                 head_valid;
+  logic [BEAT_BITS-1:0] head;
+  logic                 spare_valid;
+  logic [BEAT_BITS-1:0] spare;
+  logic                 take_in;
+  logic                 pop;
+  logic                 head_load;
+  logic                 spare_load;
+  logic                 head_clk;
+  logic                 spare_clk;
+
+  assign take_in    = wb_tvalid && wb_tready;
+  assign head_load  = (!head_valid || pop) && (spare_valid || take_in);
+  assign spare_load = take_in && head_valid && !pop;
+
+  fbc_clock_gate u_head_gate (
+    .clk       (clk_core),
+    .enable    (head_load),
+    .test_mode (test_mode),
+    .gated_clk (head_clk)
+  );
+
+  fbc_clock_gate u_spare_gate (
+    .clk       (clk_core),
+    .enable    (spare_load),
+    .test_mode (test_mode),
+    .gated_clk (spare_clk)
+  );
+
+  always_ff @(posedge head_clk) begin
+    head <= spare_valid ? spare : {wb_tdata, wb_tlast, wb_tuser};
+  end
+
+  always_ff @(posedge spare_clk) begin
+    spare <= {wb_tdata, wb_tlast, wb_tuser};
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      head_valid  <= 1'b0;
+      spare_valid <= 1'b0;
+      wb_tready   <= 1'b0;
+    end else begin
+      head_valid  <= head_load || (head_valid && !pop);
+      spare_valid <= spare_load || (spare_valid && !pop);
+      wb_tready   <= !(spare_load || (spare_valid && !pop));
+    end
+  end
+
+  // CREDITS
+  logic [7:0][3:0] credits;
+  logic [7:0][3:0] credits_next;
+  logic [7:0]      credit_ok;
+  logic [7:0]      send_to;
+
+  always_comb begin
+    for (int s = 0; s < 8; s++) begin
+      credits_next[s] = credits[s] + {3'd0, px_in_credit[s]} - {3'd0, send_to[s]};
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      credits   <= '0;
+      credit_ok <= '0;
+    end else begin
+      credits <= credits_next;
+      for (int s = 0; s < 8; s++) begin
+        credit_ok[s] <= credits_next[s] != 4'd0;
+      end
+    end
+  end
+
+  // FRAME COUNTING
+  logic        in_frame;
+  logic [2:0]  beat;
+  logic [2:0]  slice;                           // block n mod 8
+  logic [6:0]  blocks_left;                     // in the line, after this block
+  logic        last_in_line;
+  logic [11:0] lines_left;                      // after this line
+  logic        last_line;
+  logic        head_tlast;
+  logic        head_tuser;
+  logic        start_beat;
+  logic        send;
+  logic        discard;
+  logic        block_end;
+  logic        line_end;
+
+  assign head_tlast = head[1];
+  assign head_tuser = head[0];
+
+  assign start_beat   = !in_frame && head_tuser && enc_start_enable;
+  assign send         = head_valid && credit_ok[slice] && (in_frame || (start_beat && enc_start_ready));
+  assign discard      = head_valid && !in_frame && !start_beat;
+  assign pop          = send || discard;
+  assign enc_start    = send && !in_frame;
+  assign enc_in_frame = in_frame;
+  assign block_end    = beat == 3'd7;
+  assign line_end     = block_end && last_in_line;
+
+  always_comb begin
+    send_to        = '0;
+    send_to[slice] = send;
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      in_frame <= 1'b0;
+      beat     <= '0;
+      slice    <= '0;
+    end else if (send) begin
+      in_frame <= !(line_end && last_line);
+      beat     <= beat + 3'd1;
+      if (block_end) begin
+        slice <= (line_end && last_line) ? 3'd0 : slice + 3'd1;
+      end
+    end
+  end
+
+  // Between frames the counters follow the pending geometry, so they hold its value at the
+  // start edge without waiting for the start decision.
+  always_ff @(posedge clk_core) begin
+    if (!in_frame) begin
+      blocks_left  <= enc_next_width - 7'd1;
+      last_in_line <= enc_next_width == 7'd1;
+      lines_left   <= enc_next_lines - 12'd1;
+      last_line    <= enc_next_lines == 12'd1;
+    end else if (send && block_end) begin
+      if (last_in_line) begin
+        blocks_left  <= enc_width - 7'd1;
+        last_in_line <= enc_width == 7'd1;
+        lines_left   <= lines_left - 12'd1;
+        last_line    <= lines_left == 12'd1;
+      end else begin
+        blocks_left  <= blocks_left - 7'd1;
+        last_in_line <= blocks_left == 7'd1;
+      end
+    end
+  end
+
+  // FRAMING ERRORS
+  // A misplaced wb_tuser or wb_tlast is flagged and the beat is still used as pixel data.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      wb_framing <= 1'b0;
+    end else begin
+      wb_framing <= send && ((in_frame && head_tuser) || head_tlast != (in_frame && line_end));
+    end
+  end
+
+  // SPINE REGISTER
+  // The slot follows the frame base between frames. The next block's slot is formed ahead,
+  // because blocks start at least eight beats apart.
+  logic        px_clk;
+  logic [31:0] slot_next;
+
+  fbc_clock_gate u_px_gate (
+    .clk       (clk_core),
+    .enable    (send),
+    .test_mode (test_mode),
+    .gated_clk (px_clk)
+  );
+
+  always_ff @(posedge px_clk) begin
+    px_in_data <= head[BEAT_BITS-1:2];
+  end
+
+  always_ff @(posedge clk_core) begin
+    slot_next <= px_in_slot + 32'd1;
+    if (!in_frame) begin
+      px_in_slot <= enc_next_base;
+    end else if (send && beat == 3'd0) begin
+      px_in_slot <= slot_next;
+    end
+  end
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      px_in_valid <= '0;
+    end else begin
+      px_in_valid <= send_to;
+    end
+  end
+
+endmodule
