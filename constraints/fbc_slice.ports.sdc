@@ -2,13 +2,13 @@
 set_load 5 [all_outputs]
 
 # SCAN CHAINS
-# Chains 0 to 23 are on clk_core and 24 to 39 on clk_noc.
+# Chains 0 to 33 are on clk_core and 34 to 47 on clk_noc.
 set core_scan_in {}
 set core_scan_out {}
 set noc_scan_in {}
 set noc_scan_out {}
-for {set chain 0} {$chain < 40} {incr chain} {
-    if {$chain < 24} {
+for {set chain 0} {$chain < 48} {incr chain} {
+    if {$chain < 34} {
         lappend core_scan_in "scan_in\[$chain\]"
         lappend core_scan_out "scan_out\[$chain\]"
     } else {

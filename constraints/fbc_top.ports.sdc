@@ -2,19 +2,19 @@
 set_load 5 [all_outputs]
 
 # SCAN CHAINS
-# Chains 40s to 40s+39 belong to slice s, the first 24 of them on clk_core and the rest on clk_noc.
-# The top's own chains share out in proportion to its flops: 320 to 331 on clk_core, 332 to 352 on clk_noc,
-# 353 and 354 on clk_cfg, and 355 to 359 on clk_vdec.
+# Chains 48s to 48s+47 belong to slice s, the first 34 of them on clk_core and the rest on clk_noc.
+# The top's own chains share out in proportion to its flops: 384 to 398 on clk_core, 399 to 423 on clk_noc,
+# 424 and 425 on clk_cfg, and 426 to 431 on clk_vdec.
 set scan_in {}
 set scan_out {}
-for {set chain 0} {$chain < 360} {incr chain} {
-    if {$chain < 320} {
-        set clock [expr {$chain % 40 < 24 ? "clk_core" : "clk_noc"}]
-    } elseif {$chain < 332} {
+for {set chain 0} {$chain < 432} {incr chain} {
+    if {$chain < 384} {
+        set clock [expr {$chain % 48 < 34 ? "clk_core" : "clk_noc"}]
+    } elseif {$chain < 399} {
         set clock clk_core
-    } elseif {$chain < 353} {
+    } elseif {$chain < 424} {
         set clock clk_noc
-    } elseif {$chain < 355} {
+    } elseif {$chain < 426} {
         set clock clk_cfg
     } else {
         set clock clk_vdec

@@ -73,9 +73,9 @@ Test ports
    * - ``scan_en``
      - in
      - Scan shift enable.
-   * - ``scan_in[359:0]``, ``scan_out[359:0]``
+   * - ``scan_in[431:0]``, ``scan_out[431:0]``
      - in, out
-     - Scan chains. Chains 40s to 40s+39 belong to slice s, chains 320 to 359
+     - Scan chains. Chains 48s to 48s+47 belong to slice s, chains 384 to 431
        to the top. Each chain holds at most 400 flops of one clock.
 
 AXI4 master (``m_axi_``, ``clk_noc``)
@@ -407,7 +407,7 @@ the slice and beats from different slices never meet on a merge chain.
      - out
      - core
      - BIST state; ``done`` and ``fail`` hold until the next start
-   * - ``test_mode``, ``scan_en``, ``scan_in[39:0]``, ``scan_out[39:0]``
+   * - ``test_mode``, ``scan_en``, ``scan_in[47:0]``, ``scan_out[47:0]``
      - in, out
      -
-     - chains 0 to 23 on ``clk_core``, 24 to 39 on ``clk_noc``
+     - chains 0 to 33 on ``clk_core``, 34 to 47 on ``clk_noc``

@@ -122,7 +122,7 @@ Slice
        (40 pixels)
    * - Slice control
      - clk_noc
-     - header cache of ``HDR_ENTRIES`` entries (48), fetch engine, staging
+     - header cache of ``HDR_ENTRIES`` entries (32), fetch engine, staging
        slot accounting
    * - MBIST
      - clk_core
@@ -473,6 +473,20 @@ Test
 Size
 ----
 
-The estimate is 24,000 placed cells a slice and 16,000 in the top, 208,000 in
-all, with about 2,300 through-bus flops in the top. The header cache size
-``HDR_ENTRIES`` (32 to 64) is set from the first placement's count.
+The estimate was 24,000 placed cells a slice and 16,000 in the top, 208,000
+in all, with about 2,300 through-bus flops in the top. The first placement
+(run records, First placement) gave 39,837 cells a slice with 48 header-cache
+entries and 60,796 in the top, 379,492 in all. The header cache size
+``HDR_ENTRIES`` (32 to 64 accepted) is therefore set to 32, the value nearest
+to the estimate. The count stays above the estimate, because the memory
+widths and the crossings need more flops than were planned:
+
+* the input FIFO holds a whole block (2,048 data flops), so that a credit can
+  return before the block's last beat
+* each packer holds one 256-bit beat and the write FIFO four more, with
+  addresses
+* the header cache holds 66 bits an entry (the marker and line flags with the
+  entry)
+* the top's read side keeps 192 tags and an eight-beat header burst buffer,
+  and its write side a nine-beat buffer, which the NoC latency and the pull
+  round trip set

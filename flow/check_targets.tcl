@@ -14,12 +14,12 @@ set targets {
   fbc_slice {
     utilization 0.53 utilization_margin 0.03
     max_layer M6 max_supply_layer M6
-    chains {0 39} chain_clocks {clk_core {0 23} clk_noc {24 39}}
+    chains {0 47} chain_clocks {clk_core {0 33} clk_noc {34 47}}
   }
   fbc_top {
     utilization {} utilization_margin {}
     max_layer M7 max_supply_layer M9
-    chains {320 359} chain_clocks {clk_core {320 331} clk_noc {332 352} clk_cfg {353 354} clk_vdec {355 359}}
+    chains {384 431} chain_clocks {clk_core {384 398} clk_noc {399 423} clk_cfg {424 425} clk_vdec {426 431}}
     max_channel 12.0
   }
 }

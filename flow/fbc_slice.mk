@@ -36,7 +36,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 
 # SCAN
-export SCAN_CHAINS = clk_core:0-23 clk_noc:24-39
+export SCAN_CHAINS = clk_core:0-33 clk_noc:34-47
 export SCAN_MAX_LENGTH = 400
 export SCAN_AVOID_END = *stage1*
 

@@ -39,8 +39,8 @@ export BUMP_PITCH = 50
 GRID_VARS = BUMP_PITCH
 
 # SCAN
-# The top's own chains, 320 to 359. Those of the slices pass through.
-export SCAN_CHAINS = clk_core:320-331 clk_noc:332-352 clk_cfg:353-354 clk_vdec:355-359
+# The top's own chains, 384 to 431. Those of the slices pass through.
+export SCAN_CHAINS = clk_core:384-398 clk_noc:399-423 clk_cfg:424-425 clk_vdec:426-431
 export SCAN_MAX_LENGTH = 400
 export SCAN_AVOID_END = *stage1*
 

@@ -56,8 +56,9 @@ for {set column 0} {$column < 4} {incr column} {
 
 # CLOCKS, RESETS AND SCAN
 # Outside the bus groups, on the west and east edges beside the slice rows.
-# The chains of each slice leave on the edge and row nearest to it, and the
-# top's own chains split between the two south corners.
+# The chains of each slice leave on the edge and row nearest to it. The top's
+# own clk_noc and clk_cfg chains leave at the south-west corner, near the AXI
+# logic, and its clk_core and clk_vdec chains at the south-east corner.
 set south_side [format %.3f-%.3f 0 [expr {$spine_bottom - 2.0}]]
 set north_side [format %.3f-%.3f [expr {$spine_top + 2.0}] $die_height]
 
@@ -71,10 +72,10 @@ proc chain_ports {first last} {
 }
 
 set_io_pin_constraint -pin_names [concat [port_names {clk_* rst_* test_mode scan_en}] \
-  [chain_ports 0 79] [chain_ports 320 339]] -region left:$south_side
-set_io_pin_constraint -pin_names [chain_ports 160 239] -region left:$north_side
-set_io_pin_constraint -pin_names [concat [chain_ports 80 159] [chain_ports 340 359]] -region right:$south_side
-set_io_pin_constraint -pin_names [chain_ports 240 319] -region right:$north_side
+  [chain_ports 0 95] [chain_ports 399 425]] -region left:$south_side
+set_io_pin_constraint -pin_names [chain_ports 192 287] -region left:$north_side
+set_io_pin_constraint -pin_names [concat [chain_ports 96 191] [chain_ports 384 398] [chain_ports 426 431]] -region right:$south_side
+set_io_pin_constraint -pin_names [chain_ports 288 383] -region right:$north_side
 
 # PLACEMENT
 place_pins -hor_layers $::env(PIN_LAYERS) -ver_layers $::env(PIN_VERTICAL_LAYERS)

@@ -1,6 +1,6 @@
 // Codec slice: one pixel a cycle of encode and decode, with its memories and BIST.
 module fbc_slice #(
-  parameter int HDR_ENTRIES = 48
+  parameter int HDR_ENTRIES = 32
 ) (
   input  logic         clk_core,
   input  logic         clk_noc,
@@ -10,9 +10,9 @@ module fbc_slice #(
   input  logic         test_mode,
   // verilator lint_off UNUSEDSIGNAL
   input  logic         scan_en,
-  input  logic [39:0]  scan_in,
+  input  logic [47:0]  scan_in,
   // verilator lint_on UNUSEDSIGNAL
-  output logic [39:0]  scan_out,
+  output logic [47:0]  scan_out,
   // WRITEBACK PIXELS
   input  logic         px_in_valid,
   input  logic [255:0] px_in_data,
@@ -59,7 +59,7 @@ module fbc_slice #(
 );
 
   // Scan chains are stitched by the flow, so the RTL leaves them open.
-  assign scan_out = 40'd0;
+  assign scan_out = 48'd0;
 
   // BLOCK BUFFER NETS
   logic        bb_wr_en;

@@ -13,9 +13,9 @@ module fbc_top (
   input  logic         test_mode,
   input  logic         scan_en,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [359:0] scan_in,                 // chains 320 to 359 are stitched by the flow
+  input  logic [431:0] scan_in,                 // chains 384 to 431 are stitched by the flow
   // verilator lint_on UNUSEDSIGNAL
-  output logic [359:0] scan_out,
+  output logic [431:0] scan_out,
   // AXI4 MASTER
   output logic [3:0]   m_axi_awid,
   output logic [39:0]  m_axi_awaddr,
@@ -264,7 +264,7 @@ module fbc_top (
   logic [7:0]        cfg_hdr_error;
   logic [7:0]        bist_done;
   logic [7:0]        bist_fail;
-  logic [7:0][39:0]  slice_scan_out;
+  logic [7:0][47:0]  slice_scan_out;
 
   // Idle and BIST busy flags of the slices have no consumer in the top
   logic [7:0]        unused_enc_idle;
@@ -478,7 +478,7 @@ module fbc_top (
     .rst_noc_n        (slice_rst_noc_n[0]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[39:0]),
+    .scan_in          (scan_in[47:0]),
     .scan_out         (slice_scan_out[0]),
     .px_in_valid      (px_in_valid[0]),
     .px_in_data       (px_in_data),
@@ -526,7 +526,7 @@ module fbc_top (
     .rst_noc_n        (slice_rst_noc_n[1]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[79:40]),
+    .scan_in          (scan_in[95:48]),
     .scan_out         (slice_scan_out[1]),
     .px_in_valid      (px_in_valid[1]),
     .px_in_data       (px_in_data),
@@ -574,7 +574,7 @@ module fbc_top (
     .rst_noc_n        (slice_rst_noc_n[2]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[119:80]),
+    .scan_in          (scan_in[143:96]),
     .scan_out         (slice_scan_out[2]),
     .px_in_valid      (px_in_valid[2]),
     .px_in_data       (px_in_data),
@@ -622,7 +622,7 @@ module fbc_top (
     .rst_noc_n        (slice_rst_noc_n[3]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[159:120]),
+    .scan_in          (scan_in[191:144]),
     .scan_out         (slice_scan_out[3]),
     .px_in_valid      (px_in_valid[3]),
     .px_in_data       (px_in_data),
@@ -670,7 +670,7 @@ module fbc_top (
     .rst_noc_n        (slice_rst_noc_n[4]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[199:160]),
+    .scan_in          (scan_in[239:192]),
     .scan_out         (slice_scan_out[4]),
     .px_in_valid      (px_in_valid[4]),
     .px_in_data       (px_in_data),
@@ -718,7 +718,7 @@ module fbc_top (
     .rst_noc_n        (slice_rst_noc_n[5]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[239:200]),
+    .scan_in          (scan_in[287:240]),
     .scan_out         (slice_scan_out[5]),
     .px_in_valid      (px_in_valid[5]),
     .px_in_data       (px_in_data),
@@ -766,7 +766,7 @@ module fbc_top (
     .rst_noc_n        (slice_rst_noc_n[6]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[279:240]),
+    .scan_in          (scan_in[335:288]),
     .scan_out         (slice_scan_out[6]),
     .px_in_valid      (px_in_valid[6]),
     .px_in_data       (px_in_data),
@@ -814,7 +814,7 @@ module fbc_top (
     .rst_noc_n        (slice_rst_noc_n[7]),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[319:280]),
+    .scan_in          (scan_in[383:336]),
     .scan_out         (slice_scan_out[7]),
     .px_in_valid      (px_in_valid[7]),
     .px_in_data       (px_in_data),
@@ -856,6 +856,6 @@ module fbc_top (
   );
 
   // SCAN OUTPUTS
-  assign scan_out = {40'd0, slice_scan_out};
+  assign scan_out = {48'd0, slice_scan_out};
 
 endmodule
