@@ -118,8 +118,8 @@ Slice
        loops in lock step, inverse prediction
    * - Line buffer
      - clk_core
-     - two fakeram_256x128 in ping-pong by line, output prefetch of ten words
-       (40 pixels)
+     - two fakeram_256x128 in ping-pong by line, released block by block,
+       a write queue of four words, output prefetch of ten words (40 pixels)
    * - Slice control
      - clk_noc
      - header cache of ``HDR_ENTRIES`` entries (32), fetch engine, staging
@@ -228,7 +228,12 @@ Data flow, decode
 6. Inverse prediction rebuilds each channel byte and writes four pixels at a
    time into the line buffer of the current line. When the slice's last block
    of a line is complete, that buffer passes to the output side and the
-   decoder moves to the other buffer.
+   decoder moves to the other buffer. The decoder may write block j of a new
+   line into a buffer as soon as block j of the older line there has been
+   read out, because a slice with four blocks in a line of 30 needs 256 cycles
+   where the collector gives it 240. Reads win the single port, and writes
+   wait in a queue of four words: a read run is at most 16 words, during which
+   the decoder delivers at most four.
 7. The output side reads the finished line at four pixels a cycle into the
    prefetch FIFO and announces each block once the FIFO holds 40 of its pixels.
    The collector pulls the blocks in frame order at one beat a cycle.

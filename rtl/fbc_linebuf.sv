@@ -1,4 +1,4 @@
-// Line buffer: two line halves in ping-pong and the scanout prefetch on clk_core.
+// Line buffer: two line halves in ping-pong by line, freed block by block, and the scanout prefetch on clk_core.
 module fbc_linebuf (
   input  logic                 clk,
   input  logic                 rst_n,
@@ -25,107 +25,239 @@ module fbc_linebuf (
 
   localparam int PREFETCH_WORDS = 10;
   localparam int PREFETCH_PAIRS = PREFETCH_WORDS / 2;
+  localparam int QUEUE_WORDS    = 4;
 
-  // WRITE SIDE
-  logic       wr_half_q;
-  logic [3:0] wr_block_q;                       // blocks finished in the current line
-  logic [3:0] wr_word_q;
-  logic [1:0] full_q;                           // half holds a finished line
-  logic [3:0] last_block_q [2];
-  logic       handover;
-  logic       release_half;
+  // READ SIDE STATE
+  logic       credit_q;
   logic       rd_half_q;
+  logic [7:0] rd_addr_q;                        // next word to read
+  logic       rd_landing_q;                     // read data is on the macro output
+  logic       landing_half_q;
+  logic [3:0] prefetch_free_q;                  // words neither held nor in flight
+  logic       rd_issue;
+  logic       rd_last_word;
+  logic       rd_finish;                        // last word of the half's line is read
+
+  // LINE STATE
+  logic [1:0] line_ready_q;                     // half holds a whole line not yet read out
+  logic [3:0] last_block_q [2];
+  logic       pending_q;                        // a newer whole line waits in the half being read
+  logic [3:0] pending_last_q;
+  logic [1:0] line_ready_next;
+
+  // DECODER POSITION
+  logic       wr_half_q;
+  logic [3:0] wr_block_q;                       // block in progress or next to start
+  logic       arrive_block_end;
+  logic       arrive_line_end;
   logic       wr_half_next;
   logic [3:0] wr_block_next;
-  logic [1:0] full_next;
 
-  assign handover = lbw_valid && lbw_block_end && lbw_line_last;
+  assign arrive_block_end = lbw_valid && lbw_block_end;
+  assign arrive_line_end  = arrive_block_end && lbw_line_last;
 
   always_comb begin
     wr_half_next  = wr_half_q;
     wr_block_next = wr_block_q;
-    full_next     = full_q;
-    if (handover) begin
-      wr_half_next         = !wr_half_q;
-      wr_block_next        = 4'd0;
-      full_next[wr_half_q] = 1'b1;
-    end else if (lbw_valid && lbw_block_end) begin
+    if (arrive_line_end) begin
+      wr_half_next  = !wr_half_q;
+      wr_block_next = 4'd0;
+    end else if (arrive_block_end) begin
       wr_block_next = wr_block_q + 4'd1;
-    end
-    if (release_half) begin
-      full_next[rd_half_q] = 1'b0;
     end
   end
 
-  // Blocks are counted to 15, the specification's most for one slice in a line.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      wr_half_q       <= 1'b0;
-      wr_block_q      <= 4'd0;
-      wr_word_q       <= 4'd0;
-      full_q          <= 2'b00;
-      lbw_block_ready <= 1'b0;
-      empty           <= 1'b1;
+      wr_half_q  <= 1'b0;
+      wr_block_q <= 4'd0;
     end else begin
-      wr_half_q       <= wr_half_next;
-      wr_block_q      <= wr_block_next;
-      full_q          <= full_next;
-      lbw_block_ready <= !full_next[wr_half_next] && wr_block_next != 4'd15;
-      empty           <= full_q == 2'b00 && wr_block_q == 4'd0 && wr_word_q == 4'd0;
-      if (lbw_valid) begin
-        wr_word_q <= lbw_block_end ? 4'd0 : wr_word_q + 4'd1;
+      wr_half_q  <= wr_half_next;
+      wr_block_q <= wr_block_next;
+    end
+  end
+
+  // BLOCK READY
+  // Block j of the decoder's half is free once the older line there is read
+  // out, or is being read and the read has passed block j. Blocks are counted
+  // to 15, the specification's most for one slice in a line.
+  logic block_free;
+
+  assign block_free = !line_ready_q[wr_half_next]
+                   || (rd_half_q == wr_half_next && rd_addr_q[7:4] > wr_block_next);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lbw_block_ready <= 1'b0;
+    end else begin
+      lbw_block_ready <= block_free && wr_block_next != 4'd15;
+    end
+  end
+
+  // WRITE QUEUE
+  // Reads win a half, because the prefetch must keep up with one beat a
+  // cycle. Four words cover the longest run of reads, 16, at one decoder
+  // word every four cycles, and the run that follows for the same slice
+  // comes at least 56 cycles later, after the other slices' blocks.
+  logic [128:0] queue_entry [QUEUE_WORDS];      // line end and word
+  logic [1:0]   queue_wr_q;
+  logic [1:0]   queue_rd_q;
+  logic [2:0]   queue_count_q;
+  logic [2:0]   queue_count_next;
+  logic         queue_empty;                    // a register, because it selects 129 bits
+  logic         drain_half_q;
+  logic [7:0]   drain_addr_q;                   // macro address of the next word to write
+  logic         read_here;
+  logic         write_go;
+  logic         write_line_end;
+  logic         drain_line_end;
+  logic         enqueue;
+  logic         dequeue;
+
+  assign read_here      = rd_issue && rd_half_q == drain_half_q;
+  assign write_go       = (lbw_valid || !queue_empty) && !read_here;
+  assign write_line_end = queue_empty ? arrive_line_end : queue_entry[queue_rd_q][128];
+  assign drain_line_end = write_go && write_line_end;
+  assign enqueue        = lbw_valid && (read_here || !queue_empty);
+  assign dequeue        = !queue_empty && !read_here;
+
+  assign queue_count_next = queue_count_q + {2'd0, enqueue} - {2'd0, dequeue};
+
+  for (genvar e = 0; e < QUEUE_WORDS; e++) begin : g_queue
+    logic         entry_clk;
+    logic [128:0] entry_q;
+
+    fbc_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (enqueue && queue_wr_q == 2'(e)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_q <= {arrive_line_end, lbw_data};
+    end
+
+    assign queue_entry[e] = entry_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      queue_wr_q    <= 2'd0;
+      queue_rd_q    <= 2'd0;
+      queue_count_q <= 3'd0;
+      queue_empty   <= 1'b1;
+      drain_half_q  <= 1'b0;
+      drain_addr_q  <= 8'd0;
+    end else begin
+      if (enqueue) begin
+        queue_wr_q <= queue_wr_q + 2'd1;
+      end
+      if (dequeue) begin
+        queue_rd_q <= queue_rd_q + 2'd1;
+      end
+      queue_count_q <= queue_count_next;
+      queue_empty   <= queue_count_next == 3'd0;
+      if (drain_line_end) begin
+        drain_half_q <= !drain_half_q;
+        drain_addr_q <= 8'd0;
+      end else if (write_go) begin
+        drain_addr_q <= drain_addr_q + 8'd1;
+      end
+    end
+  end
+
+  assign line_wr_data = queue_empty ? lbw_data : queue_entry[queue_rd_q][127:0];
+
+  a_queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+    enqueue |-> queue_count_q != 3'(QUEUE_WORDS) || dequeue);
+
+  // LINE HANDOVER
+  // A half is handed to the read side when its last word is in the macro. A
+  // line shorter than the older one in its half can be finished while that
+  // one is still read, and it then waits as the pending line.
+  always_comb begin
+    line_ready_next = line_ready_q;
+    if (rd_finish) begin
+      line_ready_next[rd_half_q] = pending_q;
+    end
+    if (drain_line_end) begin
+      line_ready_next[drain_half_q] = 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      line_ready_q <= 2'b00;
+      pending_q    <= 1'b0;
+    end else begin
+      line_ready_q <= line_ready_next;
+      if (drain_line_end && line_ready_q[drain_half_q]) begin
+        pending_q <= 1'b1;
+      end else if (rd_finish) begin
+        pending_q <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (handover) begin
-      last_block_q[wr_half_q] <= wr_block_q;
+    if (drain_line_end && line_ready_q[drain_half_q]) begin
+      pending_last_q <= drain_addr_q[7:4];
+    end
+    if (drain_line_end && !line_ready_q[drain_half_q]) begin
+      last_block_q[drain_half_q] <= drain_addr_q[7:4];
+    end
+    if (rd_finish && pending_q) begin
+      last_block_q[rd_half_q] <= pending_last_q;
     end
   end
 
   // READ SIDE
-  logic       credit_q;
-  logic [7:0] rd_addr_q;                        // next word to read
-  logic       rd_done_q;                        // every word of the half is read
-  logic       rd_landing_q;                     // read data is on the macro output
-  logic [3:0] prefetch_free_q;                  // words neither held nor in flight
-  logic       rd_issue;
-  logic       rd_last_word;
+  // The read moves to the other half with its last word, and starts on the
+  // first block of a line as soon as that block is in the macro, so the FIFO
+  // fills while this line's last beats are still owed. Only ten of its words
+  // fit before the block is announced, and that waits for the whole line.
+  // The half's last block is known only then, so rd_finish ignores early reads.
+  logic first_block_in;
 
-  assign rd_issue     = full_q[rd_half_q] && !rd_done_q && (prefetch_free_q != 4'd0 || credit_q);
-  assign rd_last_word = rd_addr_q == {last_block_q[rd_half_q], 4'hf};
+  assign first_block_in = drain_half_q == rd_half_q && drain_addr_q[7:4] != 4'd0 && rd_addr_q[7:4] == 4'd0;
+  assign rd_issue       = (line_ready_q[rd_half_q] || first_block_in) && (prefetch_free_q != 4'd0 || credit_q);
+  assign rd_last_word   = rd_addr_q == {last_block_q[rd_half_q], 4'hf};
+  assign rd_finish      = rd_issue && line_ready_q[rd_half_q] && rd_last_word;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_q        <= 1'b0;
+      rd_half_q       <= 1'b0;
       rd_addr_q       <= 8'd0;
-      rd_done_q       <= 1'b0;
       rd_landing_q    <= 1'b0;
       prefetch_free_q <= 4'(PREFETCH_WORDS);
     end else begin
       credit_q        <= px_out_credit;
       rd_landing_q    <= rd_issue;
       prefetch_free_q <= prefetch_free_q + {2'b00, credit_q, 1'b0} - {3'b000, rd_issue};
-      if (release_half) begin
+      if (rd_finish) begin
+        rd_half_q <= !rd_half_q;
         rd_addr_q <= 8'd0;
-        rd_done_q <= 1'b0;
       end else if (rd_issue) begin
         rd_addr_q <= rd_addr_q + 8'd1;
-        rd_done_q <= rd_last_word;
       end
     end
   end
 
-  // LINE HALF PORTS
-  // A full half is only read and an empty one only written, so the two sides never meet on one macro.
-  for (genvar h = 0; h < 2; h++) begin : g_half
-    assign line_en[h]   = (lbw_valid && wr_half_q == 1'(h)) || (rd_issue && rd_half_q == 1'(h));
-    assign line_we[h]   = lbw_valid && wr_half_q == 1'(h);
-    assign line_addr[h] = full_q[h] ? rd_addr_q : {wr_block_q, wr_word_q};
+  always_ff @(posedge clk) begin
+    landing_half_q <= rd_half_q;
   end
 
-  assign line_wr_data = lbw_data;
+  // LINE HALF PORTS
+  for (genvar h = 0; h < 2; h++) begin : g_half
+    logic read_on;
+
+    assign read_on      = rd_issue && rd_half_q == 1'(h);
+    assign line_we[h]   = write_go && drain_half_q == 1'(h);
+    assign line_en[h]   = read_on || line_we[h];
+    assign line_addr[h] = read_on ? rd_addr_q : drain_addr_q;
+  end
 
   // PREFETCH FIFO
   logic [1:0][127:0] prefetch [PREFETCH_PAIRS];
@@ -144,7 +276,7 @@ module fbc_linebuf (
     );
 
     always_ff @(posedge word_clk) begin
-      word_q <= line_rd_data[rd_half_q];
+      word_q <= line_rd_data[landing_half_q];
     end
 
     assign prefetch[i/2][i%2] = word_q;
@@ -165,24 +297,23 @@ module fbc_linebuf (
   end
 
   // BLOCK ANNOUNCE
+  // A block is announced once the FIFO is full of its words, because ten words
+  // and one word a cycle from the macro cover eight beats in eight cycles.
+  // The previous block's last beat empties the FIFO of that block's words,
+  // and a full FIFO stops the read inside the block, so the read half is the
+  // block's half. Its line must be handed over.
   logic       announced_q;
   logic [2:0] beat_q;
-  logic [3:0] send_block_q;
   logic       announce;
   logic       last_beat;
 
-  // A block is announced once the FIFO is full of its words, because ten words
-  // and one word a cycle from the macro cover eight beats in eight cycles.
-  assign announce     = full_q[rd_half_q] && !announced_q && prefetch_free_q == 4'd0 && !rd_landing_q;
-  assign last_beat    = credit_q && beat_q == 3'd7;
-  assign release_half = last_beat && send_block_q == last_block_q[rd_half_q];
+  assign announce  = !announced_q && prefetch_free_q == 4'd0 && !rd_landing_q && line_ready_q[rd_half_q];
+  assign last_beat = credit_q && beat_q == 3'd7;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      rd_half_q    <= 1'b0;
       announced_q  <= 1'b0;
       beat_q       <= 3'd0;
-      send_block_q <= 4'd0;
       px_out_avail <= 1'b0;
       px_out_valid <= 1'b0;
     end else begin
@@ -195,12 +326,6 @@ module fbc_linebuf (
       end
       if (credit_q) begin
         beat_q <= beat_q + 3'd1;
-      end
-      if (release_half) begin
-        rd_half_q    <= !rd_half_q;
-        send_block_q <= 4'd0;
-      end else if (last_beat) begin
-        send_block_q <= send_block_q + 4'd1;
       end
     end
   end
@@ -216,6 +341,17 @@ module fbc_linebuf (
 
   always_ff @(posedge out_clk) begin
     px_out_data <= prefetch[prefetch_rd_q];
+  end
+
+  // EMPTY
+  // The queue empty at a line start means no word of a line is held.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      empty <= 1'b1;
+    end else begin
+      empty <= line_ready_q == 2'b00 && queue_empty && drain_addr_q == 8'd0
+            && prefetch_free_q == 4'(PREFETCH_WORDS) && !lbw_valid;
+    end
   end
 
 endmodule
