@@ -19,6 +19,11 @@ PNR = laypnr
 # $(call run_pnr,SCRIPT,LOG)
 run_pnr = $(PNR) -no_splash -threads $(NUM_CORES) -log $(2) -exit $(1) > /dev/null || $(call log_tail,$(2))
 
+# A run that is meant to fail, for the tests of the checks: the caller
+# judges the exit status and the log.
+# $(call try_pnr,SCRIPT,LOG)
+try_pnr = $(PNR) -no_splash -threads $(NUM_CORES) -log $(2) -exit $(1) > /dev/null
+
 # The CI checks. As run_pnr, but a constraint that matches nothing, or
 # anything else that the tool would drop or guess, stops the run.
 # $(call run_checks,LOG)
