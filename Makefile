@@ -28,17 +28,37 @@ ci-flow:
 	$(MAKE) LEVEL=fbc_slice ci-flow
 
 # CI
-# On every landing: sign-off's checks of the RTL and testbench, the slice
-# through global placement with its equivalence proof and its floorplan and
-# scan targets, and the early sign-off of each level, the slice on its global
-# placement and the top on its netlist.
+# On every landing: sign-off's checks of the RTL, and of the testbench at the
+# top, the slice through global placement with its constraint checks and its
+# equivalence proof, the floorplan and scan targets on the placed slice and
+# their refusal of a misplaced one, and the early sign-off of the placed slice
+# and of the top's netlist. Steps that share no files run side by side.
+CI_JOBS ?= 4
+CI_OUT = $(BUILD)/ci
+SIGNOFF_RUN = signoff run -D build=$(BUILD)
+
+.PHONY: ci-design-slice ci-design-top ci-slice ci-early-slice ci-early-top
+
 ci:
-	signoff run signoff/fbc_slice.toml --only lock,design,bench
-	signoff run signoff/fbc_top.toml --only lock,design,bench
-	$(MAKE) LEVEL=fbc_slice ci-flow targets
-	signoff run signoff/fbc_slice.toml --early $(BUILD)/fbc_slice/7_global.def
+	$(MAKE) -j $(CI_JOBS) ci-design-slice ci-design-top ci-early-slice ci-early-top
+
+ci-design-slice:
+	$(SIGNOFF_RUN) signoff/fbc_slice.toml --only lock,design --out $(CI_OUT)/fbc_slice.design
+
+ci-design-top:
+	$(SIGNOFF_RUN) signoff/fbc_top.toml --only lock,design,bench --out $(CI_OUT)/fbc_top.design
+
+# Every step of the slice runs in this one make, so that no two makes update
+# its stages at the same time.
+ci-slice:
+	$(MAKE) LEVEL=fbc_slice ci-flow targets targets-fault views
+
+ci-early-slice: ci-slice
+	$(SIGNOFF_RUN) signoff/fbc_slice.toml --early $(BUILD)/fbc_slice/8_placed.def --out $(CI_OUT)/fbc_slice.early
+
+ci-early-top: ci-slice
 	$(MAKE) LEVEL=fbc_top synth
-	signoff run signoff/fbc_top.toml --early $(BUILD)/fbc_top/1_synth.v
+	$(SIGNOFF_RUN) signoff/fbc_top.toml --early $(BUILD)/fbc_top/1_synth.v --out $(CI_OUT)/fbc_top.early
 
 clean:
 	rm -rf $(BUILD)/fbc_slice $(BUILD)/fbc_top
@@ -94,7 +114,7 @@ $(eval $(call stage,3_macros,$(RESULTS_DIR)/2_floorplan.odb,$(FLOW)/$(LEVEL_PREF
 $(eval $(call stage,4_pins,$(RESULTS_DIR)/3_macros.odb,$(FLOW)/$(LEVEL_PREFIX)_pins.tcl,PIN_LAYERS PIN_GROUPS $(PIN_VARS)))
 $(eval $(call stage,5_grid,$(RESULTS_DIR)/4_pins.odb,$(FLOW)/$(LEVEL_PREFIX)_grid.tcl,TAP_CELL_NAME MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y $(GRID_VARS)))
 $(eval $(call stage,6_scan,$(RESULTS_DIR)/5_grid.odb,$(FLOW)/scan_swap.tcl,))
-$(eval $(call stage,7_global,$(RESULTS_DIR)/6_scan.odb $(FLOW)/scan_stitch.tcl,$(FLOW)/global_place.tcl,DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY SCAN_CHAINS SCAN_MAX_LENGTH SCAN_AVOID_END))
+$(eval $(call stage,7_global,$(RESULTS_DIR)/6_scan.odb $(FLOW)/scan_stitch.tcl $(PRE_GLOBAL_PLACE_TCL),$(FLOW)/global_place.tcl,DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER PLACE_DENSITY PRE_GLOBAL_PLACE_TCL SCAN_CHAINS SCAN_MAX_LENGTH SCAN_AVOID_END))
 $(eval $(call stage,8_placed,$(RESULTS_DIR)/7_global.odb,$(FLOW)/detail_place.tcl,DONT_USE_CELLS))
 
 # REPORTS
@@ -163,6 +183,24 @@ targets: $(RESULTS_DIR)/$(TARGETS_STAGE).odb
 	TARGETS_DB=$(RESULTS_DIR)/$(TARGETS_STAGE).odb \
 	  $(call run_pnr,$(FLOW)/check_targets.tcl,$(LOG_DIR)/targets.log)
 
+# The same targets on a copy of the placed slice with a pin off the spine
+# edge, the block buffer facing the east edge, a cell in a keep-out and
+# MAX_ROUTING_LAYER at M7. The run must fail on exactly those four items, so
+# a crash or a script error does not count as the expected failure.
+TARGETS_FAULTS = tests/cases/misplaced_slice.tcl
+TARGETS_FAULT_ITEMS = keepouts pin_sides orientation routing_layers
+
+targets-fault: $(RESULTS_DIR)/$(TARGETS_STAGE).odb $(TARGETS_FAULTS)
+	@if TARGETS_DB=$< TARGETS_CHANGES=$(TARGETS_FAULTS) \
+	    $(call try_pnr,$(FLOW)/check_targets.tcl,$(LOG_DIR)/targets_fault.log); then \
+	  echo "check_targets passed $(TARGETS_FAULTS)"; false; fi
+	@failed=$$(sed -n 's/^FAIL \([a-z_]*\):.*/\1/p' $(LOG_DIR)/targets_fault.log | sort | tr '\n' ' '); \
+	expected=$$(echo $(TARGETS_FAULT_ITEMS) | tr ' ' '\n' | sort | tr '\n' ' '); \
+	if [ "$$failed" != "$$expected" ]; then \
+	  echo "check_targets on $(TARGETS_FAULTS) failed on '$$failed', not on '$$expected'"; \
+	  tail -n 20 $(LOG_DIR)/targets_fault.log; false; fi
+	@echo "check_targets refuses $(TARGETS_FAULTS): $(TARGETS_FAULT_ITEMS)"
+
 $(RESULTS_DIR)/equiv.sum: $(RESULTS_DIR)/7_global.odb $(FLOW)/netlist.tcl $(VERILOG_FILES) tools/equiv.sh FORCE
 	$(call content_sum,$(COMMON_VARS) EQUIV_CLOCKS)
 
@@ -173,7 +211,7 @@ $(REPORTS_DIR)/equiv.txt: $(RESULTS_DIR)/equiv.sum
 	$(call run_equiv,$(RESULTS_DIR)/netlist/$(DESIGN_NAME)_no_scan_out.v,$(LOG_DIR)/equiv.log)
 	echo "7_global equal to the RTL" > $@
 
-.PHONY: synth floorplan place reports picture views targets ci-flow
+.PHONY: synth floorplan place reports picture views targets targets-fault ci-flow
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/5_grid.odb
 place: $(RESULTS_DIR)/8_placed.odb

@@ -453,14 +453,16 @@ if {$::env(MAX_ROUTING_LAYER) ne $max_layer} {
 if {[layer_level $::env(MIN_ROUTING_LAYER)] > [layer_level M2]} {
   lappend problems "MIN_ROUTING_LAYER $::env(MIN_ROUTING_LAYER) leaves M2 unused"
 }
+# Supply ports, such as the top's M9 bumps, are held to the supply layers.
+set supply_level [layer_level [dict get $target max_supply_layer]]
 foreach bterm [$block getBTerms] {
+  set limit [expr {[$bterm getSigType] in {POWER GROUND} ? $supply_level : $max_level}]
   foreach layer [port_layers $bterm] {
-    if {[layer_level $layer] > $max_level} {
+    if {[layer_level $layer] > $limit} {
       lappend problems "[$bterm getName] on $layer"
     }
   }
 }
-set supply_level [layer_level [dict get $target max_supply_layer]]
 set highest 0
 foreach net [$block getNets] {
   if {[$net getSigType] ni {POWER GROUND}} {

@@ -42,6 +42,9 @@ export SCAN_AVOID_END = *stage1*
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+# Empty, because the slice's make also runs under the top's, whose padding
+# hook it must not take.
+export PRE_GLOBAL_PLACE_TCL =
 
 # REPORTS
 export REPORT_CLOCKS = clk_core clk_noc

@@ -12,14 +12,17 @@ export SET_RC_TCL = flow/top_rc.tcl
 
 # FLOORPLAN
 # Four slices of 156.384 um and three 10.8 um channels, with 10 um at the
-# west and east edges, make 677.97 um. Two rows of 147.15 um, the 64 um
-# spine and 5 um at the north and south edges make 368.55 um (1.84:1).
-export DIE_AREA = 0 0 677.97 368.55
-export CORE_AREA = 1.08 1.08 676.89 367.47
+# west and east edges, make 677.97 um. Two rows of 147.15 um, the 68.05 um
+# spine and 5 um at the north and south edges make 372.6 um (1.82:1). The
+# spine is 15 rows higher than the planned 64 um, because about 2,200 wires
+# cross its west half, against 1,350 planned, and its horizontal tracks
+# overflowed there.
+export DIE_AREA = 0 0 677.97 372.6
+export CORE_AREA = 1.08 1.08 676.89 371.52
 
 # MACROS
 export SLICE_CHANNEL = 10.8
-export SPINE_HEIGHT = 64
+export SPINE_HEIGHT = 68.05
 export MACRO_PLACE_HALO = 2.0 2.0
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
@@ -46,12 +49,13 @@ export SCAN_AVOID_END = *stage1*
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
+export PRE_GLOBAL_PLACE_TCL = $(FLOW)/top_padding.tcl
 
 # REPORTS
 # The picture shows the spine, at about 0.2 um a pixel, because the viewer
 # leaves out cells smaller than a pixel.
 export REPORT_CLOCKS = clk_core clk_noc clk_cfg clk_vdec
-export PICTURE_AREA = 0 145 677.97 224
+export PICTURE_AREA = 0 145 677.97 228
 export PICTURE_WIDTH = 3600
 
 # EQUIVALENCE

@@ -4,6 +4,10 @@ load_design 6_scan
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
+if {$::env(PRE_GLOBAL_PLACE_TCL) ne ""} {
+  source $::env(PRE_GLOBAL_PLACE_TCL)
+}
+
 # SCAN CHAINS
 # A quick initial placement gives the locations by which the chains are
 # stitched, before the placement that counts.

@@ -4,6 +4,7 @@
 # QN, so every chain inverts at each flop.
 
 set block [ord::get_db_block]
+set die [$block getDieArea]
 
 # Returns the net on a pin or port, and makes one if there is none.
 proc net_of {term name} {
@@ -47,6 +48,22 @@ proc free_port {port} {
   }
 }
 
+# Returns the middle of a placed port.
+proc port_middle {port} {
+  set box [lindex [[lindex [$port getBPins] 0] getBoxes] 0]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Returns the die edge nearest to a placed port.
+proc nearest_edge {port} {
+  global die
+  lassign [port_middle $port] x y
+  set gaps [list \
+    [list west [expr {$x - [$die xMin]}]] [list east [expr {[$die xMax] - $x}]] \
+    [list south [expr {$y - [$die yMin]}]] [list north [expr {[$die yMax] - $y}]]]
+  return [lindex [lsort -integer -index 1 $gaps] 0 0]
+}
+
 set chained {}
 set chain_report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 foreach entry $::env(SCAN_CHAINS) {
@@ -55,12 +72,21 @@ foreach entry $::env(SCAN_CHAINS) {
   set count [expr {$last - $first + 1}]
 
   # FLOPS OF ONE CLOCK
+  # Each flop gets a position along the edge of its chain ports and a depth
+  # away from that edge.
+  set edge [nearest_edge [$block findBTerm "scan_in\[$first\]"]]
   set flops {}
   foreach cell [all_registers -clock $clock -cells] {
     set inst [$block findInst [get_full_name $cell]]
     if {[string match SDFH* [[$inst getMaster] getName]]} {
       lassign [$inst getLocation] x y
-      lappend flops [list $inst $x $y]
+      switch $edge {
+        west  { set along $y; set depth [expr {$x - [$die xMin]}] }
+        east  { set along $y; set depth [expr {[$die xMax] - $x}] }
+        south { set along $x; set depth [expr {$y - [$die yMin]}] }
+        north { set along $x; set depth [expr {[$die yMax] - $y}] }
+      }
+      lappend flops [list $inst $along $depth]
       dict set chained [$inst getName] 1
     }
   }
@@ -71,16 +97,27 @@ foreach entry $::env(SCAN_CHAINS) {
     puts "Warning: $clock has [llength $flops] flops, so its $count chains hold $length, over $::env(SCAN_MAX_LENGTH)"
   }
 
-  # ONE VERTICAL SLAB A CHAIN
-  # Flops are split by x into slabs of equal count, and each chain climbs
-  # its slab from south to north.
+  # ONE BAND A CHAIN, OUT AND BACK
+  # Flops are split along the edge into bands of equal count, and the bands
+  # go to the chains in the order of their scan_in ports along the edge.
+  # Each chain runs away from the edge over one half of its band and back
+  # over the other, so that both of its ends lie near its ports.
+  set coordinate [expr {$edge in {west east} ? 1 : 0}]
+  set chains {}
+  for {set index $first} {$index <= $last} {incr index} {
+    lappend chains [list $index [lindex [port_middle [$block findBTerm "scan_in\[$index\]"]] $coordinate]]
+  }
+  set chains [lsort -integer -index 1 $chains]
   set flops [lsort -integer -index 1 $flops]
   for {set chain 0} {$chain < $count} {incr chain} {
-    set members [lsort -integer -index 2 \
-      [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]]
-    if {[llength $members] == 0} {
+    set band [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+    if {[llength $band] == 0} {
       continue
     }
+    set half [expr {[llength $band] / 2}]
+    set members [concat \
+      [lsort -integer -index 2 [lrange $band 0 [expr {$half - 1}]]] \
+      [lsort -integer -decreasing -index 2 [lrange $band $half end]]]
 
     # A synchronizer's first stage must not end a chain.
     set end [lindex $members end 0]
@@ -88,7 +125,7 @@ foreach entry $::env(SCAN_CHAINS) {
       set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
     }
 
-    set index [expr {$first + $chain}]
+    set index [lindex $chains $chain 0]
     set scan_in [$block findBTerm "scan_in\[$index\]"]
     set previous [net_of $scan_in "scan_in\[$index\]"]
     foreach member $members {
@@ -101,7 +138,7 @@ foreach entry $::env(SCAN_CHAINS) {
     $scan_out connect $previous
     puts $chain_report "$index $clock [llength $members]"
   }
-  puts "Scan chains on $clock: [llength $flops] flops in $count chains of up to $length"
+  puts "Scan chains on $clock: [llength $flops] flops in $count chains of up to $length, ports on the $edge edge"
 }
 
 close $chain_report

@@ -57,9 +57,11 @@ for {set column 0} {$column < 4} {incr column} {
 # CLOCKS, RESETS AND SCAN
 # Outside the bus groups, on the west and east edges beside the slice rows.
 # The chains of each slice leave on the edge and row nearest to it. The top's
-# own clk_noc and clk_cfg chains leave at the south-west corner, near the AXI
-# logic, and its clk_core and clk_vdec chains at the south-east corner.
-set south_side [format %.3f-%.3f 0 [expr {$spine_bottom - 2.0}]]
+# own chains are stitched in the spine, so their ports take the 10 um of edge
+# just south of it: clk_noc and clk_cfg on the west, by the AXI logic, and
+# clk_core and clk_vdec on the east, by the pixel streams.
+set own_chains [format %.3f-%.3f [expr {$spine_bottom - 12.0}] [expr {$spine_bottom - 2.0}]]
+set south_side [format %.3f-%.3f 0 [expr {$spine_bottom - 14.0}]]
 set north_side [format %.3f-%.3f [expr {$spine_top + 2.0}] $die_height]
 
 # Returns the scan ports of chains first to last.
@@ -72,9 +74,11 @@ proc chain_ports {first last} {
 }
 
 set_io_pin_constraint -pin_names [concat [port_names {clk_* rst_* test_mode scan_en}] \
-  [chain_ports 0 95] [chain_ports 399 425]] -region left:$south_side
+  [chain_ports 0 95]] -region left:$south_side
+set_io_pin_constraint -pin_names [chain_ports 399 425] -region left:$own_chains
 set_io_pin_constraint -pin_names [chain_ports 192 287] -region left:$north_side
-set_io_pin_constraint -pin_names [concat [chain_ports 96 191] [chain_ports 384 398] [chain_ports 426 431]] -region right:$south_side
+set_io_pin_constraint -pin_names [chain_ports 96 191] -region right:$south_side
+set_io_pin_constraint -pin_names [concat [chain_ports 384 398] [chain_ports 426 431]] -region right:$own_chains
 set_io_pin_constraint -pin_names [chain_ports 288 383] -region right:$north_side
 
 # PLACEMENT

@@ -1,29 +1,29 @@
 // Writeback stream input: frame and block counting, and beats sent to their slices against credits.
 module fbc_distributor (
-  input  logic         clk_core,
-  input  logic         rst_n,                 // low while the link is down
-  input  logic         test_mode,
+  input  logic                clk_core,
+  input  logic                rst_n,                // low while the link is down
+  input  logic                test_mode,
   // WRITEBACK STREAM
-  input  logic [255:0] wb_tdata,
-  input  logic         wb_tvalid,
-  output logic         wb_tready,
-  input  logic         wb_tlast,
-  input  logic         wb_tuser,
+  input  logic [255:0]        wb_tdata,
+  input  logic                wb_tvalid,
+  output logic                wb_tready,
+  input  logic                wb_tlast,
+  input  logic                wb_tuser,
   // FRAME CONTROL
-  input  logic         enc_start_enable,
-  input  logic         enc_start_ready,
-  output logic         enc_start,
-  output logic         enc_in_frame,
-  input  logic [39:8]  enc_next_base,
-  input  logic [6:0]   enc_next_width,
-  input  logic [11:0]  enc_next_lines,
-  input  logic [6:0]   enc_width,
-  output logic         wb_framing,            // one-cycle pulse
+  input  logic                enc_start_enable,
+  input  logic                enc_start_ready,
+  output logic                enc_start,
+  output logic                enc_in_frame,
+  input  logic [39:8]         enc_next_base,
+  input  logic [6:0]          enc_next_width,
+  input  logic [11:0]         enc_next_lines,
+  input  logic [6:0]          enc_width,
+  output logic                wb_framing,           // one-cycle pulse
   // SLICES
-  input  logic [7:0]   px_in_credit,
-  output logic [7:0]   px_in_valid,
-  output logic [255:0] px_in_data,
-  output logic [31:0]  px_in_slot
+  input  logic [7:0]          px_in_credit,
+  output logic [7:0]          px_in_valid,
+  output logic [3:0][255:0]   px_in_data,           // one for each column
+  output logic [3:0][31:0]    px_in_slot            // one for each column
 );
 
   localparam int BEAT_BITS = 258;               // tdata, tlast, tuser
@@ -180,31 +180,63 @@ module fbc_distributor (
     end
   end
 
-  // SPINE REGISTER
-  // The slot follows the frame base between frames. The next block's slot is formed ahead,
-  // because blocks start at least eight beats apart.
-  logic        px_clk;
-  logic [31:0] slot_next;
+  // SPINE REGISTERS
+  // The beat and slot registers are copied by column. Each copy is placed by its own slices, so
+  // the long wire from the skid gets a whole cycle. Columns 1 and 2 share one copy between their
+  // pins, so that the wires to and from it overlap only in the middle of the spine, where it has
+  // room. A beat copy loads only for its own slices. Every slot copy loads alike: it follows the
+  // frame base between frames and takes the next block's slot, formed ahead because blocks start
+  // at least eight beats apart.
+  localparam int COPIES = 3;                    // column 0, columns 1 and 2, column 3
 
-  fbc_clock_gate u_px_gate (
-    .clk       (clk_core),
-    .enable    (send),
-    .test_mode (test_mode),
-    .gated_clk (px_clk)
-  );
+  logic [3:0]               send_column;
+  logic [COPIES-1:0]        copy_load;
+  logic [COPIES-1:0][255:0] copy_data;
+  logic [COPIES-1:0][31:0]  copy_slot;
+  logic [31:0]              slot_next;
 
-  always_ff @(posedge px_clk) begin
-    px_in_data <= head[BEAT_BITS-1:2];
-  end
-
-  always_ff @(posedge clk_core) begin
-    slot_next <= px_in_slot + 32'd1;
-    if (!in_frame) begin
-      px_in_slot <= enc_next_base;
-    end else if (send && beat == 3'd0) begin
-      px_in_slot <= slot_next;
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      send_column[c] = send_to[c] || send_to[c + 4];
     end
   end
+
+  assign copy_load = {send_column[3], send_column[1] || send_column[2], send_column[0]};
+
+  always_ff @(posedge clk_core) begin
+    slot_next <= copy_slot[COPIES-1] + 32'd1;
+  end
+
+  for (genvar k = 0; k < COPIES; k++) begin : g_copy
+    logic         copy_clk;
+    logic [255:0] data;
+    logic [31:0]  slot;
+
+    fbc_clock_gate u_gate (
+      .clk       (clk_core),
+      .enable    (copy_load[k]),
+      .test_mode (test_mode),
+      .gated_clk (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      data <= head[BEAT_BITS-1:2];
+    end
+
+    always_ff @(posedge clk_core) begin
+      if (!in_frame) begin
+        slot <= enc_next_base;
+      end else if (send && beat == 3'd0) begin
+        slot <= slot_next;
+      end
+    end
+
+    assign copy_data[k] = data;
+    assign copy_slot[k] = slot;
+  end
+
+  assign px_in_data = {copy_data[2], copy_data[1], copy_data[1], copy_data[0]};
+  assign px_in_slot = {copy_slot[2], copy_slot[1], copy_slot[1], copy_slot[0]};
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin

@@ -70,7 +70,7 @@ module fbc_noc_side (
   input  logic [7:0][39:5]  rd_req_addr,
   input  logic [7:0]        rd_req_len,
   output logic [7:0]        rd_beat_valid,
-  output logic [255:0]      rd_beat_data,
+  output logic [3:0][255:0] rd_beat_data,       // one for each column
   input  logic [7:0]        rd_beat_credit,
   input  logic [7:0]        wr_req_avail,
   output logic [7:0]        wr_req_credit,

@@ -38,7 +38,7 @@ module fbc_read_master (
   input  logic [7:0][39:5]     rd_req_addr,
   input  logic [7:0]           rd_req_len,
   output logic [7:0]           rd_beat_valid,
-  output logic [255:0]         rd_beat_data,
+  output logic [3:0][255:0]    rd_beat_data,    // one for each column
   input  logic [7:0]           rd_beat_credit
 );
 
@@ -429,18 +429,44 @@ module fbc_read_master (
   end
 
   // BEAT OUTPUT
-  logic beat_clk;
+  // The beat register is copied by column. Each copy is loaded only for its
+  // own slices and placed by them, so the long wire from the skid gets a
+  // whole cycle and the copy drives a short one into the slices. Columns 2
+  // and 3 share one copy between their pins, so that the wires to and from
+  // it overlap only in the middle of the spine, where it has room.
+  localparam int COPIES = 3;                    // column 0, column 1, columns 2 and 3
 
-  fbc_clock_gate u_beat_gate (
-    .clk       (clk_noc),
-    .enable    (send_slice),
-    .test_mode (test_mode),
-    .gated_clk (beat_clk)
-  );
+  logic [3:0]               send_column;
+  logic [COPIES-1:0]        copy_load;
+  logic [COPIES-1:0][255:0] copy_data;
 
-  always_ff @(posedge beat_clk) begin
-    rd_beat_data <= skid[skid_rd_ptr][255:0];
+  always_comb begin
+    for (int c = 0; c < 4; c++) begin
+      send_column[c] = send_onehot[c] || send_onehot[c + 4];
+    end
   end
+
+  assign copy_load = {send_column[2] || send_column[3], send_column[1], send_column[0]};
+
+  for (genvar k = 0; k < COPIES; k++) begin : g_copy
+    logic         copy_clk;
+    logic [255:0] data;
+
+    fbc_clock_gate u_gate (
+      .clk       (clk_noc),
+      .enable    (copy_load[k]),
+      .test_mode (test_mode),
+      .gated_clk (copy_clk)
+    );
+
+    always_ff @(posedge copy_clk) begin
+      data <= skid[skid_rd_ptr][255:0];
+    end
+
+    assign copy_data[k] = data;
+  end
+
+  assign rd_beat_data = {copy_data[2], copy_data[2], copy_data[1], copy_data[0]};
 
   always_ff @(posedge clk_noc) begin
     if (link_reset) begin

@@ -233,8 +233,8 @@ module fbc_top (
   // SLICE SIGNALS
   logic [7:0]        px_in_credit;
   logic [7:0]        px_in_valid;
-  logic [255:0]      px_in_data;
-  logic [31:0]       px_in_slot;
+  logic [3:0][255:0] px_in_data;                // one for each column
+  logic [3:0][31:0]  px_in_slot;
   logic [7:0]        px_out_avail;
   logic [7:0]        px_out_credit;
   logic [7:0]        px_out_valid;
@@ -245,7 +245,7 @@ module fbc_top (
   logic [7:0][39:5]  rd_req_addr;
   logic [7:0]        rd_req_len;
   logic [7:0]        rd_beat_valid;
-  logic [255:0]      rd_beat_data;
+  logic [3:0][255:0] rd_beat_data;              // one for each column
   logic [7:0]        rd_beat_credit;
   logic [7:0]        wr_req_avail;
   logic [7:0]        wr_req_credit;
@@ -481,8 +481,8 @@ module fbc_top (
     .scan_in          (scan_in[47:0]),
     .scan_out         (slice_scan_out[0]),
     .px_in_valid      (px_in_valid[0]),
-    .px_in_data       (px_in_data),
-    .px_in_slot       (px_in_slot),
+    .px_in_data       (px_in_data[0]),
+    .px_in_slot       (px_in_slot[0]),
     .px_in_credit     (px_in_credit[0]),
     .px_out_avail     (px_out_avail[0]),
     .px_out_credit    (px_out_credit[0]),
@@ -494,7 +494,7 @@ module fbc_top (
     .rd_req_addr      (rd_req_addr[0]),
     .rd_req_len       (rd_req_len[0]),
     .rd_beat_valid    (rd_beat_valid[0]),
-    .rd_beat_data     (rd_beat_data),
+    .rd_beat_data     (rd_beat_data[0]),
     .rd_beat_credit   (rd_beat_credit[0]),
     .wr_req_avail     (wr_req_avail[0]),
     .wr_req_credit    (wr_req_credit[0]),
@@ -529,8 +529,8 @@ module fbc_top (
     .scan_in          (scan_in[95:48]),
     .scan_out         (slice_scan_out[1]),
     .px_in_valid      (px_in_valid[1]),
-    .px_in_data       (px_in_data),
-    .px_in_slot       (px_in_slot),
+    .px_in_data       (px_in_data[1]),
+    .px_in_slot       (px_in_slot[1]),
     .px_in_credit     (px_in_credit[1]),
     .px_out_avail     (px_out_avail[1]),
     .px_out_credit    (px_out_credit[1]),
@@ -542,7 +542,7 @@ module fbc_top (
     .rd_req_addr      (rd_req_addr[1]),
     .rd_req_len       (rd_req_len[1]),
     .rd_beat_valid    (rd_beat_valid[1]),
-    .rd_beat_data     (rd_beat_data),
+    .rd_beat_data     (rd_beat_data[1]),
     .rd_beat_credit   (rd_beat_credit[1]),
     .wr_req_avail     (wr_req_avail[1]),
     .wr_req_credit    (wr_req_credit[1]),
@@ -577,8 +577,8 @@ module fbc_top (
     .scan_in          (scan_in[143:96]),
     .scan_out         (slice_scan_out[2]),
     .px_in_valid      (px_in_valid[2]),
-    .px_in_data       (px_in_data),
-    .px_in_slot       (px_in_slot),
+    .px_in_data       (px_in_data[2]),
+    .px_in_slot       (px_in_slot[2]),
     .px_in_credit     (px_in_credit[2]),
     .px_out_avail     (px_out_avail[2]),
     .px_out_credit    (px_out_credit[2]),
@@ -590,7 +590,7 @@ module fbc_top (
     .rd_req_addr      (rd_req_addr[2]),
     .rd_req_len       (rd_req_len[2]),
     .rd_beat_valid    (rd_beat_valid[2]),
-    .rd_beat_data     (rd_beat_data),
+    .rd_beat_data     (rd_beat_data[2]),
     .rd_beat_credit   (rd_beat_credit[2]),
     .wr_req_avail     (wr_req_avail[2]),
     .wr_req_credit    (wr_req_credit[2]),
@@ -625,8 +625,8 @@ module fbc_top (
     .scan_in          (scan_in[191:144]),
     .scan_out         (slice_scan_out[3]),
     .px_in_valid      (px_in_valid[3]),
-    .px_in_data       (px_in_data),
-    .px_in_slot       (px_in_slot),
+    .px_in_data       (px_in_data[3]),
+    .px_in_slot       (px_in_slot[3]),
     .px_in_credit     (px_in_credit[3]),
     .px_out_avail     (px_out_avail[3]),
     .px_out_credit    (px_out_credit[3]),
@@ -638,7 +638,7 @@ module fbc_top (
     .rd_req_addr      (rd_req_addr[3]),
     .rd_req_len       (rd_req_len[3]),
     .rd_beat_valid    (rd_beat_valid[3]),
-    .rd_beat_data     (rd_beat_data),
+    .rd_beat_data     (rd_beat_data[3]),
     .rd_beat_credit   (rd_beat_credit[3]),
     .wr_req_avail     (wr_req_avail[3]),
     .wr_req_credit    (wr_req_credit[3]),
@@ -673,8 +673,8 @@ module fbc_top (
     .scan_in          (scan_in[239:192]),
     .scan_out         (slice_scan_out[4]),
     .px_in_valid      (px_in_valid[4]),
-    .px_in_data       (px_in_data),
-    .px_in_slot       (px_in_slot),
+    .px_in_data       (px_in_data[0]),
+    .px_in_slot       (px_in_slot[0]),
     .px_in_credit     (px_in_credit[4]),
     .px_out_avail     (px_out_avail[4]),
     .px_out_credit    (px_out_credit[4]),
@@ -686,7 +686,7 @@ module fbc_top (
     .rd_req_addr      (rd_req_addr[4]),
     .rd_req_len       (rd_req_len[4]),
     .rd_beat_valid    (rd_beat_valid[4]),
-    .rd_beat_data     (rd_beat_data),
+    .rd_beat_data     (rd_beat_data[0]),
     .rd_beat_credit   (rd_beat_credit[4]),
     .wr_req_avail     (wr_req_avail[4]),
     .wr_req_credit    (wr_req_credit[4]),
@@ -721,8 +721,8 @@ module fbc_top (
     .scan_in          (scan_in[287:240]),
     .scan_out         (slice_scan_out[5]),
     .px_in_valid      (px_in_valid[5]),
-    .px_in_data       (px_in_data),
-    .px_in_slot       (px_in_slot),
+    .px_in_data       (px_in_data[1]),
+    .px_in_slot       (px_in_slot[1]),
     .px_in_credit     (px_in_credit[5]),
     .px_out_avail     (px_out_avail[5]),
     .px_out_credit    (px_out_credit[5]),
@@ -734,7 +734,7 @@ module fbc_top (
     .rd_req_addr      (rd_req_addr[5]),
     .rd_req_len       (rd_req_len[5]),
     .rd_beat_valid    (rd_beat_valid[5]),
-    .rd_beat_data     (rd_beat_data),
+    .rd_beat_data     (rd_beat_data[1]),
     .rd_beat_credit   (rd_beat_credit[5]),
     .wr_req_avail     (wr_req_avail[5]),
     .wr_req_credit    (wr_req_credit[5]),
@@ -769,8 +769,8 @@ module fbc_top (
     .scan_in          (scan_in[335:288]),
     .scan_out         (slice_scan_out[6]),
     .px_in_valid      (px_in_valid[6]),
-    .px_in_data       (px_in_data),
-    .px_in_slot       (px_in_slot),
+    .px_in_data       (px_in_data[2]),
+    .px_in_slot       (px_in_slot[2]),
     .px_in_credit     (px_in_credit[6]),
     .px_out_avail     (px_out_avail[6]),
     .px_out_credit    (px_out_credit[6]),
@@ -782,7 +782,7 @@ module fbc_top (
     .rd_req_addr      (rd_req_addr[6]),
     .rd_req_len       (rd_req_len[6]),
     .rd_beat_valid    (rd_beat_valid[6]),
-    .rd_beat_data     (rd_beat_data),
+    .rd_beat_data     (rd_beat_data[2]),
     .rd_beat_credit   (rd_beat_credit[6]),
     .wr_req_avail     (wr_req_avail[6]),
     .wr_req_credit    (wr_req_credit[6]),
@@ -817,8 +817,8 @@ module fbc_top (
     .scan_in          (scan_in[383:336]),
     .scan_out         (slice_scan_out[7]),
     .px_in_valid      (px_in_valid[7]),
-    .px_in_data       (px_in_data),
-    .px_in_slot       (px_in_slot),
+    .px_in_data       (px_in_data[3]),
+    .px_in_slot       (px_in_slot[3]),
     .px_in_credit     (px_in_credit[7]),
     .px_out_avail     (px_out_avail[7]),
     .px_out_credit    (px_out_credit[7]),
@@ -830,7 +830,7 @@ module fbc_top (
     .rd_req_addr      (rd_req_addr[7]),
     .rd_req_len       (rd_req_len[7]),
     .rd_beat_valid    (rd_beat_valid[7]),
-    .rd_beat_data     (rd_beat_data),
+    .rd_beat_data     (rd_beat_data[3]),
     .rd_beat_credit   (rd_beat_credit[7]),
     .wr_req_avail     (wr_req_avail[7]),
     .wr_req_credit    (wr_req_credit[7]),

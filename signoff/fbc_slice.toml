@@ -1,10 +1,14 @@
 include = "signoff/fbc_slice.limits.toml"
 design = "designs/fbc_slice.json"
 
+# The make's BUILD, given by -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/fbc_slice/1_synth.v"
-def = "build/fbc_slice/final.def"
-gds = "build/fbc_slice/final.gds"
+synth = "$build/fbc_slice/1_synth.v"
+def = "$build/fbc_slice/final.def"
+gds = "$build/fbc_slice/final.gds"
 
 # MODES
 [[mode]]

@@ -3,10 +3,14 @@ design = "designs/fbc_top.json"
 # The top simulates all eight slices as RTL, so its tools get three times their time-outs.
 patience = 3
 
+# The make's BUILD, given by -D build=FOLDER.
+[vars]
+build = "build"
+
 [files]
-synth = "build/fbc_top/1_synth.v"
-def = "build/fbc_top/final.def"
-gds = "build/fbc_top/final.gds"
+synth = "$build/fbc_top/1_synth.v"
+def = "$build/fbc_top/final.def"
+gds = "$build/fbc_top/final.gds"
 
 # MODES
 [[mode]]
@@ -24,9 +28,9 @@ sdc = ["constraints/fbc_top.shift.sdc"]
 # SLICES AND MEMORIES
 [[macro]]
 name = "fbc_slice"
-lef = "build/fbc_slice/fbc_slice.lef"
-gds = "build/fbc_slice/final.gds"
-lib = { slow = "build/fbc_slice/fbc_slice.SS.lib", typical = "build/fbc_slice/fbc_slice.TT.lib", fast = "build/fbc_slice/fbc_slice.FF.lib" }
+lef = "$build/fbc_slice/views/fbc_slice.lef"
+gds = "$build/fbc_slice/final.gds"
+lib = { slow = "$build/fbc_slice/views/fbc_slice_slow.lib", typical = "$build/fbc_slice/views/fbc_slice_typical.lib", fast = "$build/fbc_slice/views/fbc_slice_fast.lib" }
 model = ["rtl/fbc_slice.sv"]
 
 # The kit's register-file models have the wrong ports, so all three macros use the project's models.
