@@ -423,25 +423,31 @@ Throughput
 Floorplan
 ---------
 
-The die is a rectangle of about 576 x 318 um (1.81:1). The eight slices stand
+The die is a rectangle of 677.97 x 372.6 um (1.82:1). The eight slices stand
 in two rows of four, slices 0 to 3 in the south row (R0) and 4 to 7 in the
 north row (MX), so that every slice's pins face the east-west spine between
-the rows. A slice is about 130 x 122 um at 53% utilization, and channels
-between slices are at most 12 um.
+the rows. A slice is 156.384 x 147.15 um, sized from its first synthesis at
+53% utilization, and channels between slices are 10.8 um (12 um at most).
+The plan's 130 x 122 um slice and 576 x 318 um die assumed 24,000 cells a
+slice; the outline follows the RTL's area (Size, and the run record First
+placement).
 
-* The spine is about 64 um high. About 1,350 wires pass between its middle
-  columns (four 256-bit buses and their control, headers, requests and
-  configuration), which needs about 64 um of M4 and M6 with room for local
-  nets.
+* The spine is 68.05 um high. The plan counted about 1,350 wires between the
+  middle columns, which needs about 64 um of M4 and M6 with room for local
+  nets; the placed top has about 2,200 crossing its west half, because the
+  read and write sides of the AXI logic sit there, and the spine was raised
+  by 15 rows (run record Spine height and the shared copies).
 * AXI and register ports face west toward the NoC bridge; the pixel streams
   face east toward the blender.
 * Inside a slice the two line-buffer macros stand side by side at the edge
   away from the spine, pins toward the logic. The two register files sit near
   the spine edge, where their data enters. Slice pins lie on M5 and M3 along
   the spine edge, grouped by interface.
-* Read beats and writeback pixels are broadcast from their edge, with at most
-  one register stage between the port register and a slice's input flop.
-  Scanout beats and write beats are pulled along merge chains.
+* Read beats and writeback pixels are broadcast from their edge, with exactly
+  one register stage between the port register and a slice's input flop. That
+  stage is copied for groups of columns, so that each copy sits near the
+  slices that it feeds. Scanout beats and write beats are pulled along merge
+  chains with one register a column.
 * The through bus crosses both slice rows on M7, with its two register stages
   and its ready path in the spine. Its pins spread over the slice columns on
   the south and north edges. Top power via stacks into the slices leave at
