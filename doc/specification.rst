@@ -224,7 +224,10 @@ Data flow, decode
    holds a three-word (192-bit) bit buffer refilled by need from the staging
    memory, across block boundaries, with the channel whose buffer is emptiest
    served first. A loop's cycle is the 16-bit window select, a leading-ones
-   count, the length add and the pointer add.
+   count, the length add and the pointer add. Each loop also holds the first
+   word of the next block outside its three slots, read in cycles that no
+   buffer asks for, because a damaged header can make the current block's
+   words fill all three slots with bits that its 64 symbols never reach.
 6. Inverse prediction rebuilds each channel byte and writes four pixels at a
    time into the line buffer of the current line. When the slice's last block
    of a line is complete, that buffer passes to the output side and the

@@ -156,13 +156,15 @@ module fbc_dec_core (
   logic [5:0] symbol;
   logic [3:0] have_bits;
   logic       step;
+  logic       last_symbol;
 
   // Sample lbw_block_ready with the symbol that completes the block's first
   // word, not with its first symbol. The block before leaves the output
   // stage two cycles after its last symbol, and a line handover shows in
   // ready only after that.
-  assign step      = cur_valid && &have_bits && (symbol != 6'd3 || lbw_block_ready);
-  assign block_end = step && symbol == 6'd63;
+  assign step        = cur_valid && &have_bits && (symbol != 6'd3 || lbw_block_ready);
+  assign block_end   = step && symbol == 6'd63;
+  assign last_symbol = cur_valid && symbol == 6'd63;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -198,6 +200,13 @@ module fbc_dec_core (
   logic [3:0]       fill_ready;
   logic [1:0]       fill_slot;
   logic [63:0]      fill_data;
+  logic [3:0]       first_fill;
+  logic [3:0]       first_held;
+  logic [3:0]       first_load;
+  logic [3:0]       end_write;
+  logic [3:0][1:0]  end_slot;
+  logic [3:0]       wr_behind;
+  logic [3:0]       wr_waiting;
   logic [3:0][15:0] sym_window;
   logic [3:0][8:0]  sym_code;
 
@@ -218,6 +227,14 @@ module fbc_dec_core (
       .fill_ready   (fill_ready[c]),
       .fill_slot    (fill_slot),
       .fill_data    (fill_data),
+      .first_fill   (first_fill[c]),
+      .first_held   (first_held[c]),
+      .first_load   (first_load[c]),
+      .last_symbol  (last_symbol),
+      .end_write    (end_write[c]),
+      .end_slot     (end_slot[c]),
+      .wr_behind    (wr_behind[c]),
+      .wr_waiting   (wr_waiting[c]),
       .wr_slot      (wr_slot[c]),
       .full         (full[c]),
       .level        (level[c]),
@@ -241,9 +258,17 @@ module fbc_dec_core (
     .nxt_slot     (nxt_slot),
     .nxt_words    (nxt_words),
     .nxt_last     (nxt_last),
+    .last_symbol  (last_symbol),
     .level        (level),
     .full         (full),
     .wr_slot      (wr_slot),
+    .end_write    (end_write),
+    .end_slot     (end_slot),
+    .wr_behind    (wr_behind),
+    .wr_waiting   (wr_waiting),
+    .first_fill   (first_fill),
+    .first_held   (first_held),
+    .first_load   (first_load),
     .reserve      (reserve),
     .reserve_next (reserve_next),
     .fill_write   (fill_write),

@@ -17,6 +17,15 @@ module fbc_dec_loop (
   input  logic        fill_ready,
   input  logic [1:0]  fill_slot,
   input  logic [63:0] fill_data,
+  // FIRST WORD OF THE NEXT BLOCK
+  input  logic        first_fill,          // fill_data is the held word
+  input  logic        first_held,
+  input  logic        first_load,          // put the held word into the next free slot
+  input  logic        last_symbol,         // the block's 64th symbol is due
+  output logic        end_write,           // the held word is written behind the pointer
+  output logic [1:0]  end_slot,            // slot of word 1 when it is read on the last symbol
+  output logic        wr_behind,           // the next free slot is the one behind the pointer
+  output logic        wr_waiting,          // the next free slot holds a word of the next block
   output logic [1:0]  wr_slot,
   output logic        full,
   output logic [7:0]  level,               // buffered bits past the pointer, plus 63
@@ -38,21 +47,47 @@ module fbc_dec_loop (
   logic        tail;                       // pointer is past the block's last word
   logic        last_word;                  // pointer is on the block's last word
   logic [2:0]  ptr_after;
+  logic [2:0]  ptr_before;
+  logic [2:0]  fill_onehot;
+  logic [63:0] slot_data;
 
-  assign ptr_after = {ptr[1:0], ptr[2]};
+  assign ptr_after   = {ptr[1:0], ptr[2]};
+  assign ptr_before  = {ptr[0], ptr[2:1]};
+  assign fill_onehot = fill_write ? 3'b001 << fill_slot : 3'b000;
+
+  // FIRST WORD OF THE NEXT BLOCK
+  // The slot behind the pointer is written with the held word on every cycle
+  // of the last symbol, because that symbol reads only the pointer's word and
+  // the one after it. A fill for one of those two words takes the cycle.
+  logic [63:0] first_word;
+  logic        first_clk;
+
+  fbc_clock_gate u_first_gate (
+    .clk       (clk),
+    .enable    (first_fill),
+    .test_mode (test_mode),
+    .gated_clk (first_clk)
+  );
+
+  always_ff @(posedge first_clk) begin
+    first_word <= fill_data;
+  end
+
+  assign end_write = first_held && last_symbol && (fill_onehot & ~ptr_before) == 3'b000;
+  assign slot_data = (first_load || end_write) && !first_fill ? first_word : fill_data;
 
   for (genvar s = 0; s < 3; s++) begin : g_word
     logic [63:0] data;
 
     fbc_clock_gate u_word_gate (
       .clk       (clk),
-      .enable    (fill_write && fill_slot == 2'(s)),
+      .enable    (fill_onehot[s] || (first_load && wr[s]) || (end_write && ptr_before[s])),
       .test_mode (test_mode),
       .gated_clk (word_clk[s])
     );
 
     always_ff @(posedge word_clk[s]) begin
-      data <= fill_data;
+      data <= slot_data;
     end
 
     assign word[s] = data;
@@ -146,16 +181,25 @@ module fbc_dec_loop (
   logic       release_pending;
   logic [2:0] release_slot;
   logic [2:0] release_slots;
-  logic [2:0] fill_onehot;
+  logic [2:0] ready_onehot;
+  logic [2:0] load_onehot;
   logic [2:0] waiting;
   logic [2:0] end_ptr;
+  logic       end_load;
 
-  assign advance     = step && position[6] && !tail && !block_end;
-  assign fill_onehot = fill_ready ? 3'b001 << fill_slot : 3'b000;
-  assign waiting     = alloc & next_block;
+  assign advance      = step && position[6] && !tail && !block_end;
+  assign ready_onehot = fill_ready ? 3'b001 << fill_slot : 3'b000;
+  assign end_load     = block_end && end_write;
+  assign load_onehot  = (first_load ? wr : 3'b000) | (end_load ? ptr_before : 3'b000);
+  assign end_slot     = {ptr[2], ptr[1]};
+  assign wr_behind    = |(wr & ptr_before);
+  assign wr_waiting   = |(wr & next_block);
+  assign waiting      = alloc & next_block;
 
   always_comb begin
-    if (|(waiting & ptr)) begin
+    if (end_write) begin
+      end_ptr = ptr_before;
+    end else if (|(waiting & ptr)) begin
       end_ptr = ptr;
     end else if (|(waiting & ptr_after)) begin
       end_ptr = ptr_after;
@@ -188,12 +232,12 @@ module fbc_dec_loop (
       offset_bit      <= 3'd0;
       release_pending <= 1'b0;
     end else begin
-      alloc           <= (alloc & ~release_slots) | (reserve ? wr : 3'b000);
-      ready           <= (ready & ~release_slots) | fill_onehot;
+      alloc           <= (alloc & ~release_slots) | (reserve ? (end_load ? ptr : wr) : 3'b000) | load_onehot;
+      ready           <= (ready & ~release_slots) | ready_onehot | load_onehot;
       release_pending <= advance;
       if (block_end) begin
         next_block <= 3'b000;
-      end else if (reserve && reserve_next) begin
+      end else if ((reserve || first_load) && reserve_next) begin
         next_block <= next_block | wr;
       end
       if (block_end) begin
@@ -201,7 +245,9 @@ module fbc_dec_loop (
       end else if (advance) begin
         ptr <= ptr_after;
       end
-      if (reserve) begin
+      if (end_load) begin
+        wr <= reserve ? ptr_after : ptr;
+      end else if (reserve || first_load) begin
         wr <= {wr[1:0], wr[2]};
       end
       if (block_end) begin
@@ -241,6 +287,11 @@ module fbc_dec_loop (
       end
     end
   end
+
+  // The held word shares the slots' data input with fills, and goes ahead of
+  // every other word of its block.
+  a_load_alone : assert property (@(posedge clk) disable iff (!rst_n) first_load |-> !fill_write);
+  a_held_first : assert property (@(posedge clk) disable iff (!rst_n) first_held |-> waiting == 3'b000);
 
   // BUFFER STATUS
   logic [1:0] used;
