@@ -28,8 +28,8 @@ ci-flow:
 	$(MAKE) LEVEL=fbc_slice ci-flow
 
 # CI
-# On every landing: sign-off's checks of the RTL, and of the testbench at the
-# top, the slice through global placement with its constraint checks and its
+# On every landing: sign-off's checks of the RTL, and of the testbench and
+# its mutants at the top, the slice through global placement with its constraint checks and its
 # equivalence proof, the floorplan and scan targets on the placed slice and
 # their refusal of a misplaced one, and the early sign-off of the placed slice
 # and of the top's netlist. Steps that share no files run side by side.
@@ -46,7 +46,7 @@ ci-design-slice:
 	$(SIGNOFF_RUN) signoff/fbc_slice.toml --only lock,design --out $(CI_OUT)/fbc_slice.design
 
 ci-design-top:
-	$(SIGNOFF_RUN) signoff/fbc_top.toml --only lock,design,bench --out $(CI_OUT)/fbc_top.design
+	$(SIGNOFF_RUN) signoff/fbc_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/fbc_top.design
 
 # Every step of the slice runs in this one make, so that no two makes update
 # its stages at the same time.
