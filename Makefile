@@ -164,6 +164,9 @@ $(BUILD)/$(LOWER_LEVEL)/views/%: FORCE
 	$(MAKE) LEVEL=$(LOWER_LEVEL) views
 endif
 
+# CLOCK TREE, ROUTING, GDS AND ROUTED VIEWS
+include $(FLOW)/backend.mk
+
 # CI CHECKS
 # The flow through global placement, held to its constraints, macros and
 # supplies, and its netlist proved equal to the RTL.

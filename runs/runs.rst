@@ -132,6 +132,16 @@ so hold and DRC are not judged yet.
      - not run
      - 10,734
      - Header burst buffer padding
+   * - 8
+     - fbc_slice
+     - routed, GDS, sign-off
+     - 66.5 (every clock, mode and corner)
+     - 0
+     - +6.1
+     - 0
+     - 57 (deck, V1.S.3)
+     - 8,689
+     - Slice route and first sign-off
 
 From run 3 on, clk_cfg meets by more than 500 ps in every run, and clk_vdec
 ends at -65.1 ps in run 3 and between +16 and +99 ps from run 4. The slice's

@@ -1,0 +1,153 @@
+# CORNERS
+# Repair works on the slow and the fast corner at once, so the libraries are
+# read here by corner and setup.tcl is given none.
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env(LIB_$corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+source [file join [file dirname [info script]] setup.tcl]
+load_design 8_placed
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_wire_rc -clock -layer M5
+
+# PORT BUFFERS
+# Sign-off wants a buffer between every switching port and the logic, and
+# the placement leaves the port flops on the pins. The buffers go in ahead
+# of the tree, so that the tree and the repairs time them.
+buffer_ports
+detailed_placement
+
+# MEMORY CLOCK PINS
+# The tree builder would give the memories a macro tree of their own, clocked
+# well ahead of the flops around them, and hold repair would pay for it. Their
+# clock pins leave the clock nets for the build and join the register tree
+# after it.
+set block [ord::get_db_block]
+set memory_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" && [$iterm getNet] ne "NULL"} {
+      lappend memory_clocks [list $iterm [[$iterm getNet] getName]]
+      $iterm disconnect
+    }
+  }
+}
+
+# CLOCK TREES
+# The bound on skew keeps the port registers within sign-off's port skew of
+# the mean arrival. Without it the builder spends skew on timing. The trees
+# are built of buffers alone, so that no leaf below is inverted.
+clock_tree_synthesis -max_skew 30 -max_slew 60 -no_inverters
+
+# Returns the nets of the clock tree under a root net that drive more than
+# buffers of the tree.
+proc tree_leaves {root} {
+  set leaves {}
+  set nets [list $root]
+  while {[llength $nets]} {
+    set nets [lassign $nets net]
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[get_property [lindex [get_lib_cells -of_objects [get_cells [$inst getName]]] 0] is_buffer]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            lappend nets [$output getNet]
+          }
+        }
+      } else {
+        set leaf 1
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Returns the middle of a box as {x y}.
+proc middle {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Each memory clock pin gets a buffer of its own beside it, driven by the
+# net above the leaf of its clock that comes nearest, so that it is clocked
+# with the flops of that leaf. Hung on the leaf itself, a memory pin slowed
+# the edge at every flop there past the clock slew limit.
+set count 0
+foreach entry $memory_clocks {
+  lassign $entry iterm root
+  lassign [middle [$iterm getBBox]] pin_x pin_y
+  set best {}
+  foreach net [tree_leaves [$block findNet $root]] {
+    foreach other [$net getITerms] {
+      lassign [middle [$other getBBox]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$best eq "" || $distance < [lindex $best 0]} {
+        set best [list $distance $net]
+      }
+    }
+  }
+  set leaf [lindex $best 1]
+  foreach driver [$leaf getITerms] {
+    if {[$driver isOutputSignal]} {
+      set leaf_buffer [$driver getInst]
+    }
+  }
+  foreach input [$leaf_buffer getITerms] {
+    if {[$input isInputSignal]} {
+      set parent [$input getNet]
+    }
+  }
+  $iterm connect $parent
+  set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins $pin_name] \
+    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -buffer_name memory_clock_$count -net_name memory_clock_$count
+  incr count
+  puts "Memory clock $pin_name buffered from [$parent getName], beside [$leaf getName]"
+}
+detailed_placement
+
+# PORT BUDGETS ON THE TREE
+# The budgets count from the registers' mean clock arrival, which the tree
+# has now set, so the constraints are read again.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+set_propagated_clock [all_clocks]
+
+# TIMING REPAIR
+# Flat timing at the top reads hold inside a slice 4 to 6 ps worse than the
+# slice alone, so hold is repaired to a margin above that.
+estimate_parasitics -placement
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+
+detailed_placement
+check_placement -verbose
+
+# REPORTS
+estimate_parasitics -placement
+report_clock_skew
+report_clock_latency
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -group_path_count 5 -fields {slew capacitance fanout} \
+  > $::env(REPORTS_DIR)/9_cts_setup.rpt
+report_checks -path_delay min -group_path_count 5 > $::env(REPORTS_DIR)/9_cts_hold.rpt
+
+save_design 9_cts

@@ -1,0 +1,223 @@
+# CORNERS
+define_corners slow fast
+foreach corner {slow fast} {
+  foreach lib $::env(LIB_$corner) {
+    read_liberty -corner $corner $lib
+  }
+}
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+load_design 9_cts
+set_propagated_clock [all_clocks]
+
+set_dont_use $::env(DONT_USE_CELLS)
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
+
+# GLOBAL ROUTE
+# Without -allow_congestion the route stops on any overflow that remains.
+file delete -force $::env(REPORTS_DIR)/10_congestion.rpt
+global_route -verbose -congestion_report_file $::env(REPORTS_DIR)/10_congestion.rpt
+
+# REPAIR ON GLOBAL ROUTES
+# The port budgets count from the register at the mean clock arrival, which
+# the routes move, so the constraints are read again.
+estimate_parasitics -global_routing
+read_sdc $::env(SDC_FILE)
+repair_design
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+
+global_route -start_incremental
+detailed_placement
+
+# GRID VIA CLEARANCE
+# The deck keeps V1 cuts without an M2 end cap 30 nm apart, and the LEF gives
+# 18 nm. Scan flops and clock gates hold V1 cuts 27 nm from the rail, so the
+# rule breaks wherever one lies under a grid via on the rail. Such a cell is
+# mirrored or moves along its row, by up to 40 sites, to the nearest free
+# place that clears every grid via.
+set clearance [ord::microns_to_dbu 0.030]
+set reach [ord::microns_to_dbu 0.040]
+set bin [ord::microns_to_dbu 1.0]
+set block [ord::get_db_block]
+
+set grid_cuts {}
+foreach net_name {VDD VSS} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {![$wire isVia]} {
+        continue
+      }
+      foreach shape [$wire getViaBoxes] {
+        if {[[$shape getTechLayer] getName] eq "V1"} {
+          set rail [expr {([$shape yMin] + [$shape yMax]) / 2}]
+          dict lappend grid_cuts $rail,[expr {[$shape xMin] / $bin}] \
+            [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        }
+      }
+    }
+  }
+}
+
+# Returns the V1 cuts of a master that lie near its top or bottom edge.
+proc edge_cuts {master} {
+  global reach
+  set cuts {}
+  set boxes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend boxes {*}[$mpin getGeometry]
+    }
+  }
+  foreach box $boxes {
+    set layer [$box getTechLayer]
+    if {$layer ne "NULL" && [$layer getName] eq "V1" &&
+        ([$box yMin] < $reach || [$master getHeight] - [$box yMax] < $reach)} {
+      lappend cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  return $cuts
+}
+
+# Tells whether a cell with these cuts, placed at x y in orientation orient,
+# comes within the clearance of a grid via.
+proc breaks_clearance {cuts master orient x y} {
+  global grid_cuts clearance bin
+  set width [$master getWidth]
+  set height [$master getHeight]
+  foreach cut $cuts {
+    lassign $cut left bottom right top
+    if {$orient in {MX R180}} {
+      lassign [list [expr {$height - $top}] [expr {$height - $bottom}]] bottom top
+    }
+    if {$orient in {MY R180}} {
+      lassign [list [expr {$width - $right}] [expr {$width - $left}]] left right
+    }
+    set left [expr {$x + $left}]
+    set right [expr {$x + $right}]
+    set bottom [expr {$y + $bottom}]
+    set top [expr {$y + $top}]
+    foreach rail [list $y [expr {$y + $height}]] {
+      for {set column [expr {$left / $bin - 1}]} {$column <= $right / $bin + 1} {incr column} {
+        if {![dict exists $grid_cuts $rail,$column]} {
+          continue
+        }
+        foreach grid_cut [dict get $grid_cuts $rail,$column] {
+          lassign $grid_cut grid_left grid_bottom grid_right grid_top
+          set dx [expr {max(0, $grid_left - $right, $left - $grid_right)}]
+          set dy [expr {max(0, $grid_bottom - $top, $bottom - $grid_top)}]
+          if {$dx * $dx + $dy * $dy < $clearance * $clearance} {
+            return 1
+          }
+        }
+      }
+    }
+  }
+  return 0
+}
+
+# Rows and the cells in them, by the row's bottom edge.
+set row_spans {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+}
+set occupied {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax] $inst]
+}
+
+# Tells whether the stretch from left to right of the row at y is free of
+# other cells and inside the row.
+proc free_stretch {y left right inst} {
+  global row_spans occupied
+  set inside 0
+  foreach span [dict get $row_spans $y] {
+    if {$left >= [lindex $span 0] && $right <= [lindex $span 1]} {
+      set inside 1
+    }
+  }
+  if {!$inside} {
+    return 0
+  }
+  foreach cell [dict get $occupied $y] {
+    lassign $cell cell_left cell_right other
+    if {$other ne $inst && $cell_left < $right && $left < $cell_right} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set mirrored {R0 MY MY R0 MX R180 R180 MX}
+set masters {}
+set moved 0
+set stuck {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isFixed]} {
+    continue
+  }
+  set name [$master getName]
+  if {![dict exists $masters $name]} {
+    dict set masters $name [edge_cuts $master]
+  }
+  set cuts [dict get $masters $name]
+  lassign [$inst getLocation] x y
+  set orient [$inst getOrient]
+  if {![llength $cuts] || ![breaks_clearance $cuts $master $orient $x $y]} {
+    continue
+  }
+
+  # Places from near to far, each as placed and mirrored, which the site's
+  # symmetry allows.
+  set found 0
+  for {set step 0} {$step <= 80 && !$found} {incr step} {
+    set new_x [expr {$x + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site}]
+    if {![free_stretch $y $new_x [expr {$new_x + [$master getWidth]}] $inst]} {
+      continue
+    }
+    foreach new_orient [list $orient [dict get $mirrored $orient]] {
+      if {![breaks_clearance $cuts $master $new_orient $new_x $y]} {
+        $inst setOrient $new_orient
+        $inst setLocation $new_x $y
+        set cells {}
+        foreach cell [dict get $occupied $y] {
+          if {[lindex $cell 2] eq $inst} {
+            lset cell 0 $new_x
+            lset cell 1 [expr {$new_x + [$master getWidth]}]
+          }
+          lappend cells $cell
+        }
+        dict set occupied $y $cells
+        incr moved
+        set found 1
+        break
+      }
+    }
+  }
+  if {!$found} {
+    lappend stuck [$inst getName]
+  }
+}
+puts "Grid via clearance: $moved cells moved, [llength $stuck] left in place[expr {[llength $stuck] ? ": [join [lrange $stuck 0 9] {, }]" : ""}]"
+check_placement -verbose
+
+global_route -end_incremental
+
+check_antennas -report_file $::env(REPORTS_DIR)/10_antenna_global.rpt
+
+# DETAILED ROUTE
+source $::env(ROUTE_RULES_TCL)
+detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -output_drc $::env(REPORTS_DIR)/10_route_drc.rpt -verbose 1
+
+check_antennas -report_file $::env(REPORTS_DIR)/10_antenna.rpt
+
+save_design 10_route
