@@ -75,7 +75,10 @@ Test
 Hand-off views
 --------------
 
-``make handoff`` builds, under ``build/handoff``, the GDS, the LEF abstract,
-Liberty files for the slow, typical and fast corners, the final netlist, the
-SPEF and the SDC for each mode, and the bump and grid definition. The run
-records in ``runs/`` say which of them have been built and signed off.
+The SoC team receives the GDS, the LEF abstract, Liberty files for the slow,
+typical and fast corners, the final netlist, the SPEF, the SDC of each mode,
+and the bump and grid definition. For the slice, ``make LEVEL=fbc_slice
+backend`` builds the GDS, the abstract, the three Liberty files and the SPEF
+under ``build/fbc_slice``; the SDCs are in ``constraints/``. The top's views
+are built once the top is routed, which it is not yet; the run records in
+``runs/`` say what has been built and signed off.
