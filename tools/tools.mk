@@ -37,3 +37,13 @@ export EQUIV_WALL
 # $(call run_equiv,NETLIST,LOG)
 run_equiv = tools/equiv.sh $(DESIGN_NAME) $(1) $(RESULTS_DIR)/synth_stages $(RESULTS_DIR)/equiv > $(2) 2>&1 \
   || $(call log_tail,$(2))
+
+# GATE-LEVEL SIMULATION
+# Final netlists with the kit's cell models, four-state from X and without
+# the models' timing.
+GATESIM = poppy
+GATESIM_THREADS ?= 3
+
+# $(call run_gatesim,FILE_LIST,TOP,LOG,PLUSARGS)
+run_gatesim = $(GATESIM) sim -f $(1) -nospecify --top $(2) --seed 1 --threads $(GATESIM_THREADS) \
+  --build-threads $(GATESIM_THREADS) $(4) > $(3) 2>&1 || $(call log_tail,$(3))
