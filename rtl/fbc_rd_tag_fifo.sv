@@ -8,6 +8,7 @@ module fbc_rd_tag_fifo #(
   input  logic             test_mode,
   // WRITE SIDE
   input  logic             push,
+  input  logic             write_open,                 // push may come, push_data is valid
   input  logic [WIDTH-1:0] push_data,
   output logic             full,
   // READ SIDE
@@ -23,20 +24,30 @@ module fbc_rd_tag_fifo #(
   logic [AW-1:0]    wr_ptr;
   logic [AW-1:0]    rd_ptr;
   logic [AW-1:0]    stored;                     // entries in storage, head register not counted
+  logic [AW-1:0]    stored_up;
+  logic [AW-1:0]    stored_down;
   logic             load_head;
 
   assign full      = stored == AW'(DEPTH);
   assign empty     = !head_valid && stored == '0;
   assign load_head = (!head_valid || pop) && stored != '0;
 
+  // The count steps are formed ahead of the push and pop, which arrive late
+  // from the AR handshake.
+  assign stored_up   = stored + 1'b1;
+  assign stored_down = stored - 1'b1;
+
   // STORAGE
+  // The free entry at the write pointer takes push_data in every cycle that
+  // a push may come, so that the late push stays off the clock gates. It
+  // counts only once the push comes.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic             entry_clk;
     logic [WIDTH-1:0] entry;
 
     fbc_clock_gate u_gate (
       .clk       (clk),
-      .enable    (push && wr_ptr == AW'(i)),
+      .enable    (write_open && !full && wr_ptr == AW'(i)),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );
@@ -61,7 +72,11 @@ module fbc_rd_tag_fifo #(
     end else begin
       if (push) wr_ptr <= (wr_ptr == AW'(DEPTH - 1)) ? '0 : wr_ptr + 1'b1;
       if (load_head) rd_ptr <= (rd_ptr == AW'(DEPTH - 1)) ? '0 : rd_ptr + 1'b1;
-      stored <= stored + AW'(push) - AW'(load_head);
+      case ({push, load_head})
+        2'b10:   stored <= stored_up;
+        2'b01:   stored <= stored_down;
+        default: ;
+      endcase
     end
   end
 

@@ -241,6 +241,8 @@ module fbc_read_master (
   logic [3:0]            queue_wr_ptr;
   logic [3:0]            queue_rd_ptr;
   logic [3:0]            queue_count;
+  logic [3:0]            queue_count_up;
+  logic [3:0]            queue_count_down;
   logic                  queue_push;
 
   assign queue_push = merged_valid || local_push;
@@ -271,6 +273,10 @@ module fbc_read_master (
 
   assign queue_head = queue[queue_rd_ptr];
 
+  // The count steps are formed ahead of the pop, which follows ARREADY.
+  assign queue_count_up   = queue_count + 1'b1;
+  assign queue_count_down = queue_count - 1'b1;
+
   always_ff @(posedge clk_noc) begin
     if (link_reset) begin
       queue_wr_ptr <= '0;
@@ -279,7 +285,11 @@ module fbc_read_master (
     end else begin
       if (queue_push) queue_wr_ptr <= (queue_wr_ptr == 4'(QUEUE_DEPTH - 1)) ? '0 : queue_wr_ptr + 1'b1;
       if (queue_pop) queue_rd_ptr <= (queue_rd_ptr == 4'(QUEUE_DEPTH - 1)) ? '0 : queue_rd_ptr + 1'b1;
-      queue_count <= queue_count + 4'(queue_push) - 4'(queue_pop);
+      case ({queue_push, queue_pop})
+        2'b10:   queue_count <= queue_count_up;
+        2'b01:   queue_count <= queue_count_down;
+        default: ;
+      endcase
     end
   end
 
@@ -339,6 +349,7 @@ module fbc_read_master (
     .rst_n      (rst_noc_n),
     .test_mode  (test_mode),
     .push       (ar_load),
+    .write_open (queue_count != '0 && !discard),
     .push_data  (queue_head[3:0]),
     .full       (tag_full),
     .head_valid (tag_valid),
@@ -378,6 +389,14 @@ module fbc_read_master (
 
   assign skid_count_next = skid_count + 2'(r_accept) - 2'(beat_leave);
 
+  // RREADY falls when both entries will be full, decoded from the count
+  // before RVALID joins, which arrives late from the port.
+  logic rready_next;
+
+  assign rready_next = !((skid_count == 2'd2 && !beat_leave) ||
+                         (skid_count == 2'd1 && r_accept && !beat_leave) ||
+                         (skid_count == 2'd2 && r_accept));
+
   always_ff @(posedge clk_noc) begin
     if (!rst_noc_n) begin
       skid_wr_ptr  <= 1'b0;
@@ -389,7 +408,7 @@ module fbc_read_master (
       if (r_accept) skid_wr_ptr <= !skid_wr_ptr;
       if (beat_leave) skid_rd_ptr <= !skid_rd_ptr;
       skid_count   <= skid_count_next;
-      m_axi_rready <= skid_count_next != 2'd2;
+      m_axi_rready <= rready_next;
       bus_error    <= r_accept && (m_axi_rresp == 2'b10 || m_axi_rresp == 2'b11);
     end
   end

@@ -1,6 +1,7 @@
 // Two-entry pipeline stage with a registered ready.
 module fbc_skid_stage #(
-  parameter int WIDTH = 577
+  parameter int WIDTH      = 577,
+  parameter bit LATE_READY = 1'b0               // out_ready comes from a port
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -20,7 +21,8 @@ module fbc_skid_stage #(
   logic             main_load;
   logic             spare_load;
   logic             spare_valid_next;
-  logic             main_clk;
+  logic             main_enable;
+  logic             spare_enable;
   logic             spare_clk;
 
   assign take_in          = in_valid && in_ready;
@@ -30,26 +32,42 @@ module fbc_skid_stage #(
   assign spare_valid_next = spare_load || (spare_valid && !take_out);
 
   // DATA
-  fbc_clock_gate u_main_gate (
-    .clk       (clk),
-    .enable    (main_load),
-    .test_mode (test_mode),
-    .gated_clk (main_clk)
-  );
+  // The data registers load whenever their entry is free, whether or not a
+  // word comes, so that in_valid stays off the clock gates' enables. A word
+  // that did not come is never marked valid. Where out_ready comes from a
+  // port, the output register holds through its own feedback instead of a
+  // clock gate, whose clock runs 300 ps ahead of the bus registers.
+  assign main_enable  = (!out_valid || take_out) && (spare_valid || in_ready);
+  assign spare_enable = in_ready && out_valid;
 
   fbc_clock_gate u_spare_gate (
     .clk       (clk),
-    .enable    (spare_load),
+    .enable    (spare_enable),
     .test_mode (test_mode),
     .gated_clk (spare_clk)
   );
 
-  always_ff @(posedge main_clk) begin
-    out_data <= spare_valid ? spare_data : in_data;
-  end
-
   always_ff @(posedge spare_clk) begin
     spare_data <= in_data;
+  end
+
+  if (LATE_READY) begin : g_held
+    always_ff @(posedge clk) begin
+      if (main_enable) out_data <= spare_valid ? spare_data : in_data;
+    end
+  end else begin : g_gated
+    logic main_clk;
+
+    fbc_clock_gate u_main_gate (
+      .clk       (clk),
+      .enable    (main_enable),
+      .test_mode (test_mode),
+      .gated_clk (main_clk)
+    );
+
+    always_ff @(posedge main_clk) begin
+      out_data <= spare_valid ? spare_data : in_data;
+    end
   end
 
   // CONTROL

@@ -33,7 +33,7 @@ module fbc_through_bus (
     .out_data  (middle_data)
   );
 
-  fbc_skid_stage #(.WIDTH(WIDTH)) u_stage_out (
+  fbc_skid_stage #(.WIDTH(WIDTH), .LATE_READY(1'b1)) u_stage_out (
     .clk       (clk_vdec),
     .rst_n     (rst_n),
     .test_mode (test_mode),

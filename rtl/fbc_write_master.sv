@@ -194,6 +194,10 @@ module fbc_write_master (
   logic [3:0]   w_ptr;
   logic [3:0]   aw_backlog;                   // stored, AW not yet loaded
   logic [3:0]   w_backlog;                    // AW loaded, W not yet loaded
+  logic [3:0]   aw_backlog_up;
+  logic [3:0]   aw_backlog_down;
+  logic [3:0]   w_backlog_up;
+  logic [3:0]   w_backlog_down;
   logic [3:0]   inflight;                     // granted, not yet stored
   logic         push;
   logic         aw_load;
@@ -202,6 +206,13 @@ module fbc_write_master (
   logic         freed;
 
   assign push  = merged_valid || local_push;
+
+  // The backlog steps are formed ahead of the loads, which follow AWREADY
+  // and WREADY. A drop only comes while discarding, when no AW loads.
+  assign aw_backlog_up   = aw_backlog + 1'b1;
+  assign aw_backlog_down = aw_backlog - 1'b1;
+  assign w_backlog_up    = w_backlog + 1'b1;
+  assign w_backlog_down  = w_backlog - 1'b1;
   assign drop  = discard && w_backlog == '0 && aw_backlog != '0;
   assign freed = w_load || drop;
 
@@ -256,8 +267,16 @@ module fbc_write_master (
       if (push) wr_ptr <= next_index(wr_ptr);
       if (aw_load || drop) aw_ptr <= next_index(aw_ptr);
       if (w_load || drop) w_ptr <= next_index(w_ptr);
-      aw_backlog <= aw_backlog + 4'(push) - 4'(aw_load) - 4'(drop);
-      w_backlog  <= w_backlog + 4'(aw_load) - 4'(w_load);
+      case ({push, aw_load || drop})
+        2'b10:   aw_backlog <= aw_backlog_up;
+        2'b01:   aw_backlog <= aw_backlog_down;
+        default: ;
+      endcase
+      case ({aw_load, w_load})
+        2'b10:   w_backlog <= w_backlog_up;
+        2'b01:   w_backlog <= w_backlog_down;
+        default: ;
+      endcase
     end
   end
 
