@@ -4,9 +4,9 @@
 # the setting stays off the stages that they depend on.
 BACKEND_STAGES = $(foreach stage,9_cts 10_route final,$(RESULTS_DIR)/$(stage).odb)
 $(BACKEND_STAGES): private export LIB_FILES =
-$(BACKEND_STAGES): private export LIB_slow = $(SLOW_LIB_FILES) $(MEMORY_LIBS)
-$(BACKEND_STAGES): private export LIB_fast = $(FAST_LIB_FILES) $(MEMORY_LIBS)
-BACKEND_VARS = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER FAST_LIB_FILES
+$(BACKEND_STAGES): private export LIB_slow = $(SLOW_LIB_FILES) $(MACRO_LIBS_slow)
+$(BACKEND_STAGES): private export LIB_fast = $(FAST_LIB_FILES) $(MACRO_LIBS_fast)
+BACKEND_VARS = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER FAST_LIB_FILES MACRO_LIBS_fast CTS_MEMORY_MASTERS CTS_EXTRA_ARGS CTS_FOLLOW_CLOCKS
 
 # A quarter of the tracks is kept back for detailed routing in the global
 # route of the routing stage only; the placement keeps its own setting.
@@ -35,7 +35,7 @@ $(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/final.odb ;
 # The memories have no layout in the kit and stay empty cells, which sign-off
 # takes as black boxes.
 export KLAYOUT_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
-export GDS_FILES = $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+export GDS_FILES = $(MACRO_GDS) $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 export GDS_ALLOW_EMPTY = fake.*
 PYTHON_EXE ?= python3
 
@@ -59,16 +59,27 @@ $(RESULTS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final
 
 $(RESULTS_DIR)/$(DESIGN_NAME).%.lib: $(RESULTS_DIR)/$(DESIGN_NAME).lef ;
 
+# FINAL NETLIST
+# The routed netlist without taps and fill, which have no function, for the
+# top's flat timing, the gate-level runs and the hand-off.
+FINAL_NETLIST = $(RESULTS_DIR)/final_netlist/$(DESIGN_NAME).v
+
+$(FINAL_NETLIST): $(RESULTS_DIR)/final.odb $(FLOW)/netlist.tcl
+	@mkdir -p $(@D)
+	NETLIST_STAGE=final NETLIST_DIR=$(@D) NETLIST_REMOVE="$(TAP_CELL_NAME) $(FILL_CELLS)" \
+	  $(call run_pnr,$(FLOW)/netlist.tcl,$(LOG_DIR)/final_netlist.log)
+
 # PICTURE
 $(REPORTS_DIR)/routed.png: $(RESULTS_DIR)/final.def $(FLOW)/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit $(FLOW)/picture.tcl > $(LOG_DIR)/routed_picture.log 2>&1
 
-.PHONY: cts route finish gds routed_views routed_picture backend
+.PHONY: cts route finish gds routed_views routed_picture final_netlist backend
 cts: $(RESULTS_DIR)/9_cts.odb
 route: $(RESULTS_DIR)/10_route.odb
 finish: $(RESULTS_DIR)/final.odb
 gds: $(RESULTS_DIR)/final.gds
 routed_views: $(ROUTED_VIEWS)
 routed_picture: $(REPORTS_DIR)/routed.png
-backend: gds routed_views routed_picture
+final_netlist: $(FINAL_NETLIST)
+backend: gds routed_views routed_picture final_netlist

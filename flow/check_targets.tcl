@@ -142,6 +142,25 @@ if {$goal eq ""} {
       [expr {100 * $utilization}] [expr {100 * $goal}] [expr {100 * $margin}]]
 }
 
+# SLVT SHARE
+# At most 28% of the standard cells may be SLVT, for leakage. Fill and taps
+# count as cells, as in the cell counts.
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    continue
+  }
+  incr cells
+  if {[string match *_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set share [expr {$cells ? double($slvt) / $cells : 0.0}]
+result slvt_share [expr {$cells > 0 && $share <= 0.28}] \
+  [format "%d of %d cells SLVT (%.1f%%, at most 28%%)" $slvt $cells [expr {100 * $share}]]
+
 # MACRO KEEP-OUTS
 # Each macro carries the flow's halo, and no standard cell or tap stands in it.
 lassign $::env(MACRO_PLACE_HALO) halo_x halo_y

@@ -29,7 +29,9 @@ detailed_placement
 set block [ord::get_db_block]
 set memory_clocks {}
 foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
+  set master [[$inst getMaster] getName]
+  if {![[$inst getMaster] isBlock] || $::env(CTS_MEMORY_MASTERS) eq ""
+      || ![string match $::env(CTS_MEMORY_MASTERS) $master]} {
     continue
   }
   foreach iterm [$inst getITerms] {
@@ -40,11 +42,43 @@ foreach inst [$block getInsts] {
   }
 }
 
+# CLOCK GATE DRIVE
+# The tree builder takes a clock gate as a sink and builds nothing below it,
+# so a gate drives its registers alone. An ICGx1 on 25 packer registers gave
+# them a clock slew of 144 ps at sign-off, against a limit of 60. Each gate
+# is sized by the registers that it drives, about six for each step of drive.
+set gate_sizes {{6 ICGx1_ASAP7_75t_R} {12 ICGx2_ASAP7_75t_R} {18 ICGx3_ASAP7_75t_R} {24 ICGx4_ASAP7_75t_R}}
+set resized 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      set loads [expr {[llength [[$iterm getNet] getITerms]] - 1}]
+    }
+  }
+  set master ICGx5_ASAP7_75t_R
+  foreach size $gate_sizes {
+    if {$loads <= [lindex $size 0]} {
+      set master [lindex $size 1]
+      break
+    }
+  }
+  if {$master ne [[$inst getMaster] getName]} {
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    incr resized
+  }
+}
+puts "Clock gates resized by their loads: $resized"
+detailed_placement
+
 # CLOCK TREES
 # The bound on skew keeps the port registers within sign-off's port skew of
 # the mean arrival. Without it the builder spends skew on timing. The trees
 # are built of buffers alone, so that no leaf below is inverted.
-clock_tree_synthesis -max_skew 30 -max_slew 60 -no_inverters
+clock_tree_synthesis -max_skew 30 -max_slew 60 -no_inverters {*}$::env(CTS_EXTRA_ARGS)
 
 # Returns the nets of the clock tree under a root net that drive more than
 # buffers of the tree.
@@ -117,6 +151,46 @@ foreach entry $memory_clocks {
     -buffer_name memory_clock_$count -net_name memory_clock_$count
   incr count
   puts "Memory clock $pin_name buffered from [$parent getName], beside [$leaf getName]"
+}
+detailed_placement
+
+# CLOCKS THAT FOLLOW ANOTHER
+# clk_cfg is divided from clk_core ahead of the top and timed with it, but
+# its own tree is a few hundred registers deep against clk_core's slices.
+# Buffers at its port delay it to the mean arrival of clk_core's registers,
+# which saves the hold buffers and the setup time that the gap would cost.
+proc mean_arrival {clock} {
+  set sum 0.0
+  set count 0
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival ne ""} {
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : 0.0}]
+}
+
+foreach pair $::env(CTS_FOLLOW_CLOCKS) {
+  lassign [split $pair :] follower leader
+  estimate_parasitics -placement
+  set target [mean_arrival $leader]
+  set port [$block findBTerm $follower]
+  lassign [middle [$port getBBox]] port_x port_y
+  for {set step 0} {$step < 40} {incr step} {
+    set gap [expr {$target - [mean_arrival $follower]}]
+    if {$gap < 15.0} {
+      break
+    }
+    set root [[$block findBTerm $follower] getNet]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$root getName]] \
+      -location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns $port_y]] \
+      -buffer_name ${follower}_follow_$step -net_name ${follower}_follow_$step
+    estimate_parasitics -placement
+  }
+  puts [format "%s follows %s: %d buffers, %.1f ps apart" $follower $leader $step \
+    [expr {$target - [mean_arrival $follower]}]]
 }
 detailed_placement
 

@@ -3,6 +3,10 @@ export DESIGN_NAME = fbc_slice
 LEVEL_PREFIX = slice
 export SDC_FILE = constraints/fbc_slice.flow.sdc
 export SYNTH_BLACKBOXES =
+MACRO_LIBS_slow = $(MEMORY_LIBS)
+MACRO_LIBS_typical = $(MEMORY_LIBS)
+MACRO_LIBS_fast = $(MEMORY_LIBS)
+MACRO_GDS =
 export LIB_FILES = $(SLOW_LIB_FILES) $(MEMORY_LIBS)
 export ADDITIONAL_LEFS = $(MEMORY_LEFS)
 
@@ -34,6 +38,13 @@ export PIN_GROUPS = rd_beat_* / rd_req_* / hdr_in_* / hdr_out_* / wr_req_* wr_be
 # GRID
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+
+# CLOCK TREE
+# The memories' clock pins leave the tree while it is built and are hung on
+# it after.
+export CTS_MEMORY_MASTERS = fake*
+export CTS_EXTRA_ARGS =
+export CTS_FOLLOW_CLOCKS =
 
 # SCAN
 export SCAN_CHAINS = clk_core:0-33 clk_noc:34-47

@@ -1,13 +1,18 @@
 # SYNTHESIS
-# The slices are black boxes, timed by the placed slice's slow view.
+# The slices are black boxes, timed by the routed slice's views, one a
+# corner, and laid from its abstract and GDS.
 export DESIGN_NAME = fbc_top
 LEVEL_PREFIX = top
 export SDC_FILE = constraints/fbc_top.flow.sdc
 export SYNTH_BLACKBOXES = fbc_slice
 LOWER_LEVEL = fbc_slice
-SLICE_VIEWS = $(BUILD)/fbc_slice/views
-export LIB_FILES = $(SLOW_LIB_FILES) $(SLICE_VIEWS)/fbc_slice_slow.lib
-export ADDITIONAL_LEFS = $(SLICE_VIEWS)/fbc_slice.lef
+SLICE_DIR = $(BUILD)/fbc_slice
+MACRO_LIBS_slow = $(SLICE_DIR)/fbc_slice.SS.lib
+MACRO_LIBS_typical = $(SLICE_DIR)/fbc_slice.TT.lib
+MACRO_LIBS_fast = $(SLICE_DIR)/fbc_slice.FF.lib
+MACRO_GDS = $(SLICE_DIR)/final.gds
+export LIB_FILES = $(SLOW_LIB_FILES) $(MACRO_LIBS_slow)
+export ADDITIONAL_LEFS = $(SLICE_DIR)/fbc_slice.lef
 export SET_RC_TCL = flow/top_rc.tcl
 
 # FLOORPLAN
@@ -39,6 +44,13 @@ PIN_VARS = PIN_VERTICAL_LAYERS SLICE_CHANNEL SPINE_HEIGHT
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export BUMP_PITCH = 50
+
+# CLOCK TREE
+# The top has no memories. Each slice's clock pins stay on the tree, which
+# reads their insertion delay from the slice's views.
+export CTS_MEMORY_MASTERS =
+export CTS_EXTRA_ARGS =
+export CTS_FOLLOW_CLOCKS = clk_cfg:clk_core
 GRID_VARS = BUMP_PITCH
 
 # SCAN

@@ -38,13 +38,18 @@ def main(def_path, gds_path):
 
     # CELL LAYOUTS
     # The DEF reader draws each cell from its LEF. Those drawings are cleared,
-    # and the cells of the same name in the kit's GDS files fill them.
+    # and the cells of the same name in the GDS files fill them. A hardened
+    # block's GDS holds the kit's cells again, so each cell is filled once,
+    # by the first file that has it, and later copies are skipped.
     masters = macro_names(cell_lefs)
     for cell in layout.each_cell():
         if cell.name in masters:
             cell.clear()
+            cell.ghost_cell = True
+    merge = db.LoadLayoutOptions()
+    merge.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
     for path in os.environ["GDS_FILES"].split():
-        layout.read(path)
+        layout.read(path, merge)
 
     for index in [cell.cell_index() for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
         layout.prune_cell(index, -1)

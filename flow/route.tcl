@@ -176,9 +176,10 @@ foreach inst [$block getInsts] {
   }
 
   # Places from near to far, each as placed and mirrored, which the site's
-  # symmetry allows.
+  # symmetry allows, up to about 20 um away. In the top's spine 80 sites left
+  # 76 cells under grid vias, and the router could not clear all of them.
   set found 0
-  for {set step 0} {$step <= 80 && !$found} {incr step} {
+  for {set step 0} {$step <= 400 && !$found} {incr step} {
     set new_x [expr {$x + ($step % 2 ? 1 : -1) * (($step + 1) / 2) * $site}]
     if {![free_stretch $y $new_x [expr {$new_x + [$master getWidth]}] $inst]} {
       continue
@@ -217,6 +218,14 @@ check_antennas -report_file $::env(REPORTS_DIR)/10_antenna_global.rpt
 source $::env(ROUTE_RULES_TCL)
 detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -output_drc $::env(REPORTS_DIR)/10_route_drc.rpt -verbose 1
+
+# In the crowded middle of the top's spine the router can end with a few
+# cut-spacing markers and an open. The mending pass clears them in place.
+set left [finish_route]
+puts "Markers after the mending pass: $left"
+if {$left > 0} {
+  error "$left routing markers left"
+}
 
 check_antennas -report_file $::env(REPORTS_DIR)/10_antenna.rpt
 

@@ -119,10 +119,16 @@ foreach entry $::env(SCAN_CHAINS) {
       [lsort -integer -index 2 [lrange $band 0 [expr {$half - 1}]]] \
       [lsort -integer -decreasing -index 2 [lrange $band $half end]]]
 
-    # A synchronizer's first stage must not end a chain.
-    set end [lindex $members end 0]
-    if {[string match $::env(SCAN_AVOID_END) [$end getName]] && [llength $members] > 1} {
-      set members [linsert [lrange $members 0 end-1] end-1 [lindex $members end]]
+    # A synchronizer's first stage must not end a chain. The stages of a
+    # multi-bit synchronizer lie side by side, so the nearest flop that is
+    # no first stage moves to the end.
+    for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {
+      if {![string match $::env(SCAN_AVOID_END) [[lindex $members $last 0] getName]]} {
+        break
+      }
+    }
+    if {$last >= 0 && $last < [llength $members] - 1} {
+      set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
     }
 
     set index [lindex $chains $chain 0]

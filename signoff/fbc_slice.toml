@@ -100,5 +100,5 @@ reason = "words of the encoder's beat and header FIFOs. The top pulls a word wit
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_mbist.addr_q*", "u_mbist.element_q*"]
-reason = "BIST address and data for the staging write port, held from the strobe until the acknowledge has crossed back"
+from = ["u_mbist.addr_q*", "u_mbist.bist_value"]
+reason = "BIST address and data for the staging write port, held from the strobe until the acknowledge has crossed back, and written only under the agent's write enable, which follows the synchronized strobe"

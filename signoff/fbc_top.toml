@@ -28,9 +28,9 @@ sdc = ["constraints/fbc_top.shift.sdc"]
 # SLICES AND MEMORIES
 [[macro]]
 name = "fbc_slice"
-lef = "$build/fbc_slice/views/fbc_slice.lef"
+lef = "$build/fbc_slice/fbc_slice.lef"
 gds = "$build/fbc_slice/final.gds"
-lib = { slow = "$build/fbc_slice/views/fbc_slice_slow.lib", typical = "$build/fbc_slice/views/fbc_slice_typical.lib", fast = "$build/fbc_slice/views/fbc_slice_fast.lib" }
+lib = { slow = "$build/fbc_slice/fbc_slice.SS.lib", typical = "$build/fbc_slice/fbc_slice.TT.lib", fast = "$build/fbc_slice/fbc_slice.FF.lib" }
 model = ["rtl/fbc_slice.sv"]
 
 # The kit's register-file models have the wrong ports, so all three macros use the project's models.

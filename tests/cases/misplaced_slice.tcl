@@ -28,3 +28,16 @@ foreach inst [$block getInsts] {
 
 # ROUTING ABOVE M6
 set ::env(MAX_ROUTING_LAYER) M7
+
+# SLVT OVER ITS SHARE
+# Every third RVT cell takes its SLVT twin, which puts the share above 28%.
+set count 0
+foreach inst [$block getInsts] {
+  set name [[$inst getMaster] getName]
+  if {[string match *_R $name] && [incr count] % 3 == 0} {
+    set twin [[ord::get_db] findMaster [string range $name 0 end-2]_SL]
+    if {$twin ne "NULL"} {
+      $inst swapMaster $twin
+    }
+  }
+}

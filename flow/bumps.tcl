@@ -1,0 +1,58 @@
+read_db $::env(BUMPS_DB)
+set block [ord::get_db_block]
+
+# BUMPS
+# One line a bump pad: net, layer, the pad's box in um, and its middle.
+set file [open $::env(BUMPS_FILE) w]
+puts $file "# Supply bumps of [$block getName], written by flow/bumps.tcl from the final database."
+puts $file "# net layer x_min y_min x_max y_max x_middle y_middle (um)"
+set count 0
+foreach net_name {VDD VSS} {
+  set port [$block findBTerm $net_name]
+  if {$port eq "NULL"} {
+    error "no $net_name port"
+  }
+  foreach pin [$port getBPins] {
+    foreach box [$pin getBoxes] {
+      set coords {}
+      foreach value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        lappend coords [ord::dbu_to_microns $value]
+      }
+      lassign $coords x0 y0 x1 y1
+      puts $file [format "%s %s %.3f %.3f %.3f %.3f %.3f %.3f" $net_name \
+        [[$box getTechLayer] getName] $x0 $y0 $x1 $y1 [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+      incr count
+    }
+  }
+}
+close $file
+if {$count == 0} {
+  error "no bumps"
+}
+puts "Bumps: $count"
+
+# GRID
+# Straps by net and layer: count, width and pitch, as the grid was built.
+set file [open $::env(GRID_FILE) w]
+puts $file "# Supply straps of [$block getName], written by flow/bumps.tcl from the final database."
+puts $file "# net layer direction straps width_um"
+foreach net_name {VDD VSS} {
+  set straps {}
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      set layer [[$wire getTechLayer] getName]
+      set horizontal [expr {[$wire getDX] > [$wire getDY]}]
+      set width [ord::dbu_to_microns [expr {$horizontal ? [$wire getDY] : [$wire getDX]}]]
+      set key [list $layer [expr {$horizontal ? "horizontal" : "vertical"}] $width]
+      dict incr straps $key
+    }
+  }
+  foreach key [lsort [dict keys $straps]] {
+    lassign $key layer direction width
+    puts $file [format "%s %s %s %d %.3f" $net_name $layer $direction [dict get $straps $key] $width]
+  }
+}
+close $file
