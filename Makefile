@@ -357,7 +357,7 @@ $(REPORTS_DIR)/checks.txt: $(RESULTS_DIR)/checks.sum
 TARGETS_STAGE ?= 8_placed
 
 targets: $(RESULTS_DIR)/$(TARGETS_STAGE).odb
-	TARGETS_DB=$(RESULTS_DIR)/$(TARGETS_STAGE).odb \
+	TARGETS_DB=$(RESULTS_DIR)/$(TARGETS_STAGE).odb TARGETS_STAGE=$(TARGETS_STAGE) \
 	  $(call run_pnr,$(FLOW)/check_targets.tcl,$(LOG_DIR)/targets.log)
 
 # The same targets on a copy of the placed slice with a pin off the spine

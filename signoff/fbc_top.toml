@@ -57,15 +57,13 @@ reason = "the flow swaps the top's flops for scan flops after the floorplan and 
 [[allow]]
 what = "constant_output"
 names = [
-  "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
-  "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]",
   "m_axi_arlen[3]", "m_axi_arlen[4]", "m_axi_arlen[5]", "m_axi_arlen[6]", "m_axi_arlen[7]",
   "m_axi_awlen", "m_axi_awid", "m_axi_arid", "m_axi_awsize", "m_axi_arsize",
   "m_axi_awburst", "m_axi_arburst", "m_axi_awlock", "m_axi_arlock", "m_axi_awcache",
   "m_axi_arcache", "m_axi_awprot", "m_axi_arprot", "m_axi_awqos", "m_axi_arqos",
-  "m_axi_wlast", "m_axi_bready", "s_axil_bresp", "s_axil_rresp",
+  "m_axi_wlast", "m_axi_bready",
 ]
-reason = "fixed by the interface: 32-byte aligned beats, one ID a direction, INCR bursts of one write beat or at most eight read beats, zero lock, cache, protection and QoS, bready high, and a register slave that always answers OKAY"
+reason = "fixed by the interface: one ID a direction, INCR bursts of one write beat or at most eight read beats, zero lock, cache, protection and QoS, and bready high. The 32-byte aligned address bits and the register slave's OKAY responses come from registers that the synthesis keeps, so they are no constant outputs in the netlist"
 
 [[allow]]
 what = "unread_input"
@@ -92,13 +90,13 @@ reason = "test_mode bypasses the reset synchronizers, so the tester's resets rea
 [[crossing]]
 scheme = "synchroniser"
 from = ["*.wr_gray*", "*.rd_gray*"]
-gated_by = ["u_link.core_up", "u_link.noc_up"]
+gated_by = ["u_link.core_link_up", "u_link.noc_up"]
 reason = "Gray pointers of the encode and decode frame command FIFOs, whose synchronizers clear while their half of the link is down"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["*enc_done_gray*", "*bus_error_gray*"]
-gated_by = ["u_link.core_up"]
+gated_by = ["u_link.core_link_up"]
 reason = "Gray counts of encode frames completed and bus errors seen on clk_noc, whose synchronizers clear while the clk_core half is down"
 
 [[crossing]]
