@@ -324,7 +324,16 @@ module fbc_dec_fetch (
     data_bytes   <= grant_bytes;
   end
 
-  a_one_read : assert property (@(posedge clk) disable iff (!rst_n) $onehot0({grant, first_grant, second_grant}));
+  // CHECKS
+  // The assertions start at the first reset, since the state before it is
+  // arbitrary. The flag is read by them alone, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
+  a_one_read : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) $onehot0({grant, first_grant, second_grant}));
 
   // FILL
   logic [7:0] byte_keep;

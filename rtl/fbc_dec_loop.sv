@@ -288,10 +288,19 @@ module fbc_dec_loop (
     end
   end
 
+  // CHECKS
+  // The assertions start at the first reset, since the state before it is
+  // arbitrary. The flag is read by them alone, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
   // The held word shares the slots' data input with fills, and goes ahead of
   // every other word of its block.
-  a_load_alone : assert property (@(posedge clk) disable iff (!rst_n) first_load |-> !fill_write);
-  a_held_first : assert property (@(posedge clk) disable iff (!rst_n) first_held |-> waiting == 3'b000);
+  a_load_alone : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) first_load |-> !fill_write);
+  a_held_first : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) first_held |-> waiting == 3'b000);
 
   // BUFFER STATUS
   logic [1:0] used;

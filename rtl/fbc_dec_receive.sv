@@ -235,9 +235,18 @@ module fbc_dec_receive (
     end
   end
 
+  // CHECKS
+  // The assertions start at the first reset, since the state before it is
+  // arbitrary. The flag is read by them alone, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
   // The read master sends a beat only against a credit, so a beat never
   // finds both skid entries taken.
-  a_skid_room : assert property (@(posedge clk) disable iff (!rst_n) beat_valid |-> entry_valid != 2'b11);
+  a_skid_room : assert property (@(posedge clk) disable iff (!rst_n || !checks_on) beat_valid |-> entry_valid != 2'b11);
 
   // CREDITS
   logic [1:0] startup_credits;

@@ -95,7 +95,16 @@ module fbc_decoder (
     .hdr_error       (hdr_error)
   );
 
+  // CHECKS
+  // The assertions start at the first reset, since the state before it is
+  // arbitrary. The flag is read by them alone, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk_noc) begin
+    if (!rst_noc_n) checks_on <= 1'b1;
+  end
+
   // issue_ready allows four unfinished blocks, which is the FIFO's depth.
-  a_info_room : assert property (@(posedge clk_noc) disable iff (!rst_noc_n) issue_valid |-> !info_full);
+  a_info_room : assert property (@(posedge clk_noc) disable iff (!rst_noc_n || !checks_on) issue_valid |-> !info_full);
 
 endmodule

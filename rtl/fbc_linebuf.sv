@@ -169,7 +169,16 @@ module fbc_linebuf (
 
   assign line_wr_data = queue_empty ? lbw_data : queue_entry[queue_rd_q][127:0];
 
-  a_queue_room : assert property (@(posedge clk) disable iff (!rst_n)
+  // CHECKS
+  // The assertions start at the first reset, since the state before it is
+  // arbitrary. The flag is read by them alone, so synthesis drops it.
+  logic checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) checks_on <= 1'b1;
+  end
+
+  a_queue_room : assert property (@(posedge clk) disable iff (!rst_n || !checks_on)
     enqueue |-> queue_count_q != 3'(QUEUE_WORDS) || dequeue);
 
   // LINE HANDOVER
