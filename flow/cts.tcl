@@ -146,8 +146,14 @@ foreach entry $memory_clocks {
   }
   $iterm connect $parent
   set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+
+  # The buffer stands 6 um from the macro's edge toward the middle of the
+  # core. At the pin itself it sat at the end of a rail stub in the macro's
+  # halo, far from the grid's vias, and dropped 1.26% of VDD there.
+  set core_middle [lindex [middle [$block getCoreArea]] 0]
+  set buffer_x [expr {$pin_x + ($core_middle > $pin_x ? 1 : -1) * [ord::microns_to_dbu 6.0]}]
   insert_buffer -buffer_cell [[$leaf_buffer getMaster] getName] -load_pins [get_pins $pin_name] \
-    -location [list [ord::dbu_to_microns $pin_x] [ord::dbu_to_microns $pin_y]] \
+    -location [list [ord::dbu_to_microns $buffer_x] [ord::dbu_to_microns $pin_y]] \
     -buffer_name memory_clock_$count -net_name memory_clock_$count
   incr count
   puts "Memory clock $pin_name buffered from [$parent getName], beside [$leaf getName]"
