@@ -30,11 +30,13 @@ ci-flow:
 	$(MAKE) LEVEL=fbc_slice ci-flow
 
 # CI
-# On every landing: sign-off's checks of the RTL, and of the testbench and
-# its mutants at the top, the slice through global placement with its constraint checks and its
-# equivalence proof, the floorplan and scan targets on the placed slice and
-# their refusal of a misplaced one, and the early sign-off of the placed slice
-# and of the top's netlist. Steps that share no files run side by side.
+# On every landing: sign-off's checks of the RTL, and of the testbench, its
+# coverage (from the RTL freeze on) and its mutants at the top, the slice
+# through global placement with its constraint checks and its equivalence
+# proof, the floorplan and scan targets on the placed slice and their refusal
+# of a misplaced one, and the early sign-off of the placed slice and of the
+# top's netlist, which is synthesized on the routed slice's views. Steps that
+# share no files run side by side.
 CI_JOBS ?= 4
 CI_OUT = $(BUILD)/ci
 SIGNOFF_RUN = signoff run -D build=$(BUILD)
@@ -48,7 +50,7 @@ ci-design-slice:
 	$(SIGNOFF_RUN) signoff/fbc_slice.toml --only lock,design --out $(CI_OUT)/fbc_slice.design
 
 ci-design-top:
-	$(SIGNOFF_RUN) signoff/fbc_top.toml --only lock,design,bench,mutants --out $(CI_OUT)/fbc_top.design
+	$(SIGNOFF_RUN) signoff/fbc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fbc_top.design
 
 # Every step of the slice runs in this one make, so that no two makes update
 # its stages at the same time.

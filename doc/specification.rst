@@ -423,6 +423,32 @@ Throughput
 * Up to three blocks a slice are in flight on the read side, which hides about
   200 ns of NoC latency at full rate.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit 5cf0035. Later RTL changes need a reason
+from a report, a review finding or a failing test, and CI runs the line and
+branch coverage of the bench from this commit on.
+
+The outline follows from the frozen RTL's slice:
+
+======================================================  ===========
+Item                                                    um2
+======================================================  ===========
+Cells at synthesis (38,231 cells, 15,791 flops)         6,928
+Scan flops, 0.073 um2 more a flop                       1,153
+Placement repair, about 4%                              323
+Macros (4) and taps                                     3,389
+Total at placement                                      11,793
+Core at 53% utilization                                 22,251
+Core drawn (154.224 x 144.99 um)                        22,361
+======================================================  ===========
+
+The slice therefore stays 156.384 x 147.15 um with its 1.08 um pin margin,
+and the die 677.97 x 372.6 um. The placed slice of the frozen RTL fills 52.7%
+of its core (check_targets at placement), and the routed slice 57.2%, after
+the clock trees, hold buffers and repairs.
+
 Floorplan
 ---------
 
