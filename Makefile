@@ -24,7 +24,7 @@ slice:
 	$(MAKE) LEVEL=fbc_slice reports picture backend
 
 top: slice
-	$(MAKE) LEVEL=fbc_top reports picture
+	$(MAKE) LEVEL=fbc_top reports picture backend
 
 ci-flow:
 	$(MAKE) LEVEL=fbc_slice ci-flow

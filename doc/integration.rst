@@ -76,9 +76,33 @@ Hand-off views
 --------------
 
 The SoC team receives the GDS, the LEF abstract, Liberty files for the slow,
-typical and fast corners, the final netlist, the SPEF, the SDC of each mode,
-and the bump and grid definition. For the slice, ``make LEVEL=fbc_slice
-backend`` builds the GDS, the abstract, the three Liberty files and the SPEF
-under ``build/fbc_slice``; the SDCs are in ``constraints/``. The top's views
-are built once the top is routed, which it is not yet; the run records in
-``runs/`` say what has been built and signed off.
+typical and fast corners, the final netlists, the SPEF, the SDC of each mode,
+and the bump and grid definition. ``make handoff`` builds both levels and
+collects them in ``build/handoff``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Content
+   * - ``fbc_top.gds``
+     - the top with the eight slices' layouts merged
+   * - ``fbc_top.lef``
+     - abstract of the top
+   * - ``fbc_top.SS.lib``, ``fbc_top.TT.lib``, ``fbc_top.FF.lib``
+     - timing views, each written in a session of its own, from constraints
+       without driving cells
+   * - ``fbc_top.v``, ``fbc_slice.v``
+     - final netlists without fill and taps; the top instantiates
+       ``fbc_slice`` eight times
+   * - ``fbc_top.spef``, ``fbc_slice.spef``
+     - extracted wires; the slice's goes under each ``u_sliceN``
+   * - ``fbc_top.*.sdc``, ``fbc_slice.*.sdc``, ``ocv.sdc``, ``test_controls.sdc``
+     - constraints by mode (func, mbist, shift) and level
+   * - ``fbc_top.bumps``
+     - every supply bump: net, layer, pad box and middle in um
+   * - ``fbc_top.grid``
+     - the supply wires by net, layer and direction, with their widths
+
+The run records in ``runs/`` say what has been built and signed off, and
+which checks are still open.

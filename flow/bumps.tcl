@@ -32,10 +32,10 @@ if {$count == 0} {
 puts "Bumps: $count"
 
 # GRID
-# Straps by net and layer: count, width and pitch, as the grid was built.
+# Supply wires by net, layer and direction: their count and width.
 set file [open $::env(GRID_FILE) w]
 puts $file "# Supply straps of [$block getName], written by flow/bumps.tcl from the final database."
-puts $file "# net layer direction straps width_um"
+puts $file "# net layer direction segments width_um"
 foreach net_name {VDD VSS} {
   set straps {}
   foreach swire [[$block findNet $net_name] getSWires] {

@@ -1,13 +1,14 @@
 Runs
 ====
 
-Every run below starts from the RTL in ``rtl/`` and the flow SDCs, with
-``make top ci-flow``, on four threads for runs 1 and 2 and on six from
-run 3. Figures are at the slow corner with
-ideal clocks and placement estimates of the wires. The memories have a
-typical view only, and the top times the slices by a view of the placed
-slice, so every top figure is an estimate. No run has reached the clock tree,
-so hold and DRC are not judged yet.
+Every run below starts from the RTL in ``rtl/`` and the flow SDCs. Runs 1
+to 7 ran ``make top ci-flow`` through detailed placement, on four threads for
+runs 1 and 2 and on six from run 3, with figures at the slow corner on ideal
+clocks and placement estimates of the wires, and the top timed by a view of
+the placed slice. From run 9 the Makefile takes both levels through the clock
+trees, routing and the GDS on eight threads, and the figures are sign-off's
+on extracted wires, or the router's where the row says so. The memories
+have a typical view only, so every path through them is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -142,6 +143,70 @@ so hold and DRC are not judged yet.
      - 57 (deck, V1.S.3)
      - 8,689
      - Slice route and first sign-off
+   * - 9
+     - fbc_slice
+     - routed, GDS, sign-off
+     - +40.2 (every mode and corner)
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 9,331
+     - Both levels routed and signed off
+   * - 10
+     - fbc_top
+     - routed, GDS
+     - -109.7 (clk_vdec), router's timing
+     - -4,702
+     - +13.9
+     - 810
+     - 0
+     - not read
+     - Both levels routed and signed off
+   * - 11
+     - fbc_top
+     - routed, GDS, slack check
+     - -138.5 (clk_vdec, sign-off)
+     - -2,926
+     - met
+     - 810
+     - 0
+     - not read
+     - Both levels routed and signed off
+   * - 12
+     - both
+     - routed, GDS, sign-off
+     - slice +20.4; top -118.7 (router)
+     - top -3,643
+     - slice +10.2
+     - slice 2, top 361
+     - 0
+     - slice 9,371
+     - Both levels routed and signed off
+   * - 13
+     - fbc_slice
+     - routed, GDS, sign-off
+     - +39.8 (every mode and corner)
+     - 0
+     - +7.8
+     - 2
+     - 0
+     - 9,258
+     - Both levels routed and signed off
+   * - 13
+     - fbc_top
+     - routed, GDS, sign-off
+     - -48.5 (clk_vdec, sign-off)
+     - -7,881
+     - met
+     - 1,338
+     - 0
+     - not read
+     - Both levels routed and signed off
+
+From run 9 on, overflow counts gcell edges over 75% of their tracks, the
+share that the routing stage gives global routing; no edge is short of its
+full tracks, and detailed routing ends with no marker.
 
 From run 3 on, clk_cfg meets by more than 500 ps in every run, and clk_vdec
 ends at -65.1 ps in run 3 and between +16 and +99 ps from run 4. The slice's
@@ -186,6 +251,13 @@ cells, the slices being macros there. Run 1 had 48 header-cache entries and
      - 39,398
      - 15,521
      - 2,951
+   * - fbc_slice
+     - 13
+     - 24,000
+     - 38,231
+     - 40,756
+     - 15,791
+     - 2,951
    * - fbc_top
      - 1
      - 16,000
@@ -205,6 +277,13 @@ cells, the slices being macros there. Run 1 had 48 header-cache entries and
      - 16,000
      - 43,552
      - 59,508
+     - 18,478
+     - 3,956
+   * - fbc_top
+     - 13
+     - 16,000
+     - 44,132
+     - 59,339
      - 18,478
      - 3,956
    * - All levels (8 slices and the top)
@@ -228,13 +307,20 @@ cells, the slices being macros there. Run 1 had 48 header-cache entries and
      - 374,692
      - 142,646
      - 27,564
+   * - All levels (8 slices and the top)
+     - 13
+     - 208,000
+     - 349,980
+     - 385,387
+     - 144,806
+     - 27,564
+
+Routed, run 13 has 50,131 cells a slice and 106,925 in the top, 507,973 in
+all, with the clock trees, hold buffers and repairs.
 
 CI
 --
 
-``make ci`` on a fresh clone, with ``THREADS=15`` and an empty ``HOME``,
-passed in 5 min 22 s. The sign-off of the RTL and bench and the slice's flow
-start together, and the two early sign-offs follow the slice's flow side by
-side. The early sign-off of the placed slice, about 4 minutes, is the
-longest step. The bench leaves its one pending row open (``test=damaged``),
-and every other item passes.
+``make ci`` on a fresh clone of commit 90e9741, with ``THREADS=8`` and an
+empty ``HOME``, passed in about 15 minutes, with the slice now routed for the
+top's early sign-off.

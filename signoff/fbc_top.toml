@@ -121,34 +121,36 @@ from = [
 reason = "bit 7 of each channel's length and the zero field 15:12 of each encoded header entry, tied low inside the slice"
 
 # POWER
-# VDD and VSS bumps are M9 pads on a 50 um checkerboard, from (25, 25) um over the whole outline. A bump at
-# column i and row j is VDD where i + j is even. They are the only sources of the grid.
+# VDD and VSS bumps are M9 pads on a 50 um checkerboard over the whole outline, each 16 um long on
+# the nearest M9 strap of its net: a bump at column i and row j, at (26.08 + 50 i, 25 + 50 j) um, is
+# VDD where i + j is even. The sources are the pads' middles, as the grid stage places them and
+# flow/bumps.tcl lists them. They are the only sources of the grid.
 [power]
 sources.VDD = [
-  ["M9", 25.0, 25.0], ["M9", 125.0, 25.0], ["M9", 225.0, 25.0], ["M9", 325.0, 25.0],
-  ["M9", 425.0, 25.0], ["M9", 525.0, 25.0], ["M9", 625.0, 25.0], ["M9", 75.0, 75.0],
-  ["M9", 175.0, 75.0], ["M9", 275.0, 75.0], ["M9", 375.0, 75.0], ["M9", 475.0, 75.0],
-  ["M9", 575.0, 75.0], ["M9", 25.0, 125.0], ["M9", 125.0, 125.0], ["M9", 225.0, 125.0],
-  ["M9", 325.0, 125.0], ["M9", 425.0, 125.0], ["M9", 525.0, 125.0], ["M9", 625.0, 125.0],
-  ["M9", 75.0, 175.0], ["M9", 175.0, 175.0], ["M9", 275.0, 175.0], ["M9", 375.0, 175.0],
-  ["M9", 475.0, 175.0], ["M9", 575.0, 175.0], ["M9", 25.0, 225.0], ["M9", 125.0, 225.0],
-  ["M9", 225.0, 225.0], ["M9", 325.0, 225.0], ["M9", 425.0, 225.0], ["M9", 525.0, 225.0],
-  ["M9", 625.0, 225.0], ["M9", 75.0, 275.0], ["M9", 175.0, 275.0], ["M9", 275.0, 275.0],
-  ["M9", 375.0, 275.0], ["M9", 475.0, 275.0], ["M9", 575.0, 275.0], ["M9", 25.0, 325.0],
-  ["M9", 125.0, 325.0], ["M9", 225.0, 325.0], ["M9", 325.0, 325.0], ["M9", 425.0, 325.0],
-  ["M9", 525.0, 325.0], ["M9", 625.0, 325.0],
+  ["M9", 23.080, 25.0], ["M9", 123.080, 25.0], ["M9", 223.080, 25.0], ["M9", 323.080, 25.0],
+  ["M9", 423.080, 25.0], ["M9", 523.080, 25.0], ["M9", 623.080, 25.0], ["M9", 73.080, 75.0],
+  ["M9", 173.080, 75.0], ["M9", 273.080, 75.0], ["M9", 373.080, 75.0], ["M9", 473.080, 75.0],
+  ["M9", 573.080, 75.0], ["M9", 23.080, 125.0], ["M9", 123.080, 125.0], ["M9", 223.080, 125.0],
+  ["M9", 323.080, 125.0], ["M9", 423.080, 125.0], ["M9", 523.080, 125.0], ["M9", 623.080, 125.0],
+  ["M9", 73.080, 175.0], ["M9", 173.080, 175.0], ["M9", 273.080, 175.0], ["M9", 373.080, 175.0],
+  ["M9", 473.080, 175.0], ["M9", 573.080, 175.0], ["M9", 23.080, 225.0], ["M9", 123.080, 225.0],
+  ["M9", 223.080, 225.0], ["M9", 323.080, 225.0], ["M9", 423.080, 225.0], ["M9", 523.080, 225.0],
+  ["M9", 623.080, 225.0], ["M9", 73.080, 275.0], ["M9", 173.080, 275.0], ["M9", 273.080, 275.0],
+  ["M9", 373.080, 275.0], ["M9", 473.080, 275.0], ["M9", 573.080, 275.0], ["M9", 23.080, 325.0],
+  ["M9", 123.080, 325.0], ["M9", 223.080, 325.0], ["M9", 323.080, 325.0], ["M9", 423.080, 325.0],
+  ["M9", 523.080, 325.0], ["M9", 623.080, 325.0],
 ]
 sources.VSS = [
-  ["M9", 75.0, 25.0], ["M9", 175.0, 25.0], ["M9", 275.0, 25.0], ["M9", 375.0, 25.0],
-  ["M9", 475.0, 25.0], ["M9", 575.0, 25.0], ["M9", 25.0, 75.0], ["M9", 125.0, 75.0],
-  ["M9", 225.0, 75.0], ["M9", 325.0, 75.0], ["M9", 425.0, 75.0], ["M9", 525.0, 75.0],
-  ["M9", 625.0, 75.0], ["M9", 75.0, 125.0], ["M9", 175.0, 125.0], ["M9", 275.0, 125.0],
-  ["M9", 375.0, 125.0], ["M9", 475.0, 125.0], ["M9", 575.0, 125.0], ["M9", 25.0, 175.0],
-  ["M9", 125.0, 175.0], ["M9", 225.0, 175.0], ["M9", 325.0, 175.0], ["M9", 425.0, 175.0],
-  ["M9", 525.0, 175.0], ["M9", 625.0, 175.0], ["M9", 75.0, 225.0], ["M9", 175.0, 225.0],
-  ["M9", 275.0, 225.0], ["M9", 375.0, 225.0], ["M9", 475.0, 225.0], ["M9", 575.0, 225.0],
-  ["M9", 25.0, 275.0], ["M9", 125.0, 275.0], ["M9", 225.0, 275.0], ["M9", 325.0, 275.0],
-  ["M9", 425.0, 275.0], ["M9", 525.0, 275.0], ["M9", 625.0, 275.0], ["M9", 75.0, 325.0],
-  ["M9", 175.0, 325.0], ["M9", 275.0, 325.0], ["M9", 375.0, 325.0], ["M9", 475.0, 325.0],
-  ["M9", 575.0, 325.0],
+  ["M9", 79.080, 25.0], ["M9", 179.080, 25.0], ["M9", 279.080, 25.0], ["M9", 379.080, 25.0],
+  ["M9", 479.080, 25.0], ["M9", 579.080, 25.0], ["M9", 29.080, 75.0], ["M9", 129.080, 75.0],
+  ["M9", 229.080, 75.0], ["M9", 329.080, 75.0], ["M9", 429.080, 75.0], ["M9", 529.080, 75.0],
+  ["M9", 629.080, 75.0], ["M9", 79.080, 125.0], ["M9", 179.080, 125.0], ["M9", 279.080, 125.0],
+  ["M9", 379.080, 125.0], ["M9", 479.080, 125.0], ["M9", 579.080, 125.0], ["M9", 29.080, 175.0],
+  ["M9", 129.080, 175.0], ["M9", 229.080, 175.0], ["M9", 329.080, 175.0], ["M9", 429.080, 175.0],
+  ["M9", 529.080, 175.0], ["M9", 629.080, 175.0], ["M9", 79.080, 225.0], ["M9", 179.080, 225.0],
+  ["M9", 279.080, 225.0], ["M9", 379.080, 225.0], ["M9", 479.080, 225.0], ["M9", 579.080, 225.0],
+  ["M9", 29.080, 275.0], ["M9", 129.080, 275.0], ["M9", 229.080, 275.0], ["M9", 329.080, 275.0],
+  ["M9", 429.080, 275.0], ["M9", 529.080, 275.0], ["M9", 629.080, 275.0], ["M9", 79.080, 325.0],
+  ["M9", 179.080, 325.0], ["M9", 279.080, 325.0], ["M9", 379.080, 325.0], ["M9", 479.080, 325.0],
+  ["M9", 579.080, 325.0],
 ]
