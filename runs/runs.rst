@@ -321,6 +321,7 @@ all, with the clock trees, hold buffers and repairs.
 CI
 --
 
-``make ci`` on a fresh clone of commit 90e9741, with ``THREADS=8`` and an
-empty ``HOME``, passed in about 15 minutes, with the slice now routed for the
-top's early sign-off.
+``make ci`` on a fresh clone of commit a670740, with ``THREADS=8`` and an
+empty ``HOME``, passed in 10 min 19 s, with the slice now routed for the
+top's early sign-off. The mutant check leaves its pending row open, and
+every other item passes.
