@@ -47,3 +47,19 @@ GATESIM_THREADS ?= 3
 # $(call run_gatesim,FILE_LIST,TOP,LOG,PLUSARGS)
 run_gatesim = $(GATESIM) sim -f $(1) -nospecify --top $(2) --seed 1 --threads $(GATESIM_THREADS) \
   --build-threads $(GATESIM_THREADS) $(4) > $(3) 2>&1 || $(call log_tail,$(3))
+
+# FOUR-STATE SIMULATION
+# RTL in the gate-level simulator, every flop and memory word from X. Kit
+# cells are read as libraries, with their timing checks off.
+
+# $(call fourstate_sim,RUN,LIBRARIES,SOURCES,TOP,OPTIONS) writes RUN.f and RUN.log.
+fourstate_sim = { $(foreach file,$(2),echo '-v $(file)';) $(foreach file,$(3),echo '$(file)';) } > $(1).f \
+  && $(GATESIM) sim -f $(1).f --top $(4) --seed 1 --threads $(GATESIM_THREADS) --build-threads $(GATESIM_THREADS) \
+  --timescale 1ns/1ps -nospecify $(5) > $(1).log 2>&1
+
+# $(call run_fourstate,RUN,LIBRARIES,SOURCES,TOP,OPTIONS)
+run_fourstate = $(call fourstate_sim,$(1),$(2),$(3),$(4),$(5)) || $(call log_tail,$(1).log)
+
+# A run that is meant to fail: the caller judges the exit status and the log.
+# $(call try_fourstate,RUN,LIBRARIES,SOURCES,TOP,OPTIONS)
+try_fourstate = $(call fourstate_sim,$(1),$(2),$(3),$(4),$(5))
