@@ -191,7 +191,7 @@ ir-budget-fault: $(IR_FAULT)
 	@echo "the IR budget refuses $(IR_FAULT)"
 
 signoff: signoff-slice signoff-top final-targets flat-timing ir-budget \
-  scan-shift-slice scan-shift-top mbist-slice mbist-top
+  scan-shift-slice scan-shift-top mbist-slice mbist-top fourstate
 
 # HAND-OFF VIEWS
 # What integration takes: the top's GDS, abstract, timing views by corner,
@@ -246,6 +246,42 @@ flat-timing-fault: $(FLAT_FAULT_SDC)
 	    "FLAT FAIL func slow setup -"*" hold "[0-9]*) echo "flat timing refuses $(FLAT_FAULT_SDC) on setup";; \
 	    *) echo "flat timing on $(FLAT_FAULT_SDC) did not fail on setup alone"; false;; \
 	  esac
+
+# FOUR-STATE RESET
+# The top from X in every flop, all four resets held for their minimum of
+# 64 ns, and then no valid, ready, last, user, irq or AXI handshake output X
+# or Z. The fault run releases the resets with no clock edge during them and
+# must fail on exactly the outputs that flops drive, every one but the fixed
+# m_axi_wlast and m_axi_bready.
+FOURSTATE_DIR = $(BUILD)/fourstate
+FOURSTATE_TOP = fbc_fourstate_tb
+FOURSTATE_LIBRARIES = $(wildcard $(foreach group,SEQ AO INVBUF,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_*.v))
+FOURSTATE_SOURCES = $(wildcard tb/models/*.v) $(RTL_FILES) tb/fbc_fourstate_tb.sv
+FOURSTATE_FAULT = tests/cases/unclocked_reset.f
+FOURSTATE_FAULT_ITEMS = m_axi_awvalid m_axi_wvalid m_axi_arvalid m_axi_rready s_axil_awready s_axil_wready \
+  s_axil_bvalid s_axil_arready s_axil_rvalid irq wb_tready so_tvalid so_tlast so_tuser vdec_in_wready \
+  vdec_out_wvalid vdec_out_wlast
+
+.PHONY: fourstate fourstate-fault
+
+fourstate: fourstate-fault
+	@mkdir -p $(FOURSTATE_DIR)
+	@$(call run_fourstate,$(FOURSTATE_DIR)/reset,$(FOURSTATE_LIBRARIES),$(FOURSTATE_SOURCES),$(FOURSTATE_TOP),)
+	@grep '^FOURSTATE PASS' $(FOURSTATE_DIR)/reset.log || $(call log_tail,$(FOURSTATE_DIR)/reset.log)
+
+fourstate-fault: $(FOURSTATE_FAULT)
+	@mkdir -p $(FOURSTATE_DIR)
+	@if $(call try_fourstate,$(FOURSTATE_DIR)/fault,$(FOURSTATE_LIBRARIES),$(FOURSTATE_SOURCES),$(FOURSTATE_TOP),-f $(FOURSTATE_FAULT)); then \
+	  echo "four-state reset passed with $(FOURSTATE_FAULT)"; false; fi
+	@grep -q '^FOURSTATE resets released with no clock edge' $(FOURSTATE_DIR)/fault.log \
+	  || { echo "$(FOURSTATE_FAULT) did not reach the testbench"; tail -n 30 $(FOURSTATE_DIR)/fault.log; false; }
+	@failed=$$(sed -n 's/.*FOURSTATE X \([a-z_]*\) is .*/\1/p' $(FOURSTATE_DIR)/fault.log | sort | tr '\n' ' '); \
+	expected=$$(echo $(FOURSTATE_FAULT_ITEMS) | tr ' ' '\n' | sort | tr '\n' ' '); \
+	count=$$(echo $(FOURSTATE_FAULT_ITEMS) | wc -w); \
+	if [ "$$failed" != "$$expected" ] || ! grep -q "^FOURSTATE FAIL: $$count of" $(FOURSTATE_DIR)/fault.log; then \
+	  echo "four-state reset with $(FOURSTATE_FAULT) failed on '$$failed', not on '$$expected'"; \
+	  tail -n 30 $(FOURSTATE_DIR)/fault.log; false; fi
+	@echo "four-state reset refuses $(FOURSTATE_FAULT): $(words $(FOURSTATE_FAULT_ITEMS)) outputs X"
 
 clean:
 	rm -rf $(BUILD)/fbc_slice $(BUILD)/fbc_top

@@ -48,8 +48,13 @@ Serious findings
        of an older beat of another channel; the emptiest channel gets the
        next staging read; first beats of all channels before second beats.
        Budget 76 cycles (Decode latency in the specification).
-     - decode-latency measurement on the far column's slice, with channels
-       of one beat
+     - run workload, decode latency. Each block is timed in core cycles
+       from its last beat on the R channel to the last of the 16 four-pixel
+       words that its slice writes into the line buffer, which the memory
+       model counts. The run fails above 80 cycles for a block whose slice
+       had finished the block before it when the block's first beat came.
+       A second frame, of one-beat channels behind a 400-cycle NoC latency,
+       makes a quarter of its blocks wait, the far column's included.
    * - R4
      - With a two-word bit buffer the decode loop idles one to four cycles at
        block ends and after runs of short codes (opaque alpha, k = 0):
@@ -66,7 +71,9 @@ Serious findings
        reading at eight pixels a cycle over a NoC of varying latency. The
        specification states the reading and the reason, and the measurement
        reports both the bounded figure and the worst block.
-     - decode-latency measurement, both figures
+     - run workload prints both figures of that measurement,
+       decode_latency_bounded_max for the blocks that the decoder waited for
+       and decode_latency_worst over every block of the two frames
    * - R6
      - A reset of one domain alone cuts AXI bursts: rst_vdec_n clears beats
        that the NoC waits for, rst_noc_n leaves stale read beats in the NoC,

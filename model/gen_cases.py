@@ -27,6 +27,11 @@ CASES = [
     ("one_bit", 32),
     ("escape", 32),
     ("damaged", 40),
+    ("ties", 19),
+    ("beat_edges", 13),
+    ("overrun", 16),
+    ("one_error", 8),
+    ("padded", 16),
 ]
 
 
@@ -115,6 +120,81 @@ def make_escape(rng, count):
     return [pixels_from_channels([escape_channel(rng) for _ in range(4)]) for _ in range(count)]
 
 
+# Neighbouring k that tie. The encoder meets (1, 2) and (5, 6) as the best of
+# two pairs, and (3, 4) as the best of two groups of four. The code length is
+# convex in k, so ties are between neighbours; k = 7 never codes below raw.
+TIE_PAIRS = [(0, 1), (1, 2), (2, 3), (3, 4), (4, 5), (5, 6)]
+
+
+def tie_cost(lengths, low, high, bit):
+    best = min(lengths[low], lengths[high])
+    wrong_bit = 0 if (best >> bit) & 1 else 1
+    inside = sum(max(0, best - lengths[k]) for k in range(low + 1, high))
+    outside = sum(max(0, best - lengths[k] + 1) for k in range(8) if k < low or k > high)
+    return abs(lengths[low] - lengths[high]) + inside + outside + max(0, best - fbc.RAW_BITS + 1) + wrong_bit
+
+
+def tie_channel(rng, low, high, bit):
+    """A Rice channel whose fewest bits are reached by both k = low and k = high, a total with the given bit set."""
+    while True:
+        top = 1 << (high + 1)
+        symbols = [rng.randrange(min(top, 256)) for _ in range(fbc.BLOCK_PIXELS)]
+        for _ in range(4000):
+            values = values_from_residuals([fbc.unmapped(m) for m in symbols])
+            lengths = fbc.code_lengths(values)
+            cost = tie_cost(lengths, low, high, bit)
+            if cost == 0:
+                return values
+            i = rng.randrange(fbc.BLOCK_PIXELS)
+            old = symbols[i]
+            symbols[i] = rng.randrange(min(top, 256))
+            trial = fbc.code_lengths(values_from_residuals([fbc.unmapped(m) for m in symbols]))
+            if tie_cost(trial, low, high, bit) > cost:
+                symbols[i] = old
+
+
+def make_ties(rng, count):
+    """Every channel meets every pair several times, with bit 2, 3, 4 or 5 set in the tied total,
+    so that the compares see ties of differing values."""
+    blocks = []
+    for n in range(count):
+        pairs = [TIE_PAIRS[(n + c) % len(TIE_PAIRS)] for c in range(4)]
+        bit = 2 + n // len(TIE_PAIRS)
+        blocks.append(pixels_from_channels([tie_channel(rng, *pair, bit) for pair in pairs]))
+    return blocks
+
+
+# Code lengths in bits around the end of the first beat (256) and below raw
+# (512). From 257 to 287 bits the second beat holds fewer than 32 bits.
+EDGE_BITS = [248, 255, 256, 257, 260, 263, 264, 271, 280, 287, 288, 289, 300, 504, 511]
+
+
+def edge_channel(rng, target):
+    """A Rice channel whose best code takes exactly target bits."""
+    while True:
+        top = 1 << max(1, (target // 64) - 1)
+        symbols = [rng.randrange(min(top, 256)) for _ in range(fbc.BLOCK_PIXELS)]
+        for _ in range(4000):
+            lengths = fbc.code_lengths(values_from_residuals([fbc.unmapped(m) for m in symbols]))
+            cost = abs(min(lengths) - target)
+            if cost == 0:
+                return values_from_residuals([fbc.unmapped(m) for m in symbols])
+            i = rng.randrange(fbc.BLOCK_PIXELS)
+            old = symbols[i]
+            symbols[i] = rng.randrange(256) if rng.random() < 0.1 else rng.randrange(min(2 * top, 256))
+            trial = fbc.code_lengths(values_from_residuals([fbc.unmapped(m) for m in symbols]))
+            if abs(min(trial) - target) > cost:
+                symbols[i] = old
+
+
+def make_beat_edges(rng, count):
+    blocks = []
+    for n in range(count):
+        targets = [EDGE_BITS[(n + 4 * c) % len(EDGE_BITS)] for c in range(4)]
+        blocks.append(pixels_from_channels([edge_channel(rng, target) for target in targets]))
+    return blocks
+
+
 # DAMAGED SLOTS
 
 def set_field(entry, channel, field):
@@ -165,6 +245,83 @@ def damage(rng, kind, entry, slot):
     else:
         field = (rng.randrange(8) << 8) | rng.randrange(256)
     return set_field(entry, channel, field), bytes(slot)
+
+
+def codeword_spans(field, data):
+    """Start and end bit of each of the 64 codewords that a decoder reads from a Rice channel."""
+    k = (field >> 8) & 0x7
+    clamped = min(max(field & 0xFF, 1), fbc.CHANNEL_BYTES)
+    reader = fbc.BitReader(bytes(data[:clamped]) + bytes(fbc.CHANNEL_BYTES - clamped))
+    spans = []
+    for _ in range(fbc.BLOCK_PIXELS):
+        start = reader.position
+        quotient = 0
+        while quotient < fbc.ESCAPE_ONES and reader.get(1):
+            quotient += 1
+        reader.get(8 if quotient == fbc.ESCAPE_ONES else k)
+        spans.append((start, reader.position))
+    return spans
+
+
+def overrun_channel(rng):
+    """A Rice field and channel bytes whose codewords run past the length, one of them
+    across the end of the channel's last 8-byte word, with garbage after the length."""
+    while True:
+        k = rng.randint(1, 5)
+        length = rng.randint(1, 40)
+        data = bytes(rng.randrange(256) for _ in range(fbc.CHANNEL_BYTES))
+        field = (k << 8) | length
+        spans = codeword_spans(field, data)
+        word_end = 64 * ((length + 7) // 8)
+        if spans[-1][1] > 8 * length and any(start < word_end < end for start, end in spans):
+            return field, data
+
+
+def make_overrun(rng, count):
+    blocks = []
+    for _ in range(count):
+        entry = 0
+        slot = bytearray(fbc.SLOT_BYTES)
+        for c in range(4):
+            field, data = overrun_channel(rng)
+            entry |= field << (16 * c)
+            slot[fbc.CHANNEL_BYTES * c:fbc.CHANNEL_BYTES * (c + 1)] = data
+        decoded, error = fbc.decode_block(entry, bytes(slot))
+        assert error
+        blocks.append((entry, bytes(slot), decoded, error))
+    return blocks
+
+
+def make_one_error(rng, count, sources):
+    """Block 0 has a header length above 64 bytes, and the other blocks are clean."""
+    blocks = []
+    for n in range(count):
+        entry, slot = fbc.encode_block(sources[n % len(sources)])
+        if n == 0:
+            entry, slot = damage(rng, "long_length", entry, slot)
+        decoded, error = fbc.decode_block(entry, slot)
+        assert error == (n == 0)
+        blocks.append((entry, slot, decoded, error))
+    return blocks
+
+
+def make_padded(rng, count, sources):
+    """Short Rice codes whose headers give 64 bytes, with garbage after the code: no HDR_ERROR, and the
+    decoder meets the next block with slots full of words that no symbol reads."""
+    blocks = []
+    for n in range(count):
+        entry, slot = fbc.encode_block(sources[n % len(sources)])
+        slot = bytearray(slot)
+        for c in range(4):
+            field = get_field(entry, c)
+            if not field & 0x800:
+                for i in range(fbc.CHANNEL_BYTES * c + (field & 0xFF), fbc.CHANNEL_BYTES * (c + 1)):
+                    slot[i] = rng.randrange(256)
+                entry = set_field(entry, c, (field & ~0xFF) | fbc.CHANNEL_BYTES)
+        decoded, error = fbc.decode_block(entry, bytes(slot))
+        assert decoded == sources[n % len(sources)] and not error
+        blocks.append((entry, bytes(slot), decoded, error))
+    return blocks
 
 
 def make_damaged(rng, count, sources):
@@ -234,18 +391,30 @@ def main():
     os.makedirs(directory, exist_ok=True)
     rng = random.Random(SEED)
     makers = {"near_raw": make_near_raw, "random": make_random, "flat": make_flat,
-              "opaque": make_opaque, "one_bit": make_one_bit, "escape": make_escape}
+              "opaque": make_opaque, "one_bit": make_one_bit, "escape": make_escape, "ties": make_ties,
+              "beat_edges": make_beat_edges}
     made = {}
     for name, count in CASES:
-        if name == "damaged":
+        if name in ("damaged", "overrun", "one_error", "padded"):
             sources = [made[kind][i] for i in range(8) for kind in ("near_raw", "opaque", "escape", "random")]
-            blocks = make_damaged(rng, count, sources)
+            if name == "damaged":
+                blocks = make_damaged(rng, count, sources)
+            elif name == "overrun":
+                blocks = make_overrun(rng, count)
+            elif name == "padded":
+                blocks = make_padded(rng, count, [made[kind][i] for i in range(4)
+                                                  for kind in ("opaque", "one_bit", "flat", "escape")])
+            else:
+                blocks = make_one_error(rng, count, sources)
             entries = [b[0] for b in blocks]
             slots = [b[1] for b in blocks]
             pixels = [p for b in blocks for p in b[2]]
             errors = [int(b[3]) for b in blocks]
-            clean = errors.index(1) if 1 in errors else count
-            print(summary(name, entries) + f", {clean} clean blocks first, {sum(errors)} set HDR_ERROR")
+            if name == "damaged":
+                clean = errors.index(1) if 1 in errors else count
+                print(summary(name, entries) + f", {clean} clean blocks first, {sum(errors)} set HDR_ERROR")
+            else:
+                print(summary(name, entries) + f", {sum(errors)} set HDR_ERROR")
         else:
             blocks = makers[name](rng, count)
             made[name] = blocks
