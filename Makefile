@@ -293,10 +293,12 @@ include $(FLOW)/$(LEVEL).mk
 export RESULTS_DIR = $(BUILD)/$(LEVEL)
 export REPORTS_DIR = $(RESULTS_DIR)/reports
 export LOG_DIR = $(RESULTS_DIR)/logs
-export VERILOG_FILES = $(RTL_FILES)
+# A level reads only the RTL of its own hierarchy where its settings list it,
+# so that a change above the slice leaves the slice's stages as they are.
+export VERILOG_FILES = $(or $(LEVEL_RTL_FILES),$(RTL_FILES))
 
 # The flow SDC sources the others, so all of them count as its content.
-SDC_INPUTS = $(wildcard constraints/*.sdc)
+SDC_INPUTS = $(wildcard constraints/$(DESIGN_NAME).*.sdc) constraints/ocv.sdc constraints/test_controls.sdc
 
 # CONTENT SUMS
 # A stage depends on the sum of its inputs and settings. The sum file is

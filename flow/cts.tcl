@@ -78,7 +78,13 @@ detailed_placement
 # The bound on skew keeps the port registers within sign-off's port skew of
 # the mean arrival. Without it the builder spends skew on timing. The trees
 # are built of buffers alone, so that no leaf below is inverted.
-clock_tree_synthesis -max_skew 30 -max_slew 60 -no_inverters {*}$::env(CTS_EXTRA_ARGS)
+# A level that needs a clock structure of its own names a script that
+# builds its trunk and branches and then calls the tree builder itself.
+if {$::env(CTS_STRUCTURE_TCL) ne ""} {
+  source $::env(CTS_STRUCTURE_TCL)
+} else {
+  clock_tree_synthesis -max_skew 30 -max_slew 60 -no_inverters {*}$::env(CTS_EXTRA_ARGS)
+}
 
 # Returns the nets of the clock tree under a root net that drive more than
 # buffers of the tree.
@@ -209,12 +215,12 @@ read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
 
 # TIMING REPAIR
-# Flat timing at the top reads hold inside a slice 4 to 6 ps worse than the
-# slice alone, so hold is repaired to a margin above that.
+# Hold is repaired to each level's HOLD_MARGIN, whose reason its settings
+# give.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 detailed_placement
 check_placement -verbose

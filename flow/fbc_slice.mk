@@ -3,6 +3,13 @@ export DESIGN_NAME = fbc_slice
 LEVEL_PREFIX = slice
 export SDC_FILE = constraints/fbc_slice.flow.sdc
 export SYNTH_BLACKBOXES =
+# The slice's own hierarchy; synthesis stops on a module left out.
+LEVEL_RTL_FILES = $(addprefix rtl/,$(addsuffix .sv,\
+  fbc_async_fifo fbc_clock_gate fbc_dec_core fbc_dec_fetch fbc_dec_loop \
+  fbc_dec_output fbc_dec_receive fbc_decoder fbc_enc_cdc_fifo fbc_enc_coder \
+  fbc_enc_input fbc_enc_output fbc_enc_packer fbc_enc_param fbc_enc_reader \
+  fbc_encoder fbc_linebuf fbc_mbist fbc_mbist_agent fbc_ram_blockbuf \
+  fbc_ram_line fbc_ram_staging fbc_slice fbc_slice_ctrl fbc_sync))
 MACRO_LIBS_slow = $(MEMORY_LIBS)
 MACRO_LIBS_typical = $(MEMORY_LIBS)
 MACRO_LIBS_fast = $(MEMORY_LIBS)
@@ -45,6 +52,10 @@ export MAX_ROUTING_LAYER = M6
 export CTS_MEMORY_MASTERS = fake*
 export CTS_EXTRA_ARGS =
 export CTS_FOLLOW_CLOCKS =
+export CTS_STRUCTURE_TCL =
+# Flat timing reads hold inside a slice 4 to 6 ps worse than the slice
+# alone, so the slice repairs hold to 10 ps.
+export HOLD_MARGIN = 10
 
 # SCAN
 export SCAN_CHAINS = clk_core:0-33 clk_noc:34-47

@@ -26,7 +26,7 @@ estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 global_route -start_incremental
 detailed_placement
