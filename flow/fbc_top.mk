@@ -51,6 +51,8 @@ export BUMP_PITCH = 50
 export CTS_MEMORY_MASTERS =
 export CTS_EXTRA_ARGS =
 export CTS_FOLLOW_CLOCKS = clk_cfg:clk_core
+export CTS_STRUCTURE_TCL =
+export HOLD_MARGIN = 10
 GRID_VARS = BUMP_PITCH
 
 # SCAN
@@ -61,7 +63,7 @@ export SCAN_AVOID_END = *stage1*
 
 # PLACEMENT
 export PLACE_DENSITY = 0.55
-export PRE_GLOBAL_PLACE_TCL = $(FLOW)/top_padding.tcl
+export PRE_GLOBAL_PLACE_TCL = $(FLOW)/top_placement.tcl
 
 # REPORTS
 # The picture shows the spine, at about 0.2 um a pixel, because the viewer

@@ -26,8 +26,8 @@ set_io_pin_constraint -pin_names [port_names {wb_* so_*}] -region right:$spine
 # THROUGH BUS
 # Each slice column takes a quarter of the data and strobes, south edge in
 # and north edge out, spread evenly over the column's width, so that the bus
-# crosses the rows on M7 above the slices. The handshake goes with the first
-# column.
+# crosses the rows on M7 above the slices. The handshake and wlast stand in
+# the middle channel, in the middle of their bus.
 set die_top [ord::dbu_to_microns [$die yMax]]
 for {set column 0} {$column < 4} {incr column} {
   set box [[$block findInst u_slice$column] getBBox]
@@ -41,9 +41,6 @@ for {set column 0} {$column < 4} {incr column} {
     for {set bit [expr {16 * $column}]} {$bit < 16 * ($column + 1)} {incr bit} {
       lappend names "vdec_${side}_wstrb\[$bit\]"
     }
-    if {$column == 0} {
-      lappend names {*}[port_names "vdec_${side}_wlast vdec_${side}_wvalid vdec_${side}_wready"]
-    }
     set step [expr {$width / [llength $names]}]
     set x [expr {$left + $step / 2.0}]
     foreach name $names {
@@ -51,6 +48,16 @@ for {set column 0} {$column < 4} {incr column} {
         -pin_size {0.032 0.2} -force_to_die_boundary
       set x [expr {$x + $step}]
     }
+  }
+}
+set middle [expr {([ord::dbu_to_microns [[[$block findInst u_slice1] getBBox] xMax]] + \
+  [ord::dbu_to_microns [[[$block findInst u_slice2] getBBox] xMin]]) / 2.0}]
+foreach {side y} [list in 0 out $die_top] {
+  set x [expr {$middle - 1.08}]
+  foreach name [port_names "vdec_${side}_wlast vdec_${side}_wvalid vdec_${side}_wready"] {
+    place_pin -pin_name $name -layer $::env(PIN_VERTICAL_LAYERS) -location [list $x $y] \
+      -pin_size {0.032 0.2} -force_to_die_boundary
+    set x [expr {$x + 1.08}]
   }
 }
 
