@@ -56,12 +56,12 @@
     "top": "fbc_tb",
     "files": [
       "rtl/fbc_reset_sync.sv",
+      "rtl/fbc_port_buffer.sv",
       "rtl/fbc_link_ctrl.sv",
       "rtl/fbc_regs.sv",
       "rtl/fbc_frame_ctrl.sv",
       "rtl/fbc_distributor.sv",
       "rtl/fbc_collector.sv",
-      "rtl/fbc_skid_stage.sv",
       "rtl/fbc_through_bus.sv",
       "rtl/fbc_rd_tag_fifo.sv",
       "rtl/fbc_read_master.sv",

@@ -4,6 +4,7 @@
     "rtl/fbc_sync.sv",
     "rtl/fbc_reset_sync.sv",
     "rtl/fbc_clock_gate.sv",
+    "rtl/fbc_port_buffer.sv",
     "rtl/fbc_async_fifo.sv",
     "rtl/fbc_ram_blockbuf.sv",
     "rtl/fbc_ram_staging.sv",
@@ -32,7 +33,6 @@
     "rtl/fbc_frame_ctrl.sv",
     "rtl/fbc_distributor.sv",
     "rtl/fbc_collector.sv",
-    "rtl/fbc_skid_stage.sv",
     "rtl/fbc_through_bus.sv",
     "rtl/fbc_rd_tag_fifo.sv",
     "rtl/fbc_read_master.sv",

@@ -23,7 +23,7 @@ module fbc_collector (
 
   // A credit issued at edge t puts its beat in the last merge register at edge t+6, and the beat
   // leaves the port at edge t+8 at the earliest. Eight beats are then owed at full rate, and nine
-  // places (eight entries and the port register) keep one credit a cycle going.
+  // places (eight entries and a place in the port buffer) keep one credit a cycle going.
   localparam int CAPACITY   = 9;
   localparam int ENTRIES    = CAPACITY - 1;
   localparam int ARRIVAL    = 7;                // issue to the last merge register, in cycles
@@ -223,15 +223,15 @@ module fbc_collector (
   logic                  unload;
   logic                  store;
   logic                  out_load;
-  logic                  out_frame_end;
-  logic                  out_clk;
+  logic                  out_ready;
+  logic                  port_frame_end;
   logic [3:0]            owed;
   logic [3:0]            owed_next;
 
   assign arrival     = {merge_data[3], flag_pipe[ARRIVAL-1]};
   assign stored_none = stored == 4'd0;
   assign out_take    = so_tvalid && so_tready;
-  assign out_free    = !so_tvalid || out_take;
+  assign out_free    = out_ready;
   assign bypass      = merge_valid[3] && stored_none && out_free;
   assign unload      = !stored_none && out_free;
   assign store       = merge_valid[3] && !bypass;
@@ -271,24 +271,28 @@ module fbc_collector (
     end
   end
 
-  fbc_clock_gate u_out_gate (
-    .clk       (clk_core),
-    .enable    (out_load),
-    .test_mode (test_mode),
-    .gated_clk (out_clk)
+  // PORT BUFFER
+  // The scanout port's ready moves only the buffer's pointers and the owed
+  // count, never the wide registers' enables.
+  fbc_port_buffer #(.DATA_BITS(256), .CONTROL_BITS(3)) u_port (
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .in_valid    (out_load),
+    .in_ready    (out_ready),
+    .in_data     (stored_none ? arrival[ENTRY_BITS-1:3] : entries[rd_index][ENTRY_BITS-1:3]),
+    .in_control  (stored_none ? arrival[2:0] : entries[rd_index][2:0]),
+    .out_valid   (so_tvalid),
+    .out_ready   (so_tready),
+    .out_data    (so_tdata),
+    .out_control ({so_tuser, so_tlast, port_frame_end})
   );
-
-  always_ff @(posedge out_clk) begin
-    {so_tdata, so_tuser, so_tlast, out_frame_end} <= stored_none ? arrival : entries[rd_index];
-  end
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      so_tvalid  <= 1'b0;
       frame_done <= 1'b0;
     end else begin
-      so_tvalid  <= out_load || (so_tvalid && !out_take);
-      frame_done <= out_take && out_frame_end;
+      frame_done <= out_take && port_frame_end;
     end
   end
 

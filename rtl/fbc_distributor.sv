@@ -28,55 +28,26 @@ module fbc_distributor (
 
   localparam int BEAT_BITS = 258;               // tdata, tlast, tuser
 
-  // INPUT SKID
+  // INPUT BUFFER
+  // wb_tvalid moves only the buffer's pointers, never the wide registers'
+  // enables.
   logic                 head_valid;
   logic [BEAT_BITS-1:0] head;
-  logic                 spare_valid;
-  logic [BEAT_BITS-1:0] spare;
-  logic                 take_in;
   logic                 pop;
-  logic                 head_load;
-  logic                 spare_load;
-  logic                 head_clk;
-  logic                 spare_clk;
 
-  assign take_in    = wb_tvalid && wb_tready;
-  assign head_load  = (!head_valid || pop) && (spare_valid || take_in);
-  assign spare_load = take_in && head_valid && !pop;
-
-  fbc_clock_gate u_head_gate (
-    .clk       (clk_core),
-    .enable    (head_load),
-    .test_mode (test_mode),
-    .gated_clk (head_clk)
+  fbc_port_buffer #(.DATA_BITS(256), .CONTROL_BITS(2)) u_port (
+    .clk         (clk_core),
+    .rst_n       (rst_n),
+    .test_mode   (test_mode),
+    .in_valid    (wb_tvalid),
+    .in_ready    (wb_tready),
+    .in_data     (wb_tdata),
+    .in_control  ({wb_tlast, wb_tuser}),
+    .out_valid   (head_valid),
+    .out_ready   (pop),
+    .out_data    (head[BEAT_BITS-1:2]),
+    .out_control (head[1:0])
   );
-
-  fbc_clock_gate u_spare_gate (
-    .clk       (clk_core),
-    .enable    (spare_load),
-    .test_mode (test_mode),
-    .gated_clk (spare_clk)
-  );
-
-  always_ff @(posedge head_clk) begin
-    head <= spare_valid ? spare : {wb_tdata, wb_tlast, wb_tuser};
-  end
-
-  always_ff @(posedge spare_clk) begin
-    spare <= {wb_tdata, wb_tlast, wb_tuser};
-  end
-
-  always_ff @(posedge clk_core) begin
-    if (!rst_n) begin
-      head_valid  <= 1'b0;
-      spare_valid <= 1'b0;
-      wb_tready   <= 1'b0;
-    end else begin
-      head_valid  <= head_load || (head_valid && !pop);
-      spare_valid <= spare_load || (spare_valid && !pop);
-      wb_tready   <= !(spare_load || (spare_valid && !pop));
-    end
-  end
 
   // CREDITS
   logic [7:0][3:0] credits;

@@ -293,21 +293,25 @@ module fbc_read_master (
     end
   end
 
-  // AR PORT
-  logic       tag_full;
-  logic       ar_load;
-  logic [2:0] ar_len;
+  // AR REGISTER
+  logic        tag_full;
+  logic        ar_load;
+  logic        ar_valid;
+  logic        ar_ready;
+  logic [39:5] ar_addr;
+  logic [2:0]  ar_len;
+  logic [2:0]  port_arlen;
 
-  assign ar_load   = queue_count != '0 && !discard && !tag_full && (!m_axi_arvalid || m_axi_arready);
+  assign ar_load   = queue_count != '0 && !discard && !tag_full && (!ar_valid || ar_ready);
   assign queue_pop = queue_count != '0 && (ar_load || discard);
 
   always_ff @(posedge clk_noc) begin
     if (!rst_noc_n) begin
-      m_axi_arvalid <= 1'b0;
+      ar_valid <= 1'b0;
     end else if (ar_load) begin
-      m_axi_arvalid <= 1'b1;
-    end else if (m_axi_arready) begin
-      m_axi_arvalid <= 1'b0;
+      ar_valid <= 1'b1;
+    end else if (ar_ready) begin
+      ar_valid <= 1'b0;
     end
   end
 
@@ -321,12 +325,33 @@ module fbc_read_master (
   );
 
   always_ff @(posedge ar_clk) begin
-    m_axi_araddr <= {queue_head[39:5], 5'b00000};
-    ar_len       <= {{2{queue_head[3]}}, queue_head[3] || queue_head[4]};
+    ar_addr <= queue_head[39:5];
+    ar_len  <= {{2{queue_head[3]}}, queue_head[3] || queue_head[4]};
   end
 
+  // AR PORT BUFFER
+  // ARREADY moves only the buffer's pointers. The burst length rides in the
+  // buffer's reset control bits.
+  logic [39:5] port_araddr;
+
+  fbc_port_buffer #(.DATA_BITS(35), .CONTROL_BITS(3)) u_ar_port (
+    .clk         (clk_noc),
+    .rst_n       (rst_noc_n),
+    .test_mode   (test_mode),
+    .in_valid    (ar_valid),
+    .in_ready    (ar_ready),
+    .in_data     (ar_addr),
+    .in_control  (ar_len),
+    .out_valid   (m_axi_arvalid),
+    .out_ready   (m_axi_arready),
+    .out_data    (port_araddr),
+    .out_control (port_arlen)
+  );
+
+  assign m_axi_araddr = {port_araddr, 5'b00000};
+
   assign m_axi_arid    = 4'd0;
-  assign m_axi_arlen   = {5'd0, ar_len};
+  assign m_axi_arlen   = {5'd0, port_arlen};
   assign m_axi_arsize  = 3'd5;
   assign m_axi_arburst = 2'b01;
   assign m_axi_arlock  = 1'b0;
@@ -373,9 +398,11 @@ module fbc_read_master (
     logic         entry_clk;
     logic [256:0] entry;
 
+    // An entry loads on every cycle that it is the free write entry, so
+    // that RVALID reaches no clock gate.
     fbc_clock_gate u_gate (
       .clk       (clk_noc),
-      .enable    (r_accept && skid_wr_ptr == 1'(i)),
+      .enable    (skid_wr_ptr == 1'(i) && skid_count != 2'd2),
       .test_mode (test_mode),
       .gated_clk (entry_clk)
     );
@@ -496,6 +523,6 @@ module fbc_read_master (
   end
 
   // QUIET
-  assign quiet = !m_axi_arvalid && tag_empty && skid_count == '0 && queue_free == 4'(QUEUE_DEPTH);
+  assign quiet = !ar_valid && !m_axi_arvalid && tag_empty && skid_count == '0 && queue_free == 4'(QUEUE_DEPTH);
 
 endmodule

@@ -294,29 +294,36 @@ module fbc_write_master (
     end
   end
 
-  // AW AND W PORTS
+  // AW AND W REGISTERS
   // W is loaded with its AW or after it, never ahead, so that a drain can drop
   // every buffered beat whose AW has not gone out.
-  logic [9:0] outstanding;
-  logic       b_valid;
+  logic [9:0]   outstanding;
+  logic         b_valid;
+  logic         aw_valid;
+  logic         aw_ready;
+  logic [39:5]  aw_addr;
+  logic         w_valid;
+  logic         w_ready;
+  logic [255:0] w_data;
+  logic [31:0]  w_strb;
 
-  assign aw_load = aw_backlog != '0 && !discard && !outstanding[9] && (!m_axi_awvalid || m_axi_awready);
-  assign w_load  = (w_backlog != '0 || aw_load) && (!m_axi_wvalid || m_axi_wready);
+  assign aw_load = aw_backlog != '0 && !discard && !outstanding[9] && (!aw_valid || aw_ready);
+  assign w_load  = (w_backlog != '0 || aw_load) && (!w_valid || w_ready);
 
   always_ff @(posedge clk_noc) begin
     if (!rst_noc_n) begin
-      m_axi_awvalid <= 1'b0;
-      m_axi_wvalid  <= 1'b0;
+      aw_valid <= 1'b0;
+      w_valid  <= 1'b0;
     end else begin
       if (aw_load) begin
-        m_axi_awvalid <= 1'b1;
-      end else if (m_axi_awready) begin
-        m_axi_awvalid <= 1'b0;
+        aw_valid <= 1'b1;
+      end else if (aw_ready) begin
+        aw_valid <= 1'b0;
       end
       if (w_load) begin
-        m_axi_wvalid <= 1'b1;
-      end else if (m_axi_wready) begin
-        m_axi_wvalid <= 1'b0;
+        w_valid <= 1'b1;
+      end else if (w_ready) begin
+        w_valid <= 1'b0;
       end
     end
   end
@@ -332,7 +339,7 @@ module fbc_write_master (
   );
 
   always_ff @(posedge aw_clk) begin
-    m_axi_awaddr <= {buffer_addr[aw_ptr], 5'b00000};
+    aw_addr <= buffer_addr[aw_ptr];
   end
 
   fbc_clock_gate u_w_gate (
@@ -343,11 +350,48 @@ module fbc_write_master (
   );
 
   always_ff @(posedge w_clk) begin
-    m_axi_wdata <= buffer_data[w_ptr];
+    w_data <= buffer_data[w_ptr];
     for (int lane = 0; lane < 4; lane++) begin
-      m_axi_wstrb[8 * lane +: 8] <= {8{buffer_mask[w_ptr][lane]}};
+      w_strb[8 * lane +: 8] <= {8{buffer_mask[w_ptr][lane]}};
     end
   end
+
+  // AW AND W PORT BUFFERS
+  // AWREADY and WREADY move only the buffers' pointers. An AW counts as
+  // outstanding once it enters its buffer. The strobes ride in the W
+  // buffer's reset control bits, and the address's top bit in the AW's.
+  logic [39:6] port_awaddr;
+
+  fbc_port_buffer #(.DATA_BITS(34), .CONTROL_BITS(1)) u_aw_port (
+    .clk         (clk_noc),
+    .rst_n       (rst_noc_n),
+    .test_mode   (test_mode),
+    .in_valid    (aw_valid),
+    .in_ready    (aw_ready),
+    .in_data     (aw_addr[39:6]),
+    .in_control  (aw_addr[5]),
+    .out_valid   (m_axi_awvalid),
+    .out_ready   (m_axi_awready),
+    .out_data    (port_awaddr),
+    .out_control (m_axi_awaddr[5])
+  );
+
+  assign m_axi_awaddr[39:6] = port_awaddr;
+  assign m_axi_awaddr[4:0]  = 5'b00000;
+
+  fbc_port_buffer #(.DATA_BITS(256), .CONTROL_BITS(32)) u_w_port (
+    .clk         (clk_noc),
+    .rst_n       (rst_noc_n),
+    .test_mode   (test_mode),
+    .in_valid    (w_valid),
+    .in_ready    (w_ready),
+    .in_data     (w_data),
+    .in_control  (w_strb),
+    .out_valid   (m_axi_wvalid),
+    .out_ready   (m_axi_wready),
+    .out_data    (m_axi_wdata),
+    .out_control (m_axi_wstrb)
+  );
 
   assign m_axi_awid    = 4'd1;
   assign m_axi_awlen   = 8'd0;
@@ -369,7 +413,7 @@ module fbc_write_master (
     end else begin
       b_valid     <= m_axi_bvalid;
       bus_error   <= m_axi_bvalid && (m_axi_bresp == 2'b10 || m_axi_bresp == 2'b11);
-      outstanding <= outstanding + 10'(m_axi_awvalid && m_axi_awready) - 10'(b_valid);
+      outstanding <= outstanding + 10'(aw_valid && aw_ready) - 10'(b_valid);
     end
   end
 
@@ -426,13 +470,14 @@ module fbc_write_master (
         end
       end else if (frame_armed && last_header_stored && residual_zero) begin
         barrier_active <= 1'b1;
-        barrier_count  <= outstanding + 10'(m_axi_awvalid) + 10'(aw_backlog) + 10'(inflight) - 10'(b_valid);
+        barrier_count  <= outstanding + 10'(aw_valid) + 10'(aw_backlog) + 10'(inflight) - 10'(b_valid);
       end
     end
   end
 
   // QUIET
-  assign quiet = inflight == '0 && aw_backlog == '0 && w_backlog == '0 && !m_axi_awvalid && !m_axi_wvalid
+  assign quiet = inflight == '0 && aw_backlog == '0 && w_backlog == '0 && !aw_valid && !w_valid
+              && !m_axi_awvalid && !m_axi_wvalid
               && outstanding == '0;
 
 endmodule
