@@ -23,7 +23,8 @@ module fbc_collector (
 
   // A credit issued at edge t puts its beat in the last merge register at edge t+6, and the beat
   // leaves the port at edge t+8 at the earliest. Eight beats are then owed at full rate, and nine
-  // places (eight entries and a place in the port buffer) keep one credit a cycle going.
+  // owed beats keep one credit a cycle going. The eight entries and the port buffer's two places
+  // leave one place spare.
   localparam int CAPACITY   = 9;
   localparam int ENTRIES    = CAPACITY - 1;
   localparam int ARRIVAL    = 7;                // issue to the last merge register, in cycles

@@ -1,7 +1,8 @@
 // Two-entry buffer at a port, whose valid and ready move only its pointers.
 module fbc_port_buffer #(
   parameter int DATA_BITS    = 512,
-  parameter int CONTROL_BITS = 1
+  parameter int CONTROL_BITS = 1,
+  parameter int SELECT_GROUP = 16               // output bits on each copy of the read pointer
 ) (
   input  logic                    clk,
   input  logic                    rst_n,
@@ -16,15 +17,18 @@ module fbc_port_buffer #(
   output logic [CONTROL_BITS-1:0] out_control
 );
 
-  logic       write_slot;
-  logic       read_slot;
-  logic [1:0] full;
-  logic [1:0] open;                             // the free slot that write_slot names
-  logic       push;
-  logic       pop;
-  logic [1:0] full_next;
-  logic       write_next;
-  logic       read_next;
+  localparam int COPIES = (DATA_BITS + SELECT_GROUP - 1) / SELECT_GROUP;
+
+  logic              write_slot;
+  logic              read_slot;
+  logic [COPIES-1:0] read_copy;
+  logic [1:0]        full;
+  logic [1:0]        open;                      // the free slot that write_slot names
+  logic              push;
+  logic              pop;
+  logic [1:0]        full_next;
+  logic              write_next;
+  logic              read_next;
 
   assign push = in_valid && in_ready;
   assign pop  = out_valid && out_ready;
@@ -43,6 +47,7 @@ module fbc_port_buffer #(
     if (!rst_n) begin
       write_slot <= 1'b0;
       read_slot  <= 1'b0;
+      read_copy  <= '0;
       full       <= 2'b00;
       open       <= 2'b01;
       in_ready   <= 1'b0;
@@ -50,6 +55,7 @@ module fbc_port_buffer #(
     end else begin
       write_slot <= write_next;
       read_slot  <= read_next;
+      read_copy  <= {COPIES{read_next}};
       full       <= full_next;
       open       <= {write_next && !full_next[1], !write_next && !full_next[0]};
       in_ready   <= !full_next[write_next];
@@ -93,7 +99,14 @@ module fbc_port_buffer #(
     assign slot_control[slot] = control;
   end
 
-  assign out_data    = read_slot ? slot_data[1] : slot_data[0];
+  // OUTPUT SELECT
+  // Each group of output bits has its own copy of the read pointer, which
+  // synthesis keeps, so that the select reaches the port in a few gates.
+  for (genvar bit_index = 0; bit_index < DATA_BITS; bit_index++) begin : g_select
+    assign out_data[bit_index] = read_copy[bit_index / SELECT_GROUP] ? slot_data[1][bit_index]
+                                                                       : slot_data[0][bit_index];
+  end
+
   assign out_control = read_slot ? slot_control[1] : slot_control[0];
 
 endmodule

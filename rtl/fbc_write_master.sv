@@ -359,7 +359,7 @@ module fbc_write_master (
   // AW AND W PORT BUFFERS
   // AWREADY and WREADY move only the buffers' pointers. An AW counts as
   // outstanding once it enters its buffer. The strobes ride in the W
-  // buffer's reset control bits, and the address's top bit in the AW's.
+  // buffer's reset control bits, and address bit 5 in the AW buffer's.
   logic [39:6] port_awaddr;
 
   fbc_port_buffer #(.DATA_BITS(34), .CONTROL_BITS(1)) u_aw_port (
