@@ -5,26 +5,39 @@
 # flops and clock gates spread it by about a fifth.
 set_placement_padding -instances [get_cells u_noc_side.u_header_unit.g_burst*] -left 2 -right 2
 
-# THROUGH BUS STAGES
-# Each stage stays in a band of the spine across the die's width, the input
-# stage below the output stage, so that its pointers reach every entry's
-# select and clock gate over the shortest spread. Other cells may share the
-# bands.
+# PORT BUFFER REGIONS
+# A port buffer's output multiplexers feed its pins with half the period
+# left, so each output buffer is held beside its pins: the through bus's
+# output stage in the strip along the north edge, where vdec_out_ leaves, and
+# the AXI master's AW, W and AR buffers at the west end of the spine. The
+# through bus's input stage keeps to the bottom band of the spine, where the
+# NoC side leaves room. Other cells may share the regions.
 set block [ord::get_db_block]
-set spine_bottom [[[$block findInst u_slice0] getBBox] yMax]
-set band [ord::microns_to_dbu 16.0]
 set core [$block getCoreArea]
-set bottom [expr {$spine_bottom + [ord::microns_to_dbu 2.0]}]
-foreach stage {u_stage_in u_stage_out} {
-  set region [odb::dbRegion_create $block through_bus_$stage]
+set halo [ord::microns_to_dbu 2.0]
+set spine_bottom [expr {[[[$block findInst u_slice0] getBBox] yMax] + $halo}]
+set spine_top [expr {[[[$block findInst u_slice4] getBBox] yMin] - $halo}]
+set north_strip [expr {[[[$block findInst u_slice4] getBBox] yMax] + $halo}]
+set west_end [expr {[$core xMin] + [ord::microns_to_dbu 40.0]}]
+set regions [list \
+  through_bus_in [list [$core xMin] $spine_bottom [$core xMax] [expr {$spine_bottom + [ord::microns_to_dbu 16.0]}]] \
+    {u_through_bus.u_stage_in.*} \
+  through_bus_out [list [$core xMin] $north_strip [$core xMax] [$core yMax]] \
+    {u_through_bus.u_stage_out.*} \
+  axi_ports [list [$core xMin] $spine_bottom $west_end $spine_top] \
+    {u_noc_side.u_write_master.u_aw_port.* u_noc_side.u_write_master.u_w_port.* u_noc_side.u_read_master.u_ar_port.*}]
+foreach {name box patterns} $regions {
+  set region [odb::dbRegion_create $block $name]
   $region setRegionType INCLUSIVE
-  odb::dbBox_create $region [$core xMin] $bottom [$core xMax] [expr {$bottom + $band}]
-  set group [odb::dbGroup_create $region through_bus_$stage]
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
   foreach inst [$block getInsts] {
-    if {[string match u_through_bus.$stage.* [$inst getName]]} {
-      $group addInst $inst
+    foreach pattern $patterns {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        break
+      }
     }
   }
-  puts "Region through_bus_$stage: [llength [$group getInsts]] cells"
-  set bottom [expr {$bottom + $band}]
+  puts "Region $name: [llength [$group getInsts]] cells"
 }
