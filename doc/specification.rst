@@ -140,20 +140,22 @@ Top
      - Contents
    * - Distributor
      - clk_core
-     - ``wb_`` input skid, frame and block counting, beats broadcast along
+     - ``wb_`` port buffer, frame and block counting, beats broadcast along
        the spine to the owner slice by credits, slot addresses
    * - Collector
      - clk_core
-     - pulls blocks in frame order from the slices' merge chain, output FIFO
-       of 16 beats, ``so_tuser`` and ``so_tlast``
+     - pulls blocks in frame order from the slices' merge chain, an output
+       FIFO of eight beats and the ``so_`` port buffer, ``so_tuser`` and
+       ``so_tlast``
    * - Read master
      - clk_noc
-     - AR issue by round robin over the slices and the header unit, a tag
-       FIFO in issue order, an R skid and per-slice skid credits
+     - AR issue by round robin over the slices and the header unit, the AR
+       port buffer, a tag FIFO in issue order, an R skid and per-slice skid
+       credits
    * - Write master
      - clk_noc
-     - pulls beats from the slices and the header unit, issues AW and W,
-       counts write responses
+     - pulls beats from the slices and the header unit, issues AW and W
+       through their port buffers, counts write responses
    * - Header unit
      - clk_noc
      - reads the decode header table in aligned 256-byte bursts and deals
@@ -172,7 +174,50 @@ Top
        crossing together
    * - Through bus
      - clk_vdec
-     - two register stages, each a two-entry buffer with registered ready
+     - two register stages, each a port buffer
+
+Port buffers
+~~~~~~~~~~~~
+
+Every port whose valid or ready would reach a wide register's enable meets a
+port buffer of two entries instead. The buffer's data registers load on
+every cycle that their entry is the free write entry, whether or not a word
+comes, and its output is selected by copies of a registered read pointer, one for
+every 16 output bits, which synthesis keeps. A port's valid or ready
+therefore reaches only the buffer's control registers (pointers, full flags,
+open-slot flags, pointer copies, the registered ``in_ready`` and
+``out_valid``, and the load enables of the few control bits) and, at the
+collector, the owed-beat count and ``frame_done``. It never reaches a clock
+gate's enable. The control bits (``wlast``, ``tlast``, ``tuser``, the W
+channel's strobes, the read burst length) load only with a word and are
+reset, so that no control output is unknown after reset. The through bus's
+strobes travel as data. A buffer passes one word a cycle, and a word written
+at one edge is at its output after that edge. Free entries load on every
+idle cycle, which adds some idle power but not to the peak.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Buffer
+     - Added latency
+   * - ``vdec_in_``, ``vdec_out_``
+     - the through bus's two stages
+     - none, two cycles from ``vdec_in_`` to ``vdec_out_`` as before
+   * - ``wb_``
+     - replaces the distributor's input skid
+     - none
+   * - ``so_``
+     - replaces the collector's output register
+     - none
+   * - ``m_axi_aw``, ``m_axi_w``, ``m_axi_ar``
+     - after the master's own register
+     - one NoC cycle before the request leaves
+
+The R channel keeps its skid, whose entries now load whenever they are free,
+so that RVALID reaches no clock gate. An AW counts as outstanding once it
+enters its buffer. The added AR cycle lies before the read beats, so the
+decode latency below is unchanged.
 
 Data flow, encode
 ~~~~~~~~~~~~~~~~~
@@ -429,6 +474,30 @@ RTL freeze
 The RTL is frozen at commit 5cf0035. Later RTL changes need a reason
 from a report, a review finding or a failing test, and CI runs the line and
 branch coverage of the bench from this commit on.
+
+Changes after the freeze:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Reason
+   * - Port buffers at the through bus, ``wb_``, ``so_`` and the AW, W and
+       AR channels, and the R skid's entries loaded when free
+     - sign-off of run 13 missed setup at SS by 48.5 ps on paths from
+       ``vdec_out_wready``, ``m_axi_awready`` and ``m_axi_arready`` to
+       hundreds of register enables across the die. ``m_axi_wready``,
+       ``m_axi_rvalid``, ``so_tready``, ``wb_tvalid`` and
+       ``vdec_in_wvalid`` had the same structure (a port's handshake on the
+       enables of 256 to 577 registers). Run 13 met them, but buffering alone
+       had left the same structure failing at the other three ports in runs
+       10 to 13, so they were changed in the same way.
+   * - Reset of the stream outputs' control bits (``so_tlast``,
+       ``so_tuser``, ``vdec_out_wlast`` and the others that a port buffer
+       carries)
+     - the four-state reset run failed on the RTL: ``so_tlast`` and
+       ``so_tuser`` were unknown until the first scanout beat and
+       ``vdec_out_wlast`` for 3.3 ns after the release
 
 The outline follows from the frozen RTL's slice:
 
