@@ -215,3 +215,45 @@ Second review
      - After rst_core_n, beats are accepted and discarded until one carries
        wb_tuser.
      - reset run for rst_core_n with a source that is not reset
+
+Changes after the RTL freeze
+----------------------------
+
+Each change to a unit's structure after the freeze was read by one reviewer
+against the requirements, the specification and the change alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Change and finding
+     - Severity
+     - Resolution
+     - Check
+   * - R1
+     - Port buffers at the through bus, ``wb_``, ``so_`` and the AW, W and
+       AR channels (specification, Port buffers). No functional fault was
+       found: no word lost, repeated or reordered from any state, full rate,
+       registered valid and ready, two cycles through the through bus, and
+       the outstanding, barrier, owed and quiet counts hold. The finding was
+       the output multiplexers' select, one register on up to 576 loads,
+       which the placed run 14 showed missing by 263 ps.
+     - risk
+     - A copy of the read pointer for every 16 output bits, and placement
+       regions beside the pins (run 15).
+     - placed and routed timing of the output ports; bench runs for the
+       through bus's latency and stalls
+   * - R2
+     - The same change adds about 980 flops at the top, most of them at the
+       west end of the spine.
+     - risk
+     - Kept: the spine's congestion is judged at global route in run 15.
+     - global route overflow
+   * - R3
+     - Wording: which registers a handshake reaches, the through bus's
+       strobes (data, not reset), the collector's places, the AW buffer's
+       control bit, and the reasons for the ports that had not failed.
+     - note
+     - Specification and comments corrected.
+     - none
