@@ -9,36 +9,68 @@ set_placement_padding -instances [get_cells u_noc_side.u_header_unit.g_burst*] -
 # A port buffer's output multiplexers feed its pins with half the period
 # left, so each output buffer is held as near its pins as the clock tree
 # allows: the AXI master's AW, W and AR buffers at the west end of the spine,
-# and the through bus's output stage in the top band of the spine, nearest
-# the north edge where vdec_out_ leaves. In the 2 um strip along the north
-# edge itself its clock leaves reached 25 flops each over 100 um, with a
-# clock slew of 358 ps. The through bus's input stage keeps to the bottom
-# band of the spine. Other cells may share the regions.
+# and the through bus's output stage along the top of the spine, nearest the
+# north edge where vdec_out_ leaves. In the 2 um strip along the north edge
+# itself its clock leaves reached 25 flops each over 100 um, with a clock
+# slew of 358 ps. The through bus's input stage keeps to the bottom of the
+# spine. The placer keeps every other cell out of a region, so each region
+# is sized to its own cells at half density: 16 um bands across the spine
+# left half of it to the rest, and global routing then overflowed by 51,000
+# tracks.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set halo [ord::microns_to_dbu 2.0]
+set row [ord::microns_to_dbu 0.27]
 set spine_bottom [expr {[[[$block findInst u_slice0] getBBox] yMax] + $halo}]
 set spine_top [expr {[[[$block findInst u_slice4] getBBox] yMin] - $halo}]
-set west_end [expr {[$core xMin] + [ord::microns_to_dbu 40.0]}]
-set regions [list \
-  through_bus_in [list [$core xMin] $spine_bottom [$core xMax] [expr {$spine_bottom + [ord::microns_to_dbu 16.0]}]] \
-    {u_through_bus.u_stage_in.*} \
-  through_bus_out [list [$core xMin] [expr {$spine_top - [ord::microns_to_dbu 16.0]}] [$core xMax] $spine_top] \
-    {u_through_bus.u_stage_out.*} \
-  axi_ports [list [$core xMin] $spine_bottom $west_end $spine_top] \
-    {u_noc_side.u_write_master.u_aw_port.* u_noc_side.u_write_master.u_w_port.* u_noc_side.u_read_master.u_ar_port.*}]
-foreach {name box patterns} $regions {
-  set region [odb::dbRegion_create $block $name]
-  $region setRegionType INCLUSIVE
-  odb::dbBox_create $region {*}$box
-  set group [odb::dbGroup_create $region $name]
+
+# Returns the instances whose names match one of the patterns, and their area.
+proc region_members {block patterns} {
+  set members {}
+  set area 0
   foreach inst [$block getInsts] {
     foreach pattern $patterns {
       if {[string match $pattern [$inst getName]]} {
-        $group addInst $inst
+        lappend members $inst
+        set master [$inst getMaster]
+        set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
         break
       }
     }
   }
-  puts "Region $name: [llength [$group getInsts]] cells"
+  return [list $members $area]
+}
+
+foreach {name side patterns} {
+  through_bus_in bottom {u_through_bus.u_stage_in.*}
+  through_bus_out top {u_through_bus.u_stage_out.*}
+  axi_ports west {u_noc_side.u_write_master.u_aw_port.* u_noc_side.u_write_master.u_w_port.*
+    u_noc_side.u_read_master.u_ar_port.*}
+} {
+  lassign [region_members $block $patterns] members area
+  set room [expr {2.0 * $area}]
+  switch $side {
+    bottom {
+      set height [expr {int(ceil($room / [$core dx] / $row)) * $row}]
+      set box [list [$core xMin] $spine_bottom [$core xMax] [expr {$spine_bottom + $height}]]
+    }
+    top {
+      set height [expr {int(ceil($room / [$core dx] / $row)) * $row}]
+      set box [list [$core xMin] [expr {$spine_top - $height}] [$core xMax] $spine_top]
+    }
+    west {
+      set width [expr {int(ceil($room / ($spine_top - $spine_bottom)))}]
+      set box [list [$core xMin] $spine_bottom [expr {[$core xMin] + $width}] $spine_top]
+    }
+  }
+  set region [odb::dbRegion_create $block $name]
+  $region setRegionType INCLUSIVE
+  odb::dbBox_create $region {*}$box
+  set group [odb::dbGroup_create $region $name]
+  foreach inst $members {
+    $group addInst $inst
+  }
+  puts [format "Region %s: %d cells, %.1f um2, box %s" $name [llength $members] \
+    [expr {$area / [ord::microns_to_dbu 1.0] / [ord::microns_to_dbu 1.0]}] \
+    [lmap value $box {ord::dbu_to_microns $value}]]
 }
