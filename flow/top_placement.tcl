@@ -14,15 +14,18 @@ set_placement_padding -instances [get_cells u_noc_side.u_header_unit.g_burst*] -
 # itself its clock leaves reached 25 flops each over 100 um, with a clock
 # slew of 358 ps. The through bus's input stage keeps to the bottom of the
 # spine. The placer keeps every other cell out of a region, so each region
-# is sized to its own cells at half density: 16 um bands across the spine
-# left half of it to the rest, and global routing then overflowed by 51,000
-# tracks.
+# is sized to its own cells at a third of its rows, on whole rows: 16 um
+# bands across the spine left half of it to the rest, and global routing
+# then overflowed by 51,000 tracks, while bands at half density failed
+# detailed placement.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set halo [ord::microns_to_dbu 2.0]
 set row [ord::microns_to_dbu 0.27]
 set spine_bottom [expr {[[[$block findInst u_slice0] getBBox] yMax] + $halo}]
+set spine_bottom [expr {[$core yMin] + int(ceil(double($spine_bottom - [$core yMin]) / $row)) * $row}]
 set spine_top [expr {[[[$block findInst u_slice4] getBBox] yMin] - $halo}]
+set spine_top [expr {[$core yMin] + int(floor(double($spine_top - [$core yMin]) / $row)) * $row}]
 
 # Returns the instances whose names match one of the patterns, and their area.
 proc region_members {block patterns} {
@@ -48,7 +51,7 @@ foreach {name side patterns} {
     u_noc_side.u_read_master.u_ar_port.*}
 } {
   lassign [region_members $block $patterns] members area
-  set room [expr {2.0 * $area}]
+  set room [expr {3.0 * $area}]
   switch $side {
     bottom {
       set height [expr {int(ceil($room / [$core dx] / $row)) * $row}]
