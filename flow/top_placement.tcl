@@ -14,10 +14,11 @@ set_placement_padding -instances [get_cells u_noc_side.u_header_unit.g_burst*] -
 # itself its clock leaves reached 25 flops each over 100 um, with a clock
 # slew of 358 ps. The through bus's input stage keeps to the bottom of the
 # spine. The placer keeps every other cell out of a region, so each region
-# is sized to its own cells at a third of its rows, on whole rows: 16 um
-# bands across the spine left half of it to the rest, and global routing
-# then overflowed by 51,000 tracks, while bands at half density failed
-# detailed placement.
+# is sized to its own cells at a quarter of its rows, on whole rows, with a
+# free site beside each cell: 16 um bands across the spine left half of it to
+# the rest, and global routing then overflowed by 51,000 tracks, bands at
+# half density failed detailed placement, and at a third 13 routing markers
+# stayed at their pins.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
 set halo [ord::microns_to_dbu 2.0]
@@ -51,7 +52,7 @@ foreach {name side patterns} {
     u_noc_side.u_read_master.u_ar_port.*}
 } {
   lassign [region_members $block $patterns] members area
-  set room [expr {3.0 * $area}]
+  set room [expr {4.0 * $area}]
   switch $side {
     bottom {
       set height [expr {int(ceil($room / [$core dx] / $row)) * $row}]
@@ -73,6 +74,7 @@ foreach {name side patterns} {
   foreach inst $members {
     $group addInst $inst
   }
+  set_placement_padding -instances [get_cells $patterns] -left 1 -right 1
   puts [format "Region %s: %d cells, %.1f um2, box %s" $name [llength $members] \
     [expr {$area / [ord::microns_to_dbu 1.0] / [ord::microns_to_dbu 1.0]}] \
     [lmap value $box {ord::dbu_to_microns $value}]]
