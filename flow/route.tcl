@@ -10,6 +10,17 @@ set ::clock_tree_built 1
 load_design 9_cts
 set_propagated_clock [all_clocks]
 
+# PLACEMENT REGIONS
+# Regions hold their cells through placement and the clock tree only. The
+# repairs and the grid-via clearance below move cells across their edges.
+set block [ord::get_db_block]
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
