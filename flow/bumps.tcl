@@ -7,6 +7,7 @@ set file [open $::env(BUMPS_FILE) w]
 puts $file "# Supply bumps of [$block getName], written by flow/bumps.tcl from the final database."
 puts $file "# net layer x_min y_min x_max y_max x_middle y_middle (um)"
 set count 0
+set middles {}
 foreach net_name {VDD VSS} {
   set port [$block findBTerm $net_name]
   if {$port eq "NULL"} {
@@ -21,14 +22,25 @@ foreach net_name {VDD VSS} {
       lassign $coords x0 y0 x1 y1
       puts $file [format "%s %s %.3f %.3f %.3f %.3f %.3f %.3f" $net_name \
         [[$box getTechLayer] getName] $x0 $y0 $x1 $y1 [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
+      lappend middles [list [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]]
       incr count
     }
   }
 }
-close $file
 if {$count == 0} {
   error "no bumps"
 }
+
+# The array's margins, from the outermost pads' middles to each edge of the die.
+set die [$block getDieArea]
+set xs [lsort -real [lmap middle $middles {lindex $middle 0}]]
+set ys [lsort -real [lmap middle $middles {lindex $middle 1}]]
+puts $file [format "# margins west %.3f east %.3f south %.3f north %.3f (um)" \
+  [expr {[lindex $xs 0] - [ord::dbu_to_microns [$die xMin]]}] \
+  [expr {[ord::dbu_to_microns [$die xMax]] - [lindex $xs end]}] \
+  [expr {[lindex $ys 0] - [ord::dbu_to_microns [$die yMin]]}] \
+  [expr {[ord::dbu_to_microns [$die yMax]] - [lindex $ys end]}]]
+close $file
 puts "Bumps: $count"
 
 # GRID

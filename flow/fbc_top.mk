@@ -44,16 +44,24 @@ PIN_VARS = PIN_VERTICAL_LAYERS SLICE_CHANNEL SPINE_HEIGHT
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export BUMP_PITCH = 50
+export EDGE_STRAP_PITCH = 2.7
 
 # CLOCK TREE
 # The top has no memories. Each slice's clock pins stay on the tree, which
-# reads their insertion delay from the slice's views.
+# reads their insertion delay from the slice's views. A trunk along the spine
+# with a tap for each slice column (CTS_STRUCTURE_TCL = $(FLOW)/top_clock.tcl)
+# cleared the slice-interface hold buffers at the clock tree, but left as
+# many hold buffers at global route as the stock tree, because the ports and
+# the top's own scan paths take most of them (run 16).
 export CTS_MEMORY_MASTERS =
 export CTS_EXTRA_ARGS =
 export CTS_FOLLOW_CLOCKS = clk_cfg:clk_core
 export CTS_STRUCTURE_TCL =
+# Flat timing of run 13 read the top's own paths 5 to 7 ps better than the
+# top alone and put no path across a slice's edge among the worst, so the top
+# keeps the slice's 10 ps and needs no more.
 export HOLD_MARGIN = 10
-GRID_VARS = BUMP_PITCH
+GRID_VARS = BUMP_PITCH EDGE_STRAP_PITCH
 
 # SCAN
 # The top's own chains, 384 to 431. Those of the slices pass through.

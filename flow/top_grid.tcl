@@ -15,6 +15,20 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# BUMP ARRAY
+# As many columns and rows as the pitch allows, centred on the outline.
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set die_width [ord::dbu_to_microns [$die dx]]
+set die_height [ord::dbu_to_microns [$die dy]]
+set core [$block getCoreArea]
+set core_left [ord::dbu_to_microns [$core xMin]]
+set pitch $::env(BUMP_PITCH)
+set columns [expr {int($die_width / $pitch)}]
+set rows [expr {int($die_height / $pitch)}]
+set bump_left [expr {($die_width - ($columns - 1) * $pitch) / 2.0}]
+set bump_bottom [expr {($die_height - ($rows - 1) * $pitch) / 2.0}]
+
 # CORE GRID
 # M1 rails and M5 and M6 straps serve the spine's cells, and stop at the
 # slices, whose abstract covers M1 to M6. M7 straps take both the spine and
@@ -25,13 +39,15 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 10.0 -offset 2.0
+# M8 and M9 carry no signals, so their straps are wide and close. The kit
+# gives them the resistance of M7 at sign-off, whatever set_layer_rc says.
+# This M8 pitch and offset put a strap in each edge strip, inside the core.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 2.0
 
-# M9 carries a VDD strap 3 um west and a VSS strap 3 um east of every bump
-# column. The offset places a strap's centre.
-set bump_offset [expr {$::env(BUMP_PITCH) / 2.0}]
-add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 2.0 -pitch $::env(BUMP_PITCH) \
-  -offset [expr {$bump_offset - 3.0}] -starts_with POWER
+# M9 carries a VDD strap 5 um west and a VSS strap 5 um east of every bump
+# column. The offset places a strap's centre, from the core's edge.
+add_pdn_stripe -grid core -layer M9 -width 8.0 -spacing 2.0 -pitch $pitch \
+  -offset [expr {$bump_left - 5.0 - $core_left}] -starts_with POWER
 
 add_pdn_connect -grid core -layers {M1 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -41,24 +57,50 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
+# EDGE ROWS
+# The rows under and over the slices hold the through bus's port buffers,
+# whose rails reach M5 only in this 2 um strip. Their M5 straps are at half
+# the core pitch, in a domain of their own, to halve the run of M1 between
+# vias. The regions serve only the grid and are removed after it.
+set halo [ord::microns_to_dbu $::env(MACRO_ROWS_HALO_Y)]
+set slices_bottom [$die yMax]
+set slices_top 0
+foreach inst [$block getInsts] {
+  if {[$inst isBlock]} {
+    set slices_bottom [expr {min($slices_bottom, [[$inst getBBox] yMin])}]
+    set slices_top [expr {max($slices_top, [[$inst getBBox] yMax])}]
+  }
+}
+set edges [dict create \
+  south [list [$core yMin] [expr {$slices_bottom - $halo}]] \
+  north [list [expr {$slices_top + $halo}] [$core yMax]]]
+dict for {edge span} $edges {
+  set region [odb::dbRegion_create $block ${edge}_rows]
+  odb::dbBox_create $region [$core xMin] [lindex $span 0] [$core xMax] [lindex $span 1]
+  set_voltage_domain -name ${edge}_rows -region ${edge}_rows -power VDD -ground VSS
+  define_pdn_grid -name ${edge}_rows -voltage_domains ${edge}_rows
+  add_pdn_stripe -grid ${edge}_rows -layer M1 -width 0.018 -followpins
+  add_pdn_stripe -grid ${edge}_rows -layer M5 -width 0.12 -spacing 0.072 -pitch $::env(EDGE_STRAP_PITCH) -offset 0.3
+  add_pdn_stripe -grid ${edge}_rows -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+  add_pdn_connect -grid ${edge}_rows -layers {M1 M5}
+  add_pdn_connect -grid ${edge}_rows -layers {M5 M6}
+  add_pdn_connect -grid ${edge}_rows -layers {M6 M7} -cut_pitch {0.34 0.08}
+}
+
 # SLICE GRID
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells fbc_slice
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch {0.34 0.08}
 
 pdngen
 
-# BUMPS
-# VDD and VSS bumps alternate on a 50 um checkerboard over the outline. Each
-# is a 16 um long pad of M9 on the nearest strap of its own net, and a pin of
-# that net.
-set block [ord::get_db_block]
-set die [$block getDieArea]
-set die_height [ord::dbu_to_microns [$die dy]]
-set core [$block getCoreArea]
-set core_left [ord::dbu_to_microns [$core xMin]]
-set core_right [ord::dbu_to_microns [$core xMax]]
-set m9 [[ord::get_db_tech] findLayer M9]
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
 
+# BUMPS
+# VDD and VSS bumps alternate on a checkerboard. Each is a 16 um long pad of
+# M9 on the nearest strap of its own net, and a pin of that net.
+set m9 [[ord::get_db_tech] findLayer M9]
 set straps {}
 foreach net_name {VDD VSS} {
   set net [$block findNet $net_name]
@@ -74,15 +116,15 @@ foreach net_name {VDD VSS} {
   }
 }
 
-set column 0
-for {set x [expr {$core_left + $bump_offset}]} {$x + 5.0 <= $core_right} {set x [expr {$x + $::env(BUMP_PITCH)}]} {
-  set row 0
-  for {set y $bump_offset} {$y < $die_height} {set y [expr {$y + $::env(BUMP_PITCH)}]} {
+for {set column 0} {$column < $columns} {incr column} {
+  set x [ord::microns_to_dbu [expr {$bump_left + $column * $pitch}]]
+  for {set row 0} {$row < $rows} {incr row} {
+    set y [expr {$bump_bottom + $row * $pitch}]
     set net_name [expr {($column + $row) % 2 == 0 ? "VDD" : "VSS"}]
     set best {}
     foreach strap [dict get $straps $net_name] {
       lassign $strap left right
-      set distance [expr {abs(($left + $right) / 2 - [ord::microns_to_dbu $x])}]
+      set distance [expr {abs(($left + $right) / 2 - $x)}]
       if {$best eq "" || $distance < [lindex $best 0]} {
         set best [list $distance $left $right]
       }
@@ -92,9 +134,7 @@ for {set x [expr {$core_left + $bump_offset}]} {$x + 5.0 <= $core_right} {set x 
     odb::dbBox_create $pin $m9 $left [ord::microns_to_dbu [expr {$y - 8.0}]] \
       $right [ord::microns_to_dbu [expr {$y + 8.0}]]
     $pin setPlacementStatus FIRM
-    incr row
   }
-  incr column
 }
 
 save_design 5_grid

@@ -123,36 +123,37 @@ from = [
 reason = "bit 7 of each channel's length and the zero field 15:12 of each encoded header entry, tied low inside the slice"
 
 # POWER
-# VDD and VSS bumps are M9 pads on a 50 um checkerboard over the whole outline, each 16 um long on
-# the nearest M9 strap of its net: a bump at column i and row j, at (26.08 + 50 i, 25 + 50 j) um, is
-# VDD where i + j is even. The sources are the pads' middles, as the grid stage places them and
+# VDD and VSS bumps are M9 pads on a 50 um checkerboard centred on the outline, 13 columns by 7 rows,
+# each 16 um long on the nearest M9 strap of its net: a bump at column i and row j, at
+# (38.985 + 50 i, 36.3 + 50 j) um, is VDD where i + j is even. The sources are the pads' middles,
+# 5 um west of the column for VDD and 5 um east for VSS, as the grid stage places them and
 # flow/bumps.tcl lists them. They are the only sources of the grid.
 [power]
 sources.VDD = [
-  ["M9", 23.080, 25.0], ["M9", 123.080, 25.0], ["M9", 223.080, 25.0], ["M9", 323.080, 25.0],
-  ["M9", 423.080, 25.0], ["M9", 523.080, 25.0], ["M9", 623.080, 25.0], ["M9", 73.080, 75.0],
-  ["M9", 173.080, 75.0], ["M9", 273.080, 75.0], ["M9", 373.080, 75.0], ["M9", 473.080, 75.0],
-  ["M9", 573.080, 75.0], ["M9", 23.080, 125.0], ["M9", 123.080, 125.0], ["M9", 223.080, 125.0],
-  ["M9", 323.080, 125.0], ["M9", 423.080, 125.0], ["M9", 523.080, 125.0], ["M9", 623.080, 125.0],
-  ["M9", 73.080, 175.0], ["M9", 173.080, 175.0], ["M9", 273.080, 175.0], ["M9", 373.080, 175.0],
-  ["M9", 473.080, 175.0], ["M9", 573.080, 175.0], ["M9", 23.080, 225.0], ["M9", 123.080, 225.0],
-  ["M9", 223.080, 225.0], ["M9", 323.080, 225.0], ["M9", 423.080, 225.0], ["M9", 523.080, 225.0],
-  ["M9", 623.080, 225.0], ["M9", 73.080, 275.0], ["M9", 173.080, 275.0], ["M9", 273.080, 275.0],
-  ["M9", 373.080, 275.0], ["M9", 473.080, 275.0], ["M9", 573.080, 275.0], ["M9", 23.080, 325.0],
-  ["M9", 123.080, 325.0], ["M9", 223.080, 325.0], ["M9", 323.080, 325.0], ["M9", 423.080, 325.0],
-  ["M9", 523.080, 325.0], ["M9", 623.080, 325.0],
+  ["M9", 33.985, 36.3], ["M9", 133.985, 36.3], ["M9", 233.985, 36.3], ["M9", 333.985, 36.3],
+  ["M9", 433.985, 36.3], ["M9", 533.985, 36.3], ["M9", 633.985, 36.3], ["M9", 83.985, 86.3],
+  ["M9", 183.985, 86.3], ["M9", 283.985, 86.3], ["M9", 383.985, 86.3], ["M9", 483.985, 86.3],
+  ["M9", 583.985, 86.3], ["M9", 33.985, 136.3], ["M9", 133.985, 136.3], ["M9", 233.985, 136.3],
+  ["M9", 333.985, 136.3], ["M9", 433.985, 136.3], ["M9", 533.985, 136.3], ["M9", 633.985, 136.3],
+  ["M9", 83.985, 186.3], ["M9", 183.985, 186.3], ["M9", 283.985, 186.3], ["M9", 383.985, 186.3],
+  ["M9", 483.985, 186.3], ["M9", 583.985, 186.3], ["M9", 33.985, 236.3], ["M9", 133.985, 236.3],
+  ["M9", 233.985, 236.3], ["M9", 333.985, 236.3], ["M9", 433.985, 236.3], ["M9", 533.985, 236.3],
+  ["M9", 633.985, 236.3], ["M9", 83.985, 286.3], ["M9", 183.985, 286.3], ["M9", 283.985, 286.3],
+  ["M9", 383.985, 286.3], ["M9", 483.985, 286.3], ["M9", 583.985, 286.3], ["M9", 33.985, 336.3],
+  ["M9", 133.985, 336.3], ["M9", 233.985, 336.3], ["M9", 333.985, 336.3], ["M9", 433.985, 336.3],
+  ["M9", 533.985, 336.3], ["M9", 633.985, 336.3],
 ]
 sources.VSS = [
-  ["M9", 79.080, 25.0], ["M9", 179.080, 25.0], ["M9", 279.080, 25.0], ["M9", 379.080, 25.0],
-  ["M9", 479.080, 25.0], ["M9", 579.080, 25.0], ["M9", 29.080, 75.0], ["M9", 129.080, 75.0],
-  ["M9", 229.080, 75.0], ["M9", 329.080, 75.0], ["M9", 429.080, 75.0], ["M9", 529.080, 75.0],
-  ["M9", 629.080, 75.0], ["M9", 79.080, 125.0], ["M9", 179.080, 125.0], ["M9", 279.080, 125.0],
-  ["M9", 379.080, 125.0], ["M9", 479.080, 125.0], ["M9", 579.080, 125.0], ["M9", 29.080, 175.0],
-  ["M9", 129.080, 175.0], ["M9", 229.080, 175.0], ["M9", 329.080, 175.0], ["M9", 429.080, 175.0],
-  ["M9", 529.080, 175.0], ["M9", 629.080, 175.0], ["M9", 79.080, 225.0], ["M9", 179.080, 225.0],
-  ["M9", 279.080, 225.0], ["M9", 379.080, 225.0], ["M9", 479.080, 225.0], ["M9", 579.080, 225.0],
-  ["M9", 29.080, 275.0], ["M9", 129.080, 275.0], ["M9", 229.080, 275.0], ["M9", 329.080, 275.0],
-  ["M9", 429.080, 275.0], ["M9", 529.080, 275.0], ["M9", 629.080, 275.0], ["M9", 79.080, 325.0],
-  ["M9", 179.080, 325.0], ["M9", 279.080, 325.0], ["M9", 379.080, 325.0], ["M9", 479.080, 325.0],
-  ["M9", 579.080, 325.0],
+  ["M9", 93.985, 36.3], ["M9", 193.985, 36.3], ["M9", 293.985, 36.3], ["M9", 393.985, 36.3],
+  ["M9", 493.985, 36.3], ["M9", 593.985, 36.3], ["M9", 43.985, 86.3], ["M9", 143.985, 86.3],
+  ["M9", 243.985, 86.3], ["M9", 343.985, 86.3], ["M9", 443.985, 86.3], ["M9", 543.985, 86.3],
+  ["M9", 643.985, 86.3], ["M9", 93.985, 136.3], ["M9", 193.985, 136.3], ["M9", 293.985, 136.3],
+  ["M9", 393.985, 136.3], ["M9", 493.985, 136.3], ["M9", 593.985, 136.3], ["M9", 43.985, 186.3],
+  ["M9", 143.985, 186.3], ["M9", 243.985, 186.3], ["M9", 343.985, 186.3], ["M9", 443.985, 186.3],
+  ["M9", 543.985, 186.3], ["M9", 643.985, 186.3], ["M9", 93.985, 236.3], ["M9", 193.985, 236.3],
+  ["M9", 293.985, 236.3], ["M9", 393.985, 236.3], ["M9", 493.985, 236.3], ["M9", 593.985, 236.3],
+  ["M9", 43.985, 286.3], ["M9", 143.985, 286.3], ["M9", 243.985, 286.3], ["M9", 343.985, 286.3],
+  ["M9", 443.985, 286.3], ["M9", 543.985, 286.3], ["M9", 643.985, 286.3], ["M9", 93.985, 336.3],
+  ["M9", 193.985, 336.3], ["M9", 293.985, 336.3], ["M9", 393.985, 336.3], ["M9", 493.985, 336.3],
+  ["M9", 593.985, 336.3],
 ]
