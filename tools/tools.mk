@@ -63,3 +63,26 @@ run_fourstate = $(call fourstate_sim,$(1),$(2),$(3),$(4),$(5)) || $(call log_tai
 # A run that is meant to fail: the caller judges the exit status and the log.
 # $(call try_fourstate,RUN,LIBRARIES,SOURCES,TOP,OPTIONS)
 try_fourstate = $(call fourstate_sim,$(1),$(2),$(3),$(4),$(5))
+
+# BENCH RUNS
+# The RTL testbench in the same simulator, for a bad-input build of it: DEFINES
+# are the bench's own switches.
+# $(call try_bench,RUN,LIBRARIES,SOURCES,TOP,DEFINES,PLUSARGS) writes RUN.f and RUN.log. The run is meant
+# to fail: the caller judges the exit status and the log.
+try_bench = { $(foreach file,$(2),echo '-v $(file)';) $(foreach file,$(3),echo '$(file)';) } > $(1).f \
+  && $(GATESIM) sim -f $(1).f --top $(4) --seed 1 --threads $(GATESIM_THREADS) --build-threads $(GATESIM_THREADS) \
+  --timescale 1ns/1ps -nospecify $(addprefix +define+,$(5)) $(6) > $(1).log 2>&1
+
+# ANNOTATED GATE-LEVEL SIMULATION
+# As run_gatesim, with the cell models' paths and timing checks on and the
+# routed delays of one SDF on the testbench's design instance. Checks that
+# fail set their flop to X, and every one is written to RUN/checks.txt.
+# $(call run_gatesim_sdf,RUN,TOP,PLUSARGS,SDF,SCOPE,DELAYS) with DELAYS min or max
+run_gatesim_sdf = $(GATESIM) sim -f $(1)/files.f --top $(2) --seed 1 --threads $(GATESIM_THREADS) \
+  --build-threads $(GATESIM_THREADS) -sdf $(6):$(5)=$(4) -tchk_xgen -tchk_report $(1)/checks.txt $(3) \
+  > $(1)/sim.log 2>&1 || $(call log_tail,$(1)/sim.log)
+
+# The count of failed timing checks, one a row after the report's heading,
+# or "none written" where the run wrote no report.
+# $(call gatesim_violations,RUN)
+gatesim_violations = $$(if [ -f $(1)/checks.txt ]; then tail -n +2 $(1)/checks.txt | grep -c .; else echo none written; fi)
