@@ -191,7 +191,7 @@ ir-budget-fault: $(IR_FAULT)
 	@echo "the IR budget refuses $(IR_FAULT)"
 
 signoff: signoff-slice signoff-top final-targets flat-timing ir-budget \
-  scan-shift-slice scan-shift-top mbist-slice mbist-top fourstate
+  scan-shift-slice scan-shift-top mbist-slice mbist-top fourstate latency-fault
 
 # HAND-OFF VIEWS
 # What integration takes: the top's GDS, abstract, timing views by corner,
@@ -262,7 +262,7 @@ FOURSTATE_FAULT_ITEMS = m_axi_awvalid m_axi_wvalid m_axi_arvalid m_axi_rready s_
   s_axil_bvalid s_axil_arready s_axil_rvalid irq wb_tready so_tvalid so_tlast so_tuser vdec_in_wready \
   vdec_out_wvalid vdec_out_wlast
 
-.PHONY: fourstate fourstate-fault
+.PHONY: fourstate fourstate-fault fourstate-netlist
 
 fourstate: fourstate-fault
 	@mkdir -p $(FOURSTATE_DIR)
@@ -282,6 +282,39 @@ fourstate-fault: $(FOURSTATE_FAULT)
 	  echo "four-state reset with $(FOURSTATE_FAULT) failed on '$$failed', not on '$$expected'"; \
 	  tail -n 30 $(FOURSTATE_DIR)/fault.log; false; fi
 	@echo "four-state reset refuses $(FOURSTATE_FAULT): $(words $(FOURSTATE_FAULT_ITEMS)) outputs X"
+
+# The same run on the final netlists of both levels, with the kit's cell
+# models and the memories' models.
+fourstate-netlist:
+	$(call gate_run,fourstate_netlist,$(TOP_NETLIST) $(SLICE_NETLIST),$(GATE_MEMORIES),tb/fbc_fourstate_tb.sv,$(FOURSTATE_TOP),,)
+	@grep '^FOURSTATE PASS' $(GATESIM_DIR)/fourstate_netlist/sim.log || $(call log_tail,$(GATESIM_DIR)/fourstate_netlist/sim.log)
+
+# DECODE LATENCY ON A BAD INPUT
+# The bench's workload run measures each block's decode latency and fails
+# above the specification's 80 core cycles for a block that its decoder
+# waited for. Here it runs in the simulator above as a short build (only its
+# second frame) that sees every line-buffer write 16 core cycles late, and must
+# fail on exactly that limit.
+LATENCY_DIR = $(BUILD)/latency
+LATENCY_BENCH = tb/fbc_tb_pkg.sv tb/fbc_tb_memory.sv tb/fbc_tb_axil.sv tb/fbc_tb_noc.sv tb/fbc_tb_so_sink.sv \
+  tb/fbc_tb_vdec.sv tb/fbc_tb_wb_source.sv tb/fbc_tb.sv
+LATENCY_SOURCES = $(wildcard tb/models/*.v) $(RTL_FILES) $(LATENCY_BENCH)
+LATENCY_FAULT_DELAY = 16
+LATENCY_FAULT_DEFINES = FBC_TB_SHORT_WORKLOAD FBC_TB_LINE_WRITE_DELAY=$(LATENCY_FAULT_DELAY)
+LATENCY_FAULT_SAYS = decode latency of [0-9.]* core cycles for a block that its decoder waited for, above 80
+
+.PHONY: latency-fault
+
+latency-fault:
+	@mkdir -p $(LATENCY_DIR)
+	@if $(call try_bench,$(LATENCY_DIR)/fault,$(FOURSTATE_LIBRARIES),$(LATENCY_SOURCES),fbc_tb,$(LATENCY_FAULT_DEFINES),+test=workload +period_ns=1.176); then \
+	  echo "the workload run passed with every line-buffer write seen $(LATENCY_FAULT_DELAY) core cycles late"; false; fi
+	@grep -q '^FIGURE decode_latency_bounded_max ' $(LATENCY_DIR)/fault.log \
+	  && [ "$$(grep -c 'BENCH FAIL' $(LATENCY_DIR)/fault.log)" = 1 ] \
+	  && grep -q '^BENCH FAIL at [0-9.]* ns: $(LATENCY_FAULT_SAYS)$$' $(LATENCY_DIR)/fault.log \
+	  || { tail -n 30 $(LATENCY_DIR)/fault.log; echo "the workload run did not fail on the decode-latency limit alone"; false; }
+	@grep '^BENCH FAIL' $(LATENCY_DIR)/fault.log
+	@echo "the decode-latency limit refuses every line-buffer write seen $(LATENCY_FAULT_DELAY) core cycles late"
 
 clean:
 	rm -rf $(BUILD)/fbc_slice $(BUILD)/fbc_top

@@ -32,6 +32,7 @@ CASES = [
     ("overrun", 16),
     ("one_error", 8),
     ("padded", 16),
+    ("long_prefix", 8),
 ]
 
 
@@ -324,6 +325,50 @@ def make_padded(rng, count, sources):
     return blocks
 
 
+def long_prefix_channel(rng):
+    """A Rice field and channel bytes whose 64 codewords pass the length by 1 to 8 bits, where the
+    codewords with a quotient of 4 to 7 hold more than those bits in their quotient's bit 2, so a
+    bit count that drops that bit misses the overrun."""
+    while True:
+        k = rng.randint(1, 3)
+        data = bytes(rng.randrange(256) for _ in range(fbc.CHANNEL_BYTES))
+        for length in range(1, fbc.CHANNEL_BYTES + 1):
+            field = (k << 8) | length
+            spans = codeword_spans(field, data)
+            bits = spans[-1][1]
+            clamped = bytes(data[:length]) + bytes(fbc.CHANNEL_BYTES - length)
+            reader = fbc.BitReader(clamped)
+            long_prefixes = 0
+            for start, end in spans:
+                reader.position = start
+                quotient = 0
+                while quotient < fbc.ESCAPE_ONES and reader.get(1):
+                    quotient += 1
+                long_prefixes += int(4 <= quotient < fbc.ESCAPE_ONES)
+            if 8 * length < bits <= 8 * length + 4 * long_prefixes and bits - 8 * length <= 8:
+                return field, data
+
+
+def make_long_prefix(rng, count, sources):
+    """Clean blocks whose channel 2 is replaced by a long_prefix_channel: each sets HDR_ERROR through
+    channel 2 alone."""
+    blocks = []
+    for n in range(count):
+        entry, slot = fbc.encode_block(sources[n % len(sources)])
+        slot = bytearray(slot)
+        field, data = long_prefix_channel(rng)
+        entry = set_field(entry, 2, field)
+        slot[2 * fbc.CHANNEL_BYTES:3 * fbc.CHANNEL_BYTES] = data
+        assert fbc.decode_defined(entry, bytes(slot))
+        decoded, error = fbc.decode_block(entry, bytes(slot))
+        assert error
+        for c in (0, 1, 3):
+            _, channel_error = fbc.decode_channel(get_field(entry, c), slot[fbc.CHANNEL_BYTES * c:fbc.CHANNEL_BYTES * (c + 1)])
+            assert not channel_error
+        blocks.append((entry, bytes(slot), decoded, error))
+    return blocks
+
+
 def make_damaged(rng, count, sources):
     kinds = ["padding", "zero_length", "long_length", "short_raw", "short_rice",
              "longer_rice", "other_k", "rice_as_raw", "raw_as_rice", "widest_k", "random"]
@@ -395,12 +440,14 @@ def main():
               "beat_edges": make_beat_edges}
     made = {}
     for name, count in CASES:
-        if name in ("damaged", "overrun", "one_error", "padded"):
+        if name in ("damaged", "overrun", "one_error", "padded", "long_prefix"):
             sources = [made[kind][i] for i in range(8) for kind in ("near_raw", "opaque", "escape", "random")]
             if name == "damaged":
                 blocks = make_damaged(rng, count, sources)
             elif name == "overrun":
                 blocks = make_overrun(rng, count)
+            elif name == "long_prefix":
+                blocks = make_long_prefix(rng, count, sources)
             elif name == "padded":
                 blocks = make_padded(rng, count, [made[kind][i] for i in range(4)
                                                   for kind in ("opaque", "one_bit", "flat", "escape")])
