@@ -75,6 +75,26 @@ foreach {name side patterns} {
     $group addInst $inst
   }
   set_placement_padding -instances [get_cells $patterns] -left 1 -right 1
+
+  # The gates that drive the AXI pins join the AXI region, which would
+  # otherwise push them against its edge, where the router left a via on a
+  # rail (run 15f).
+  if {$name eq "axi_ports"} {
+    set drivers 0
+    foreach port [$block getBTerms] {
+      if {![string match m_axi_* [$port getName]] || [$port getIoType] ne "OUTPUT"} {
+        continue
+      }
+      foreach iterm [[$port getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] && [$inst getGroup] eq "NULL"} {
+          $group addInst $inst
+          incr drivers
+        }
+      }
+    }
+    puts "Region $name: $drivers pin drivers added"
+  }
   puts [format "Region %s: %d cells, %.1f um2, box %s" $name [llength $members] \
     [expr {$area / [ord::microns_to_dbu 1.0] / [ord::microns_to_dbu 1.0]}] \
     [lmap value $box {ord::dbu_to_microns $value}]]
