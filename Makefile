@@ -471,3 +471,196 @@ picture: $(REPORTS_DIR)/placed.png
 ci-flow: $(REPORTS_DIR)/checks.txt $(REPORTS_DIR)/equiv.txt
 
 endif
+
+ifeq ($(LEVEL),)
+
+# INTEGRATION CHECKS
+# Checks of what the SoC receives, on the final databases. Each first runs
+# on a bad input and must fail there on exactly the expected items.
+
+# TEST SHARES
+# The scan and clock-gate shares of both final netlists, the plain flops that
+# are allowed, and the class of every ungated register. The bad input is a
+# slice with one plain flop and one flop clocked from its own data input.
+TEST_SHARES_DIR = $(BUILD)/test_shares
+TEST_SHARES_FAULT = tests/cases/plain_flop_slice.py
+TEST_SHARES_FAULT_ITEMS = fbc_slice plain flop,fbc_slice clock
+
+# $(call test_shares,LEVELS,REPORT)
+test_shares = python3 $(FLOW)/test_shares.py --cells $(GATE_CELLS) $(1) --report $(2)
+
+.PHONY: test-shares test-shares-fault
+
+test-shares: test-shares-fault
+	$(call test_shares,--level fbc_slice $(SLICE_NETLIST) --level fbc_top $(TOP_NETLIST),$(TEST_SHARES_DIR)/report.txt)
+
+test-shares-fault: $(TEST_SHARES_FAULT)
+	@mkdir -p $(TEST_SHARES_DIR)
+	python3 $(TEST_SHARES_FAULT) $(SLICE_NETLIST) $(TEST_SHARES_DIR)/fault_slice.v
+	$(call expect_failures,$(call test_shares,--level fbc_slice $(TEST_SHARES_DIR)/fault_slice.v,$(TEST_SHARES_DIR)/fault_report.txt),$(TEST_SHARES_DIR)/fault.log,$(TEST_SHARES_FAULT_ITEMS))
+
+signoff: test-shares view-timing gatesim-sdf fourstate-netlist
+
+# HAND-OFF ADDITIONS
+# The supply straps of each level with their pitches, and a check of the
+# top's abstract: pins on their edges and layers, supplies on M9 pads only,
+# and M1 to M9 blocked over the outline. The bad abstract has one through-bus
+# pin on M5 and no M7 blockage.
+HANDOFF_CHECKS = $(BUILD)/handoff_checks
+ABSTRACT_FAULT = tests/cases/open_abstract.py
+ABSTRACT_FAULT_ITEMS = pins,obstructions
+
+# $(call check_abstract,LEF,REPORT)
+check_abstract = python3 $(FLOW)/check_lef.py $(1) --netlist $(TOP_NETLIST) --report $(2)
+
+.PHONY: handoff-grid handoff-abstract handoff-abstract-fault
+
+handoff: handoff-grid handoff-abstract
+
+handoff-grid: layouts
+	@mkdir -p $(HANDOFF) $(HANDOFF_CHECKS)
+	@$(foreach level,fbc_slice fbc_top,\
+	  GRID_DB=$(BUILD)/$(level)/final.odb GRID_FILE=$(HANDOFF)/$(level).straps \
+	  $(call run_pnr,$(FLOW)/grid_pitch.tcl,$(HANDOFF_CHECKS)/grid_$(level).log) &&) true
+	@cat $(HANDOFF)/fbc_slice.straps $(HANDOFF)/fbc_top.straps
+
+handoff-abstract: layouts handoff-abstract-fault
+	$(call check_abstract,$(BUILD)/fbc_top/fbc_top.lef,$(HANDOFF_CHECKS)/abstract.txt)
+
+handoff-abstract-fault: layouts $(ABSTRACT_FAULT)
+	@mkdir -p $(HANDOFF_CHECKS)
+	python3 $(ABSTRACT_FAULT) $(BUILD)/fbc_top/fbc_top.lef $(HANDOFF_CHECKS)/open_abstract.lef
+	$(call expect_failures,$(call check_abstract,$(HANDOFF_CHECKS)/open_abstract.lef,$(HANDOFF_CHECKS)/abstract_fault.txt),$(HANDOFF_CHECKS)/abstract_fault.log,$(ABSTRACT_FAULT_ITEMS))
+
+# TIMING VIEWS AGAINST FLAT TIMING
+# For a few ports of every interface, each Liberty model of the top in a
+# wrapper and the flat top at the same corner, under the same clocks: the
+# setup and hold figures of the inputs and the clock-to-output times of the
+# outputs. The bad input is the fast model read against the slow flat top.
+VIEWS_DIR = $(BUILD)/views
+VIEW_CORNERS = SS TT FF
+VIEW_TOLERANCE ?= 5
+VIEW_LIBS_SS = $(SLOW_LIB_FILES) $(MEMORY_LIBS)
+VIEW_LIBS_TT = $(TYPICAL_LIB_FILES) $(MEMORY_LIBS)
+VIEW_LIBS_FF = $(FAST_LIB_FILES) $(MEMORY_LIBS)
+compare_views = python3 $(FLOW)/compare_views.py
+
+# $(call port_run,MODEL,CORNER,LIBS)
+port_run = PORT_MODEL=$(1) PORT_CORNER=$(2) PORT_FILE=$(VIEWS_DIR)/$(1)_$(2).txt \
+  PORT_LIST="$$($(compare_views) ports)" LIB_FILES="$(3)" WRAPPER_NETLIST=$(VIEWS_DIR)/wrapper.v \
+  SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
+  TOP_SPEF=$(BUILD)/fbc_top/final.spef SLICE_SPEF=$(BUILD)/fbc_slice/final.spef \
+  $(call run_pnr,$(FLOW)/port_timing.tcl,$(VIEWS_DIR)/$(1)_$(2).log)
+
+.PHONY: view-timing
+
+view-timing:
+	@mkdir -p $(VIEWS_DIR)/fault
+	$(compare_views) wrapper --netlist $(TOP_NETLIST) --out $(VIEWS_DIR)/wrapper.v
+	@$(foreach corner,$(VIEW_CORNERS),\
+	  echo "port timing: $(corner)" && \
+	  $(call port_run,lib,$(corner),$(BUILD)/fbc_top/fbc_top.$(corner).lib) && \
+	  $(call port_run,flat,$(corner),$(VIEW_LIBS_$(corner))) &&) true
+	cp $(VIEWS_DIR)/lib_FF.txt $(VIEWS_DIR)/fault/lib_SS.txt
+	cp $(VIEWS_DIR)/flat_SS.txt $(VIEWS_DIR)/fault/flat_SS.txt
+	@if $(compare_views) compare --dir $(VIEWS_DIR)/fault --corners SS --tolerance $(VIEW_TOLERANCE) \
+	    --report $(VIEWS_DIR)/fault/comparison.txt > $(VIEWS_DIR)/fault/compare.log; then \
+	  echo "the fast model passed against the slow flat top"; false; fi
+	@grep -q '^FAIL views:' $(VIEWS_DIR)/fault/compare.log && ! grep -q '^FAIL run' $(VIEWS_DIR)/fault/compare.log \
+	  || { cat $(VIEWS_DIR)/fault/compare.log; echo "the comparison did not fail on the figures"; false; }
+	@echo "the comparison refuses the fast model against the slow flat top: $$(grep -c '^FAIL views:' $(VIEWS_DIR)/fault/compare.log) figures"
+	$(compare_views) compare --dir $(VIEWS_DIR) --tolerance $(VIEW_TOLERANCE) --report $(VIEWS_DIR)/comparison.txt
+
+# ROUTED DELAYS
+# One SDF a level and corner from the final netlists and extracted wires,
+# the top with its eight slices, written under the views' constraints. The
+# crossings' endpoints then lose their timing checks, which the constraints
+# leave untimed as well, and the top's functional inputs arrive as from an
+# SoC whose tree is balanced against the block's registers.
+SDF_DIR = $(BUILD)/sdf
+SDF_CORNER ?= slow
+
+# $(call sdf_file,LEVEL)
+sdf_file = $(SDF_DIR)/$(1).$(SDF_CORNER).sdf
+
+$(SDF_DIR)/%.$(SDF_CORNER).sdf: $(SLICE_NETLIST) $(TOP_NETLIST) $(FLOW)/write_sdf.tcl $(FLOW)/bench_sdf.py
+	@mkdir -p $(@D)
+	SDF_LEVEL=$* SDF_CORNER=$(SDF_CORNER) SDF_FILE=$(@:.sdf=.all.sdf) SDF_ARRIVALS=$(@:.sdf=.arrivals) \
+	  SDF_SDC=constraints/$*.views.sdc \
+	  LIB_FILES="$(call flat_libs,$(SDF_CORNER))" SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
+	  TOP_SPEF=$(BUILD)/fbc_top/final.spef SLICE_SPEF=$(BUILD)/fbc_slice/final.spef \
+	  $(call run_pnr,$(FLOW)/write_sdf.tcl,$(SDF_DIR)/$*.$(SDF_CORNER).log)
+	python3 $(FLOW)/bench_sdf.py $(@:.sdf=.all.sdf) $@ --arrivals $(@:.sdf=.arrivals)
+	rm $(@:.sdf=.all.sdf)
+
+# ANNOTATED GATE-LEVEL RUNS
+# Scan shift and memory BIST as above, with the routed delays and the cell
+# models' timing checks: the late delays of the slow corner, or with
+# SDF_CORNER=fast the early delays of the fast one. A run passes when its own
+# check passes and no timing check failed. The bad input is the slice's SDF
+# with a 20 ns setup limit on the scan input of flop 100 of chain 17, which
+# must fail on that chain alone and on timing checks.
+SDF_DELAYS = $(if $(filter slow,$(SDF_CORNER)),max,min)
+SDF_FAULT = tests/cases/late_scan_setup.py
+SDF_GATESIM_TARGETS = scan-shift-slice-sdf scan-shift-top-sdf scan-shift-sdf-fault mbist-slice-sdf mbist-top-sdf
+
+.PHONY: gatesim-sdf
+gatesim-sdf: scan-shift-slice-sdf scan-shift-top-sdf mbist-slice-sdf mbist-top-sdf
+
+$(SDF_GATESIM_TARGETS): GATESIM_DIR = $(BUILD)/gatesim_$(SDF_CORNER)
+
+# $(call gate_run_sdf,RUN,NETLISTS,MODELS,BENCH_FILES,BENCH_TOP,DEFINES,PLUSARGS,SDF)
+define gate_run_sdf
+	@mkdir -p $(GATESIM_DIR)/$(1)
+	python3 tb/gatesim.py files --out $(GATESIM_DIR)/$(1) --cells $(GATE_CELLS) $(addprefix --netlist ,$(2)) \
+	  $(addprefix --model ,$(3)) $(addprefix --bench ,$(4)) $(addprefix --define ,$(6))
+	$(call run_gatesim_sdf,$(GATESIM_DIR)/$(1),$(5),$(7),$(8),$(5).dut,$(SDF_DELAYS))
+endef
+
+# $(call scan_shift_sdf,RUN,NETLISTS,CHAINS,DEFINES,SDF)
+define scan_shift_sdf
+	@mkdir -p $(GATESIM_DIR)/$(1)
+	python3 tb/gatesim.py pattern $(3) --out $(GATESIM_DIR)/$(1)/pattern.txt
+	$(call gate_run_sdf,$(1),$(2),$(GATE_MEMORIES),tb/fbc_gate_scan_tb.sv,fbc_gate_scan_tb,$(4),+pattern=$(GATESIM_DIR)/$(1)/pattern.txt,$(5))
+endef
+
+# $(call timing_checks,RUN)
+define timing_checks
+	@violations="$(call gatesim_violations,$(GATESIM_DIR)/$(1))"; \
+	if [ "$$violations" != 0 ]; then head -n 10 $(GATESIM_DIR)/$(1)/checks.txt; \
+	  echo "$(1): timing checks failed: $$violations"; false; fi
+	@echo "$(1): no timing check failed"
+endef
+
+.PHONY: $(SDF_GATESIM_TARGETS)
+
+scan-shift-slice-sdf: scan-shift-sdf-fault $(call sdf_file,fbc_slice)
+	$(call scan_shift_sdf,scan_slice,$(SLICE_NETLIST),$(SLICE_CHAINS),,$(call sdf_file,fbc_slice))
+	$(call scan_check,scan_slice,$(SLICE_CHAINS))
+	$(call timing_checks,scan_slice)
+
+scan-shift-top-sdf: scan-shift-sdf-fault $(call sdf_file,fbc_top)
+	$(call scan_shift_sdf,scan_top,$(TOP_NETLIST) $(SLICE_NETLIST),$(TOP_CHAINS),FBC_GATE_TOP,$(call sdf_file,fbc_top))
+	$(call scan_check,scan_top,$(TOP_CHAINS))
+	$(call timing_checks,scan_top)
+
+scan-shift-sdf-fault: $(call sdf_file,fbc_slice) $(SDF_FAULT)
+	@mkdir -p $(GATESIM_DIR)/scan_fault
+	python3 $(SDF_FAULT) $(SLICE_NETLIST) $(call sdf_file,fbc_slice) $(GATESIM_DIR)/scan_fault/fbc_slice.sdf
+	$(call scan_shift_sdf,scan_fault,$(SLICE_NETLIST),$(SLICE_CHAINS),,$(GATESIM_DIR)/scan_fault/fbc_slice.sdf)
+	$(call expect_failures,$(call scan_check,scan_fault,$(SLICE_CHAINS)),$(GATESIM_DIR)/scan_fault/check.log,$(SCAN_FAULT_ITEMS))
+	@violations="$(call gatesim_violations,$(GATESIM_DIR)/scan_fault)"; \
+	if ! [ "$$violations" -gt 0 ] 2>/dev/null; then echo "scan_fault: no failed timing check ($$violations)"; false; fi; \
+	echo "scan_fault: timing checks failed: $$violations"
+
+mbist-slice-sdf: scan-shift-sdf-fault $(call sdf_file,fbc_slice)
+	$(call gate_run_sdf,mbist_slice,$(SLICE_NETLIST),$(GATE_MEMORIES),tb/fbc_gate_mbist_tb.sv,fbc_gate_mbist_tb,,,$(call sdf_file,fbc_slice))
+	$(call mbist_check,mbist_slice,1)
+	$(call timing_checks,mbist_slice)
+
+mbist-top-sdf: scan-shift-sdf-fault $(call sdf_file,fbc_top)
+	$(call gate_run_sdf,mbist_top,$(TOP_NETLIST) $(SLICE_NETLIST),$(GATE_MEMORIES),$(GATE_TOP_BENCH) tb/fbc_gate_mbist_tb.sv,fbc_gate_mbist_tb,FBC_GATE_TOP,,$(call sdf_file,fbc_top))
+	$(call mbist_check,mbist_top,8)
+	$(call timing_checks,mbist_top)
+
+endif

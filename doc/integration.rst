@@ -1,84 +1,473 @@
 Dijon-FBC integration notes
 ===========================
 
-Dijon-FBC is delivered as one hardened block, ``fbc_top``, with its eight
-``fbc_slice`` partitions inside. These notes say what the SoC must provide
-around it and what it receives. The ports and registers are in the interface
-note, and the design is in the specification.
+Dijon-FBC is delivered to the SoC as one hardened block, ``fbc_top``, of
+677.97 x 372.6 um in ASAP7, with its eight ``fbc_slice`` partitions inside.
+The SoC provides four clocks, four resets, the test controls and the supply
+through bumps over the block, and it receives the views listed at the end.
+The ports and registers are in the interface note, and the design is in the
+specification.
+
+Every figure below names the run that gave it. Run 13 is the layout of
+commit 02168cf, built from the RTL frozen at commit 5cf0035. That RTL has no
+port buffers yet, so the port figures of run 13 will change with the next
+run. The memories have typical views only, and the top times its slices
+through their timing views, so a figure that passes through either is marked
+as an estimate.
+
+Pin map
+-------
+
+Signal pins sit on the die edge, on the layers below. The counts are from the
+abstract of run 13, which holds 3,371 signal pins, one for every port of the
+final netlist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layers
+     - Pins
+   * - West
+     - M4, M6
+     - ``m_axi_`` (706), ``s_axil_`` (112), ``irq``, the four clocks, the
+       four resets, ``test_mode``, ``scan_en``, and 219 ``scan_in`` and 219
+       ``scan_out``
+   * - East
+     - M4, M6
+     - ``wb_`` (260), ``so_`` (260), and 213 ``scan_in`` and 213 ``scan_out``
+   * - South
+     - M7
+     - ``vdec_in_`` (579), spread over the slice columns
+   * - North
+     - M7
+     - ``vdec_out_`` (579), spread over the slice columns
+
+The AXI ports face the NoC bridge and the pixel streams face the blender.
+The through bus enters from the video decoder on the south edge and leaves
+toward the NoC on the north edge.
 
 Clocks
 ------
 
-* ``clk_cfg`` must be ``clk_core`` divided by two, with its rising edges on
-  rising edges of ``clk_core``. The block times the paths between the two as
-  synchronous, so the SoC's clock tree must keep them balanced at the block's
-  pins. The delivered SDC declares ``clk_cfg`` as a clock generated from
-  ``clk_core``.
-* ``clk_noc`` and ``clk_vdec`` have no phase relation to any other clock.
-* In scan shift all four clocks run at 100 MHz.
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Rate in operation
+     - Rate in scan shift
+     - Relation
+   * - ``clk_core``
+     - 850 MHz (1.176 ns)
+     - 100 MHz
+     - master of ``clk_cfg``
+   * - ``clk_cfg``
+     - 425 MHz (2.352 ns)
+     - 100 MHz
+     - ``clk_core`` divided by two
+   * - ``clk_noc``
+     - 1.0 GHz
+     - 100 MHz
+     - asynchronous
+   * - ``clk_vdec``
+     - 1.0 GHz
+     - 100 MHz
+     - asynchronous, through bus only
+
+``clk_cfg`` must come from the SoC's divider on ``clk_core``, with each of
+its rising edges on a rising edge of ``clk_core``. The block times the paths
+between the two as synchronous, with both edges arriving at its pins
+together. The Liberty models cannot check those paths, because they lie
+inside the block, so the SoC's clock tree must deliver the two pins without
+skew. There is no margin for skew yet. In flat timing of run 13 the worst
+path from ``clk_cfg`` to ``clk_core`` (``u_regs.dec_en`` to
+``u_frame.dec_hdr``) misses setup at SS by 16.5 ps (estimate).
+
+Paths between ``clk_core`` and ``clk_noc`` end in synchronizers or on held
+words and are bounded to 1.0 ns. ``clk_vdec`` reaches the through bus and its
+reset synchronizer only.
+
+The block's trees are deep. The SoC's tree must balance each clock pin
+against the insertion delay that the Liberty models give as their clock tree
+paths, so that the SoC's registers clock together with the block's. The
+figures below are the models' minimum and maximum at the pin with an ideal
+input slew (run 13, estimate).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk_core``
+     - 532 to 663
+     - 411 to 502
+     - 333 to 408
+   * - ``clk_cfg``
+     - 706 to 732
+     - 494 to 515
+     - 373 to 390
+   * - ``clk_noc``
+     - 578 to 646
+     - 435 to 480
+     - 348 to 386
+   * - ``clk_vdec``
+     - 470 to 507
+     - 353 to 385
+     - 279 to 315
 
 Resets
 ------
 
-* Each reset is asserted asynchronously and released inside the block. Hold
-  every reset low for at least 64 ns with all four clocks running, because the
-  block's resets are synchronous behind their synchronizers.
-* ``rst_noc_n`` is the ARESETn of the AXI4 link and ``rst_vdec_n`` that of the
-  video decoder's write channel. Reset the NoC port and the video decoder's
-  channel with them.
-* A reset of one clock alone has the effect given in the interface note. The
-  block stops its own ports cleanly and comes back by itself; software sees
-  the aborted frames in STATUS.
+Each clock has an active-low reset (``rst_core_n``, ``rst_cfg_n``,
+``rst_noc_n``, ``rst_vdec_n``). The SoC may assert a reset at any time. The
+block releases it through a two-stage synchronizer of its own clock, and all
+logic behind the synchronizers resets synchronously. ``rst_noc_n`` is the
+ARESETn of the AXI link and ``rst_vdec_n`` that of the video decoder's write
+channel, so the NoC port and the decoder's channel must be reset with them.
 
-Software sequence
------------------
+Every reset must be held low for at least 64 ns with all four clocks running.
+The longest chain that a reset must outlast is the handshake that brings the
+``clk_core`` and ``clk_noc`` halves up together. When ``rst_noc_n`` alone is
+asserted, the ``clk_core`` half must see the ``clk_noc`` half's ready flag
+fall before the ``clk_noc`` half can come back:
 
-1. Write the base, header and geometry registers of a direction, then COMMIT
-   that direction.
-2. Set CTRL.ENC_EN to encode every frame that arrives with ``wb_tuser``, or
-   CTRL.DEC_EN to decode frames back to back on ``so_``.
-3. To move to another buffer while frames run, write the new set and COMMIT
-   it; the next frame start takes all of it.
-4. For memory BIST, clear both enables, wait for ENC_BUSY and DEC_BUSY to
-   fall, write MBIST_CTRL.START, and poll MBIST_STATUS until every DONE bit is
-   set.
+.. list-table::
+   :header-rows: 1
 
-Floorplan and pins
-------------------
+   * - Step
+     - Edges
+     - At operating rates (ns)
+     - At 100 MHz (ns)
+   * - ``ready_noc`` cleared by the synchronous reset
+     - 1 ``clk_noc``
+     - 1.0
+     - 10
+   * - Fall seen through the ``clk_core`` synchronizer, with one edge for
+       the phase
+     - 3 ``clk_core``
+     - 3.5
+     - 30
+   * - ``core_link_up`` and ``core_up`` fall
+     - 1 ``clk_core``
+     - 1.2
+     - 10
+   * - Total
+     - 5
+     - 5.7
+     - 50
 
-* AXI4 (``m_axi_``) and AXI4-Lite (``s_axil_``, ``irq``) pins are on the west
-  edge, facing the NoC bridge.
-* The ``wb_`` and ``so_`` streams are on the east edge, facing the blender.
-* ``vdec_in_`` enters on the south edge and ``vdec_out_`` leaves on the north
-  edge, on M7, spread over the slice columns.
-* Clocks, resets, test and scan pins are on the west and east edges outside
-  the bus groups.
-* The block routes signals on M1 to M7. M8 and M9 carry only its power mesh.
+The chain for ``rst_core_n`` alone is one edge shorter, because the
+``clk_core`` half's flag is its synchronized reset itself. The slices' resets
+follow two pipeline stages after ``core_up`` and ``noc_up``, and every
+synchronous reset inside the block stays asserted for at least two edges
+after the release, so a short pulse still resets each register. The 64 ns
+minimum therefore covers the chain more than ten times over at operating
+rates, and also at the 100 MHz scan rate. The four-state reset run holds each
+reset for 64 ns.
 
-Power
------
+The effect of a reset of one clock alone is given in the interface note. The
+block stops its ports cleanly and comes back by itself, and software sees the
+aborted frames in STATUS.
 
-VDD and VSS bumps lie on a 50 um checkerboard over the whole outline, each a
-pad of M9. They are the block's only supply connections. The grid is sized for
-the peak workload, both directions at full rate on content that codes just
-under raw size, with the through bus toggling every cycle.
+Port timing
+-----------
+
+The delivered SDC gives the SoC a budget of each period at the block's
+ports, counted from the mean clock arrival at the block's registers. An
+input may arrive that long after that edge, and an output is required that
+long before the next one. The minimum delay on both sides is zero from the
+same edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Ports
+     - Input budget (ps)
+     - Output budget (ps)
+   * - ``clk_core``
+     - ``wb_``, ``so_``, scan chains of ``clk_core``
+     - 470
+     - 470
+   * - ``clk_cfg``
+     - ``s_axil_``, ``irq``, scan chains of ``clk_cfg``
+     - 1,100
+     - 1,100
+   * - ``clk_noc``
+     - ``m_axi_``, scan chains of ``clk_noc``
+     - 500
+     - 500
+   * - ``clk_vdec``
+     - ``vdec_in_``, ``vdec_out_``, scan chains of ``clk_vdec``
+     - 500
+     - 450
+
+In the Liberty models the same budgets appear relative to the clock at the
+pin, and the insertion delay moves them. At SS, for example, ``m_axi_awready``
+has a setup figure of -172.6 ps and a hold figure of 512.2 ps, and
+``m_axi_awvalid`` leaves 1,027.3 ps after the ``clk_noc`` edge at the pin
+(run 13, estimate). An SoC whose tree is balanced against the models' clock
+tree paths, as above, can time its ports against these figures directly.
+
+The models' checks already hold the block's 5% OCV, and their delay arcs do
+not, so the SoC's timer must derate the delay arcs as it derates its own
+cells. We compared the models with flat timing of the top with its eight
+slices (``make view-timing``) on 28 ports of all the interfaces. The setup
+and hold figures of the inputs and the clock-to-output times of the outputs
+agree within 1.4 ps at SS, TT and FF, against a limit of 5 ps (run 13).
+
+Through bus
+-----------
+
+The through bus carries the video decoder's 512-bit write channel from
+``vdec_in_`` to ``vdec_out_`` on ``clk_vdec``. Each of its two stages is a
+port buffer of two entries with a registered ready, so that the port's valid
+and ready move only the buffer's pointers and flags. A beat leaves two
+``clk_vdec`` cycles after it is accepted when ``vdec_out_wready`` is high,
+later when it is low, and is never lost or repeated. The AXI AW, W and AR
+channels, ``wb_`` and ``so_`` have port buffers too (specification, Port
+buffers). Only the AW, W and AR buffers add latency, one NoC cycle before a
+request leaves.
+
+``vdec_in_wready`` and ``vdec_out_wvalid`` come straight from registers, and
+``vdec_in_wvalid`` and ``vdec_out_wready`` reach only the buffers' pointers
+and flags. The figures at the ports, relative to ``clk_vdec`` at the pin, are
+from the models of run 13 (estimate). Run 13 predates the port buffers, and
+its worst setup path at SS ran from ``vdec_out_wready`` to the output
+register (-48.5 ps in sign-off), so these figures will change with the next
+run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Figure
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``vdec_in_wvalid``
+     - setup, hold
+     - -170.8, 325.5
+     - -147.3, 257.4
+     - -129.0, 213.6
+   * - ``vdec_in_wdata[0]``
+     - setup, hold
+     - -198.1, 330.5
+     - -172.2, 266.9
+     - -150.3, 227.1
+   * - ``vdec_out_wready``
+     - setup, hold
+     - -29.9, 297.8
+     - -10.7, 217.7
+     - 11.4, 169.9
+   * - ``vdec_in_wready``
+     - clock to output, max and min
+     - 887.9, 779.9
+     - 653.6, 573.6
+     - 514.2, 451.5
+   * - ``vdec_out_wvalid``
+     - clock to output, max and min
+     - 874.5, 765.4
+     - 651.1, 568.4
+     - 519.6, 451.7
+   * - ``vdec_out_wdata[511]``
+     - clock to output, max and min
+     - 798.4, 695.5
+     - 582.8, 508.6
+     - 457.2, 397.8
 
 Test
 ----
 
-* ``test_mode`` = 1 bypasses the reset synchronizers and opens every clock
-  gate. ``scan_en`` = 1 shifts.
-* 432 chains of at most 400 flops, each on one clock, so no lockup latch is
-  needed between chains of different clocks.
-* Memory BIST is run through the registers, as above.
+``test_mode`` must be 0 in operation. At 1 it bypasses the reset
+synchronizers and opens every clock gate, for scan shift and capture.
+``scan_en`` at 1 shifts. Both are static during capture and are bounded to
+1 ns from their pins.
+
+There are 432 chains of at most 400 flops, each on one clock, so no lockup
+latch is needed between chains. Chains 48s to 48s+47 belong to slice s, and
+384 to 431 to the top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Chains
+     - Longest in run 13 (flops)
+   * - ``clk_core``
+     - 34 a slice (48s to 48s+33) and 384 to 398, 287 in all
+     - 354 in a slice, 396 in the top
+   * - ``clk_noc``
+     - 14 a slice (48s+34 to 48s+47) and 399 to 423, 137 in all
+     - 270 in a slice, 391 in the top
+   * - ``clk_cfg``
+     - 424 and 425
+     - 226
+   * - ``clk_vdec``
+     - 426 to 431
+     - 386
+
+A load of the longest chain takes 396 cycles, 3.96 us at 100 MHz (run 13).
+Every flop is a scan flop but the eight reset synchronizer stages of the top,
+which must clear asynchronously and which ``test_mode`` bypasses. The final
+netlists of run 13 hold 144,806 flops, 144,798 of them scan flops. A clock
+gate drives 91.3% of a slice's flops and 77.6% of the top's
+(``make test-shares``, run 13).
+
+Memory BIST runs March C- over the four memories of each slice, through the
+registers:
+
+1. Clear CTRL.ENC_EN and CTRL.DEC_EN.
+2. Wait until STATUS.ENC_BUSY and STATUS.DEC_BUSY are 0.
+3. Write 1 to MBIST_CTRL.START.
+4. Poll MBIST_STATUS until all eight DONE bits are set, and read the eight
+   FAIL bits.
+
+All eight slices finish in 8,032 core cycles, 9.4 us at 850 MHz, on the final
+netlists of run 13 without delays. The staging memory is written on
+``clk_noc`` during the test, so ``clk_noc`` must run.
+
+Scan shift and memory BIST also pass on the final netlists of run 13 with
+their routed delays (``make gatesim-sdf``), at the slow corner's late delays
+and at the fast corner's early ones. All 432 chains shift, all eight slices
+finish BIST with no fail in 8,168 core cycles, and no timing check fails. In
+these runs the functional inputs of the top arrive later than the clock edge
+at the pin by the mean clock arrival at the block's registers (608 ps for
+``clk_core`` and 722 ps for ``clk_cfg`` at SS), as from an SoC balanced as
+above. Driven at the pin's edge instead, the register port missed its first
+read, because its inputs then change before the block's registers sample
+them. The first stages of the synchronizers and the staging memory's write
+port carry no timing checks in these runs, as the constraints leave them
+untimed.
+
+Power
+-----
+
+The peak workload is both directions at eight pixels a cycle on content that
+codes just under raw size, with the through bus toggling every cycle. Power is
+from sign-off of run 13 at TT on that workload. The figures rest on the
+memories' typical views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Power at peak (mW)
+   * - One slice, with its four memories at their Liberty figures
+       (14.7 mW of it)
+     - 27.3
+   * - The top without its slices
+     - 50.8
+   * - Whole block (eight slices and the top)
+     - 269.5
+
+Static IR drop must stay within 3% of the supply on each rail at 1.25 times
+peak power. The drops of the two levels add, so the budget is shared:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share at peak
+     - Run 13, VDD
+     - Run 13, VSS
+   * - Slice
+     - 0.8%
+     - 0.56%
+     - 0.54%
+   * - Top
+     - 1.6%
+     - 1.65%
+     - 1.55%
+   * - Both at 1.25 times peak
+     - 3.0%
+     - 2.77%
+     - 2.62%
+
+The top's VDD drop is over its share (see Open). The drop assumes ideal
+supplies at the bump pads, so the SoC's package and bump resistance come on
+top of it.
+
+Bumps and keep-out
+------------------
+
+The block's only supply connections are 91 bump pads on M9: 46 VDD and 45
+VSS, each 4 x 16 um, on a 50 um checkerboard over the outline. In run 13 the
+pad middles lie at x = 23.08 + 50 i um for VDD and x = 29.08 + 50 i um for
+VSS, and at y = 25 + 50 j um, with VDD where i + j is even. The next run
+centres the checkerboard on the outline (commit d1abf3a), so its bump file
+replaces these positions. The bump file of the hand-off lists every pad with
+its net, layer, box and middle, and the SoC's bumps must land on these pads.
+
+The abstract blocks M1 to M9 over the whole outline. The SoC must route no
+signal and place no supply over the block on any of these layers, and it
+must not cut the block's M8 and M9 mesh. The grid of run 13, from the
+hand-off's strap files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layer
+     - Direction
+     - Width (um)
+     - Pitch of each net (um)
+   * - Slice
+     - M1
+     - horizontal
+     - 0.018
+     - 0.54 (rails)
+   * - Slice
+     - M5
+     - vertical
+     - 0.120
+     - 5.4
+   * - Slice
+     - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - Top
+     - M5
+     - vertical
+     - 0.120
+     - 5.4
+   * - Top
+     - M6
+     - horizontal
+     - 0.288
+     - 5.4
+   * - Top
+     - M7
+     - vertical
+     - 0.544
+     - 10.8
+   * - Top
+     - M8
+     - horizontal
+     - 1.600
+     - 10.0
+   * - Top
+     - M9
+     - vertical
+     - 4.000
+     - 50.0
+
+The next run adds M5 straps at 2.7 um in the edge rows, puts M8 on a 5.2 um
+pitch and widens M9 to 8 um (commit d1abf3a). The strap files also list
+short M3 pieces of 0.034 um at the rail pitch,
+about 2.2 um long each. The top's M1, M5 and M6 serve its own rows.
 
 Hand-off views
 --------------
 
-The SoC team receives the GDS, the LEF abstract, Liberty files for the slow,
-typical and fast corners, the final netlists, the SPEF, the SDC of each mode,
-and the bump and grid definition. ``make handoff`` builds both levels and
-collects them in ``build/handoff``:
+``make handoff`` builds both levels and collects the views in
+``build/handoff``. It also writes the strap files and checks the abstract.
+The check wants each signal pin on one edge and on that edge's layers, a pin
+for each netlist port, the supplies on M9 pads only, and M1 to M9 blocked
+over the outline.
 
 .. list-table::
    :header-rows: 1
@@ -86,23 +475,60 @@ collects them in ``build/handoff``:
    * - File
      - Content
    * - ``fbc_top.gds``
-     - the top with the eight slices' layouts merged
+     - the top with the eight slices' layouts merged, and the memories as
+       empty cells, since the kit has no layout for them
    * - ``fbc_top.lef``
-     - abstract of the top
+     - abstract with the signal pins, the VDD and VSS pads on M9, and
+       obstructions over the outline on M1 to M9 and the implant layers
    * - ``fbc_top.SS.lib``, ``fbc_top.TT.lib``, ``fbc_top.FF.lib``
-     - timing views, each written in a session of its own, from constraints
+     - timing models, each written in a session of its own from constraints
        without driving cells
    * - ``fbc_top.v``, ``fbc_slice.v``
-     - final netlists without fill and taps; the top instantiates
-       ``fbc_slice`` eight times
+     - final netlists without fill and taps, with eight instances of
+       ``fbc_slice`` in the top
    * - ``fbc_top.spef``, ``fbc_slice.spef``
-     - extracted wires; the slice's goes under each ``u_sliceN``
+     - extracted wires, the slice's for each ``u_sliceN``
    * - ``fbc_top.*.sdc``, ``fbc_slice.*.sdc``, ``ocv.sdc``, ``test_controls.sdc``
      - constraints by mode (func, mbist, shift) and level
    * - ``fbc_top.bumps``
-     - every supply bump: net, layer, pad box and middle in um
+     - every bump pad with its net, layer, box and middle in um
    * - ``fbc_top.grid``
-     - the supply wires by net, layer and direction, with their widths
+     - the top's supply wires by net, layer and direction, with their
+       widths and segment counts
+   * - ``fbc_slice.straps``, ``fbc_top.straps``
+     - the supply straps of each level by net, layer and direction, with
+       width, pitch, count and span
 
-The run records in ``runs/`` say what has been built and signed off, and
-which checks are still open.
+The constraints source each other from ``constraints/`` and the port
+budgets use sign-off's helper (``sdc.tcl``), which must be on the SoC's path
+too.
+
+Assumptions to confirm
+----------------------
+
+The SoC team must confirm these, or tell us what to change:
+
+* ``clk_vdec`` runs at 1.0 GHz. The requirements give no rate, and we took
+  the NoC's.
+* ``clk_cfg`` is ``clk_core`` divided by two, rising with it and balanced
+  against it at the pins.
+* The SoC's tree is balanced against the block's insertion delay, and its
+  logic keeps to the port budgets above.
+* Resets are held for 64 ns with all clocks running, and the NoC and the
+  video decoder's channel reset with ``rst_noc_n`` and ``rst_vdec_n``.
+* The SoC's bumps land on the 91 pads, and nothing is routed over the block.
+* ``clk_noc`` runs during memory BIST.
+
+Open
+----
+
+* Run 13 is the RTL before the port buffers. Its top misses setup at SS by
+  48.5 ps in sign-off (-39.5 ps in flat timing), on paths from
+  ``vdec_out_wready``, ``m_axi_awready`` and ``m_axi_arready``, which the
+  port buffers remove. Every port figure above comes from that layout.
+* The top's VDD drop is 1.65% at peak, over its 1.6% share (run 13), while
+  both levels together stay within 3% at 1.25 times peak.
+* The paths from ``clk_cfg`` to ``clk_core`` leave no margin for skew at the
+  pins (run 13).
+* The gate-level runs with delays take the top's inputs as balanced. A run
+  with the SoC's own clock tree and drivers has not been made.
