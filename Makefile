@@ -39,7 +39,7 @@ ci-flow:
 # share no files run side by side.
 CI_JOBS ?= 4
 CI_OUT = $(BUILD)/ci
-SIGNOFF_RUN = signoff run -D build=$(BUILD)
+SIGNOFF_RUN = signoff run -D build=$(BUILD) $(SIGNOFF_FLAGS)
 
 .PHONY: ci-design-slice ci-design-top ci-slice ci-early-slice ci-early-top
 

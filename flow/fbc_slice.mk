@@ -56,6 +56,7 @@ export CTS_STRUCTURE_TCL =
 # Flat timing reads hold inside a slice 4 to 6 ps worse than the slice
 # alone, so the slice repairs hold to 10 ps.
 export HOLD_MARGIN = 10
+export ROUTED_ECO_TCL =
 
 # SCAN
 export SCAN_CHAINS = clk_core:0-33 clk_noc:34-47

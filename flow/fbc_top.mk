@@ -61,6 +61,12 @@ export CTS_STRUCTURE_TCL =
 # top alone and put no path across a slice's edge among the worst, so the top
 # keeps the slice's 10 ps and needs no more.
 export HOLD_MARGIN = 10
+# The routed stage takes out hold buffers in front of endpoints that miss
+# setup, while they keep 15 ps of hold at FF, counting 20 ps a buffer (a
+# BUFx2 and its wire take 12 to 15 ps at FF).
+export ROUTED_ECO_TCL = $(FLOW)/hold_unbuffer.tcl
+export HOLD_UNBUFFER_MARGIN = 15
+export HOLD_UNBUFFER_STEP = 20
 GRID_VARS = BUMP_PITCH EDGE_STRAP_PITCH
 
 # SCAN

@@ -20,6 +20,9 @@ write_spef $::env(RESULTS_DIR)/10_route.spef
 read_spef $::env(RESULTS_DIR)/10_route.spef
 read_sdc $::env(SDC_FILE)
 source $::env(ROUTE_RULES_TCL)
+if {$::env(ROUTED_ECO_TCL) ne ""} {
+  source $::env(ROUTED_ECO_TCL)
+}
 source $::env(ROUTED_REPAIR_TCL)
 
 # FILL
