@@ -361,6 +361,33 @@ needs cross in asynchronous FIFOs. Every crossing between clk_core and clk_noc
 is a synchronizer of two stages, a Gray count or data held until a
 synchronized handshake, and is bounded by ``set_max_delay`` of 1.0 ns.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock enters at its port on the west edge. Each level builds its trees
+with the stock builder, buffers only, within 30 ps of skew and 60 ps of slew,
+on M4 and above. At the top the slices' clock pins are sinks whose insertion
+delay the builder reads from the slices' timing views (179 to 348 ps on
+clk_core and 230 to 330 ps on clk_noc at SS). clk_cfg is delayed at its port
+to the mean register arrival of clk_core, so that their paths meet as if on
+one tree.
+
+We also tried a structure at the top: a trunk of BUFx12f along the middle of
+the spine, split twice into a tap for each slice column, each tap driving
+that column's slice clock pins and the top registers beside them. It took
+the hold buffers on the slices' edges to none at the clock tree, but left as
+many hold buffers at global route, because most of them sit on the ports and
+on the top's own scan paths, which share no clock path with their other end
+(run 16). The stock tree is therefore kept, and the script stays in the flow
+for that comparison.
+
+Hold is repaired to 10 ps at both levels. Flat timing reads hold inside a
+slice 4 to 6 ps worse than the slice alone, and the top's own paths 5 to
+7 ps better, so the slice needs that margin and the top no more. Hold repair
+before routing works on estimated clock wires and over-pads some clk_cfg to
+clk_core paths, so the routed top takes out hold buffers in front of an
+endpoint that misses setup while the endpoint keeps 15 ps of hold at FF.
+
 Resets
 ------
 

@@ -13,7 +13,12 @@ if {[info exists ::env(REPORT_STAGE)]} {
   set ::clock_tree_built 1
   load_design $::env(REPORT_STAGE)
   set_propagated_clock [all_clocks]
-  estimate_parasitics -placement
+  if {[info exists ::env(REPORT_SPEF)]} {
+    read_spef -corner slow $::env(REPORT_SPEF)
+    read_spef -corner fast $::env(REPORT_SPEF)
+  } else {
+    estimate_parasitics -placement
+  }
 }
 set block [ord::get_db_block]
 set report_clocks {clk_core clk_noc clk_cfg clk_vdec}
