@@ -3,18 +3,18 @@ set_load 5 [all_outputs]
 
 # SCAN CHAINS
 # Chains 48s to 48s+47 belong to slice s, the first 34 of them on clk_core and the rest on clk_noc.
-# The top's own chains share out in proportion to its flops: 384 to 398 on clk_core, 399 to 423 on clk_noc,
-# 424 and 425 on clk_cfg, and 426 to 431 on clk_vdec.
+# The top's own chains share out in proportion to its flops, at most 400 a chain: 384 to 400 on clk_core,
+# 401 to 428 on clk_noc, 429 and 430 on clk_cfg, and 431 to 437 on clk_vdec.
 set scan_in {}
 set scan_out {}
-for {set chain 0} {$chain < 432} {incr chain} {
+for {set chain 0} {$chain < 438} {incr chain} {
     if {$chain < 384} {
         set clock [expr {$chain % 48 < 34 ? "clk_core" : "clk_noc"}]
-    } elseif {$chain < 399} {
+    } elseif {$chain < 401} {
         set clock clk_core
-    } elseif {$chain < 424} {
+    } elseif {$chain < 429} {
         set clock clk_noc
-    } elseif {$chain < 426} {
+    } elseif {$chain < 431} {
         set clock clk_cfg
     } else {
         set clock clk_vdec

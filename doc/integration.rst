@@ -286,9 +286,9 @@ synchronizers and opens every clock gate, for scan shift and capture.
 ``scan_en`` at 1 shifts. Both are static during capture and are bounded to
 1 ns from their pins.
 
-There are 432 chains of at most 400 flops, each on one clock, so no lockup
+There are 438 chains of at most 400 flops, each on one clock, so no lockup
 latch is needed between chains. Chains 48s to 48s+47 belong to slice s, and
-384 to 431 to the top.
+384 to 437 to the top.
 
 .. list-table::
    :header-rows: 1
@@ -297,16 +297,16 @@ latch is needed between chains. Chains 48s to 48s+47 belong to slice s, and
      - Chains
      - Longest in run 13 (flops)
    * - ``clk_core``
-     - 34 a slice (48s to 48s+33) and 384 to 398, 287 in all
+     - 34 a slice (48s to 48s+33) and 384 to 400, 289 in all
      - 354 in a slice, 396 in the top
    * - ``clk_noc``
-     - 14 a slice (48s+34 to 48s+47) and 399 to 423, 137 in all
+     - 14 a slice (48s+34 to 48s+47) and 401 to 428, 140 in all
      - 270 in a slice, 391 in the top
    * - ``clk_cfg``
-     - 424 and 425
+     - 429 and 430
      - 226
    * - ``clk_vdec``
-     - 426 to 431
+     - 431 to 437
      - 386
 
 A load of the longest chain takes 396 cycles, 3.96 us at 100 MHz (run 13).

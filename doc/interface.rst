@@ -73,9 +73,9 @@ Test ports
    * - ``scan_en``
      - in
      - Scan shift enable.
-   * - ``scan_in[431:0]``, ``scan_out[431:0]``
+   * - ``scan_in[437:0]``, ``scan_out[437:0]``
      - in, out
-     - Scan chains. Chains 48s to 48s+47 belong to slice s, chains 384 to 431
+     - Scan chains. Chains 48s to 48s+47 belong to slice s, chains 384 to 437
        to the top. Each chain holds at most 400 flops of one clock.
 
 AXI4 master (``m_axi_``, ``clk_noc``)

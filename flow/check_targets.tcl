@@ -19,7 +19,7 @@ set targets {
   fbc_top {
     utilization {} utilization_margin {}
     max_layer M7 max_supply_layer M9
-    chains {384 431} chain_clocks {clk_core {384 398} clk_noc {399 423} clk_cfg {424 425} clk_vdec {426 431}}
+    chains {384 437} chain_clocks {clk_core {384 400} clk_noc {401 428} clk_cfg {429 430} clk_vdec {431 437}}
     max_channel 12.0
   }
 }

@@ -61,17 +61,19 @@ export CTS_STRUCTURE_TCL =
 # top alone and put no path across a slice's edge among the worst, so the top
 # keeps the slice's 10 ps and needs no more.
 export HOLD_MARGIN = 10
-# The routed stage takes out hold buffers in front of endpoints that miss
-# setup, while they keep 15 ps of hold at FF, counting 20 ps a buffer (a
-# BUFx2 and its wire take 12 to 15 ps at FF).
+# The routed stage takes out hold buffers in front of endpoints within 20 ps
+# of missing setup, while they keep 15 ps of hold at FF, counting 20 ps a
+# buffer (a BUFx2 and its wire take 12 to 15 ps at FF).
 export ROUTED_ECO_TCL = $(FLOW)/hold_unbuffer.tcl
+export HOLD_UNBUFFER_SETUP = 20
 export HOLD_UNBUFFER_MARGIN = 15
 export HOLD_UNBUFFER_STEP = 20
 GRID_VARS = BUMP_PITCH EDGE_STRAP_PITCH
 
 # SCAN
-# The top's own chains, 384 to 431. Those of the slices pass through.
-export SCAN_CHAINS = clk_core:384-398 clk_noc:399-423 clk_cfg:424-425 clk_vdec:426-431
+# The top's own chains, 384 to 437, at most 400 flops each. Those of the
+# slices pass through.
+export SCAN_CHAINS = clk_core:384-400 clk_noc:401-428 clk_cfg:429-430 clk_vdec:431-437
 export SCAN_MAX_LENGTH = 400
 export SCAN_AVOID_END = *stage1*
 

@@ -82,10 +82,10 @@ proc chain_ports {first last} {
 
 set_io_pin_constraint -pin_names [concat [port_names {clk_* rst_* test_mode scan_en}] \
   [chain_ports 0 95]] -region left:$south_side
-set_io_pin_constraint -pin_names [chain_ports 399 425] -region left:$own_chains
+set_io_pin_constraint -pin_names [chain_ports 401 430] -region left:$own_chains
 set_io_pin_constraint -pin_names [chain_ports 192 287] -region left:$north_side
 set_io_pin_constraint -pin_names [chain_ports 96 191] -region right:$south_side
-set_io_pin_constraint -pin_names [concat [chain_ports 384 398] [chain_ports 426 431]] -region right:$own_chains
+set_io_pin_constraint -pin_names [concat [chain_ports 384 400] [chain_ports 431 437]] -region right:$own_chains
 set_io_pin_constraint -pin_names [chain_ports 288 383] -region right:$north_side
 
 # PLACEMENT

@@ -13,9 +13,9 @@ module fbc_top (
   input  logic         test_mode,
   input  logic         scan_en,
   // verilator lint_off UNUSEDSIGNAL
-  input  logic [431:0] scan_in,                 // chains 384 to 431 are stitched by the flow
+  input  logic [437:0] scan_in,                 // chains 384 to 437 are stitched by the flow
   // verilator lint_on UNUSEDSIGNAL
-  output logic [431:0] scan_out,
+  output logic [437:0] scan_out,
   // AXI4 MASTER
   output logic [3:0]   m_axi_awid,
   output logic [39:0]  m_axi_awaddr,
@@ -856,6 +856,6 @@ module fbc_top (
   );
 
   // SCAN OUTPUTS
-  assign scan_out = {48'd0, slice_scan_out};
+  assign scan_out = {54'd0, slice_scan_out};
 
 endmodule

@@ -51,7 +51,7 @@ model = ["tb/models/fakeram_256x128.v"]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps the top's flops for scan flops after the floorplan and stitches chains 384 to 431 after global placement"
+reason = "the flow swaps the top's flops for scan flops after the floorplan and stitches chains 384 to 437 after global placement"
 
 # FIXED PORTS
 [[allow]]

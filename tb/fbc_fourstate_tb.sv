@@ -46,7 +46,7 @@ module fbc_fourstate_tb;
   logic         rst_cfg_n = 1'b0;
   logic         rst_noc_n = 1'b0;
   logic         rst_vdec_n = 1'b0;
-  logic [431:0] scan_out;
+  logic [437:0] scan_out;
 
   logic [3:0]   m_axi_awid;
   logic [39:0]  m_axi_awaddr;

@@ -84,7 +84,7 @@ module fbc_gate_mbist_tb;
     .rst_vdec_n      (rst_n),
     .test_mode       (1'b0),
     .scan_en         (1'b0),
-    .scan_in         (432'd0),
+    .scan_in         (438'd0),
     .m_axi_awready   (1'b0),
     .m_axi_wready    (1'b0),
     .m_axi_bid       (4'd0),

@@ -4,7 +4,7 @@
 module fbc_gate_scan_tb;
 
 `ifdef FBC_GATE_TOP
-  localparam int CHAINS = 432;
+  localparam int CHAINS = 438;
 `else
   localparam int CHAINS = 48;
 `endif
