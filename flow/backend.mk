@@ -27,7 +27,7 @@ $(eval $(call stage,10_route,$(RESULTS_DIR)/9_cts.odb $(ROUTE_RULES_TCL) $(CUT_R
 export FILL_CELLS = $(foreach tag,L R SL,FILLER_ASAP7_75t_$(tag) FILLERxp5_ASAP7_75t_$(tag))
 export RCX_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 export ROUTED_REPAIR_TCL = tools/routed_repair.tcl
-$(eval $(call stage,final,$(RESULTS_DIR)/10_route.odb $(ROUTE_RULES_TCL) $(CUT_RULES_LEF) $(ROUTED_REPAIR_TCL) $(ROUTED_ECO_TCL),$(FLOW)/finish.tcl,$(BACKEND_VARS) FILL_CELLS RCX_RULES ROUTED_ECO_TCL HOLD_UNBUFFER_MARGIN HOLD_UNBUFFER_STEP))
+$(eval $(call stage,final,$(RESULTS_DIR)/10_route.odb $(ROUTE_RULES_TCL) $(CUT_RULES_LEF) $(ROUTED_REPAIR_TCL) $(ROUTED_ECO_TCL),$(FLOW)/finish.tcl,$(BACKEND_VARS) FILL_CELLS RCX_RULES ROUTED_ECO_TCL HOLD_UNBUFFER_SETUP HOLD_UNBUFFER_MARGIN HOLD_UNBUFFER_STEP))
 
 $(RESULTS_DIR)/final.spef: $(RESULTS_DIR)/final.odb ;
 

@@ -5,8 +5,11 @@
 # setup at the slow one by 139 ps (run 15g). Each chain of hold buffers that
 # drives only such an endpoint is shortened from the endpoint back, while the
 # endpoint keeps HOLD_UNBUFFER_MARGIN of hold at the fast corner, counting
-# HOLD_UNBUFFER_STEP for each buffer taken out.
+# HOLD_UNBUFFER_STEP for each buffer taken out. Endpoints within
+# HOLD_UNBUFFER_SETUP of missing setup count as late, because flat timing
+# read the first such layout 7 ps worse than the top alone (run 17a).
 set margin $::env(HOLD_UNBUFFER_MARGIN)
+set setup_margin $::env(HOLD_UNBUFFER_SETUP)
 set step $::env(HOLD_UNBUFFER_STEP)
 set block [ord::get_db_block]
 
@@ -31,7 +34,7 @@ proc hold_chain {pin} {
 }
 
 set plan {}
-foreach path [find_timing_paths -path_delay max -corner slow -slack_max 0 -group_path_count 5000 \
+foreach path [find_timing_paths -path_delay max -corner slow -slack_max $setup_margin -group_path_count 5000 \
     -endpoint_path_count 1] {
   set endpoint [get_property $path endpoint]
   set chain [hold_chain $endpoint]

@@ -232,8 +232,51 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 
 # In the crowded middle of the top's spine the router can end with a few
 # cut-spacing markers and an open. The mending pass clears them in place.
+# Where some stay beside a grid via, which routing again alone left as it
+# was, the cells under each marker get two free sites on each side, their
+# nets lose their wires, and the router goes again, at most twice.
 set left [finish_route]
 puts "Markers after the mending pass: $left"
+set report $::env(REPORTS_DIR)/10_route_drc.rpt
+for {set round 1} {$left > 0 && $round <= 2} {incr round} {
+  set markers [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} \
+    [read [open $report]]]
+  set moved {}
+  foreach {all x0 y0 x1 y1} $markers {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ni {PLACED}} {
+        continue
+      }
+      set cell [$inst getBBox]
+      if {[$cell xMin] <= [ord::microns_to_dbu $x1] && [$cell xMax] >= [ord::microns_to_dbu $x0]
+          && [$cell yMin] <= [ord::microns_to_dbu $y1] && [$cell yMax] >= [ord::microns_to_dbu $y0]
+          && [[$inst getMaster] getType] eq "CORE"} {
+        lappend moved $inst
+      }
+    }
+  }
+  set moved [lsort -unique $moved]
+  puts "Round $round: [llength $moved] cells under [expr {[llength $markers] / 5}] markers"
+  global_route -start_incremental
+  foreach inst $moved {
+    set_placement_padding -instances [get_cells [$inst getName]] -left 2 -right 2
+  }
+  detailed_placement
+  foreach inst $moved {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  global_route -end_incremental
+  set report $::env(REPORTS_DIR)/10_route_drc_$round.rpt
+  detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -output_drc $report -verbose 1
+  set left [finish_route]
+  puts "Markers after round $round: $left"
+}
 if {$left > 0} {
   error "$left routing markers left"
 }
