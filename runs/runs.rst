@@ -203,6 +203,57 @@ have a typical view only, so every path through them is an estimate.
      - 0
      - not read
      - Both levels routed and signed off
+   * - 14
+     - fbc_top
+     - clock tree, stopped
+     - -257.6 (clk_noc, M_AXI_WDATA after the W buffer's pointer)
+     - not read
+     - not read
+     - not routed
+     - not run
+     - not read
+     - Port buffers and their placement
+   * - 15a to 15g
+     - fbc_top
+     - clock tree to routed, one run a change
+     - -286.0 to -4.8 at the clock tree; -139.0 routed (15g, clk_cfg to
+       clk_core)
+     - -6,684 (15g)
+     - +14.9 (15g)
+     - 40,000 (15b) to 1,393 (15g)
+     - 13 (15d), 1 (15f), 0 (15g)
+     - not read
+     - Port buffers and their placement
+   * - 15h
+     - fbc_top
+     - routed, GDS
+     - +1.2 (router's final report)
+     - 0
+     - +14.7
+     - 1,393
+     - 0
+     - not read
+     - Port buffers and their placement
+   * - 16
+     - fbc_top
+     - global route on run 13's placement
+     - -98.5 (global route)
+     - -22,233
+     - +6.0
+     - 2,246
+     - not run
+     - not read
+     - Top clock structure
+   * - 17
+     - fbc_top
+     - routed, GDS, own checks; sign-off running
+     - +0.9 (router's final report); flat -38.0
+     - 0; flat -83.8
+     - +13.0; flat +0.2
+     - 1,393
+     - 0
+     - not read
+     - Closing sign-off
 
 From run 9 on, overflow counts gcell edges over 75% of their tracks, the
 share that the routing stage gives global routing; no edge is short of its
