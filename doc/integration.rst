@@ -8,18 +8,19 @@ through bumps over the block, and it receives the views listed at the end.
 The ports and registers are in the interface note, and the design is in the
 specification.
 
-Every figure below names the run that gave it. Run 13 is the layout of
-commit 02168cf, built from the RTL frozen at commit 5cf0035. That RTL has no
-port buffers yet, so the port figures of run 13 will change with the next
-run. The memories have typical views only, and the top times its slices
-through their timing views, so a figure that passes through either is marked
-as an estimate.
+Every figure below names the run that gave it. Run 17 is the closing
+layout, of commit 6516315. Its RTL has the port buffers (specification, Port
+buffers) and gives the top 54 scan chains of its own. Run 13, the layout of
+commit 02168cf from the RTL frozen at commit 5cf0035, is quoted only where
+run 17 has no figure yet, and each such place says so. The memories have
+typical views only, and the top times its slices through their timing views,
+so a figure that passes through either is marked as an estimate.
 
 Pin map
 -------
 
 Signal pins sit on the die edge, on the layers below. The counts are from the
-abstract of run 13, which holds 3,371 signal pins, one for every port of the
+abstract of run 17, which holds 3,383 signal pins, one for every port of the
 final netlist.
 
 .. list-table::
@@ -31,11 +32,11 @@ final netlist.
    * - West
      - M4, M6
      - ``m_axi_`` (706), ``s_axil_`` (112), ``irq``, the four clocks, the
-       four resets, ``test_mode``, ``scan_en``, and 219 ``scan_in`` and 219
+       four resets, ``test_mode``, ``scan_en``, and 222 ``scan_in`` and 222
        ``scan_out``
    * - East
      - M4, M6
-     - ``wb_`` (260), ``so_`` (260), and 213 ``scan_in`` and 213 ``scan_out``
+     - ``wb_`` (260), ``so_`` (260), and 216 ``scan_in`` and 216 ``scan_out``
    * - South
      - M7
      - ``vdec_in_`` (579), spread over the slice columns
@@ -78,10 +79,16 @@ Clocks
 its rising edges on a rising edge of ``clk_core``. The block times the paths
 between the two as synchronous, with both edges arriving at its pins
 together. The Liberty models cannot check those paths, because they lie
-inside the block, so the SoC's clock tree must deliver the two pins without
-skew. There is no margin for skew yet. In flat timing of run 13 the worst
-path from ``clk_cfg`` to ``clk_core`` (``u_regs.dec_en`` to
-``u_frame.dec_hdr``) misses setup at SS by 16.5 ps (estimate).
+inside the block, so the SoC's clock tree must deliver the two pins with
+little skew. In flat timing of run 17 the paths between the two clocks leave
+the margins below, and the SoC must keep the skew at the pins within them:
+
+* ``clk_cfg`` may arrive up to 21.9 ps after ``clk_core``. This is the setup
+  slack at SS of the worst path from ``clk_cfg`` to ``clk_core``
+  (``u_regs.enc_en`` to ``u_distributor.g_copy[0].slot[1]``).
+* ``clk_cfg`` may arrive up to 59.5 ps before ``clk_core``. This is the hold
+  slack at FF of the worst path from ``clk_cfg`` to ``clk_core``
+  (``u_regs.enc_pend_width[6]`` to ``u_distributor.blocks_left[6]``).
 
 Paths between ``clk_core`` and ``clk_noc`` end in synchronizers or on held
 words and are bounded to 1.0 ns. ``clk_vdec`` reaches the through bus and its
@@ -91,7 +98,7 @@ The block's trees are deep. The SoC's tree must balance each clock pin
 against the insertion delay that the Liberty models give as their clock tree
 paths, so that the SoC's registers clock together with the block's. The
 figures below are the models' minimum and maximum at the pin with an ideal
-input slew (run 13, estimate).
+input slew (run 17, estimate).
 
 .. list-table::
    :header-rows: 1
@@ -101,21 +108,21 @@ input slew (run 13, estimate).
      - TT (ps)
      - FF (ps)
    * - ``clk_core``
-     - 532 to 663
-     - 411 to 502
-     - 333 to 408
+     - 581 to 721
+     - 438 to 535
+     - 349 to 429
    * - ``clk_cfg``
-     - 706 to 732
-     - 494 to 515
-     - 373 to 390
+     - 765 to 788
+     - 543 to 560
+     - 415 to 430
    * - ``clk_noc``
-     - 578 to 646
-     - 435 to 480
-     - 348 to 386
+     - 597 to 663
+     - 447 to 498
+     - 358 to 402
    * - ``clk_vdec``
-     - 470 to 507
-     - 353 to 385
-     - 279 to 315
+     - 558 to 596
+     - 406 to 450
+     - 313 to 367
 
 Resets
 ------
@@ -206,9 +213,9 @@ same edge.
 
 In the Liberty models the same budgets appear relative to the clock at the
 pin, and the insertion delay moves them. At SS, for example, ``m_axi_awready``
-has a setup figure of -172.6 ps and a hold figure of 512.2 ps, and
-``m_axi_awvalid`` leaves 1,027.3 ps after the ``clk_noc`` edge at the pin
-(run 13, estimate). An SoC whose tree is balanced against the models' clock
+has a setup figure of -251.0 ps and a hold figure of 522.6 ps, and
+``m_axi_awvalid`` leaves 912.1 ps after the ``clk_noc`` edge at the pin
+(run 17, estimate). An SoC whose tree is balanced against the models' clock
 tree paths, as above, can time its ports against these figures directly.
 
 The models' checks already hold the block's 5% OCV, and their delay arcs do
@@ -216,7 +223,8 @@ not, so the SoC's timer must derate the delay arcs as it derates its own
 cells. We compared the models with flat timing of the top with its eight
 slices (``make view-timing``) on 28 ports of all the interfaces. The setup
 and hold figures of the inputs and the clock-to-output times of the outputs
-agree within 1.4 ps at SS, TT and FF, against a limit of 5 ps (run 13).
+agree within 3.4 ps at SS, TT and FF, against a limit of 5 ps (run 17). The
+largest difference is the setup figure of ``so_tready`` at SS.
 
 Through bus
 -----------
@@ -224,20 +232,20 @@ Through bus
 The through bus carries the video decoder's 512-bit write channel from
 ``vdec_in_`` to ``vdec_out_`` on ``clk_vdec``. Each of its two stages is a
 port buffer of two entries with a registered ready, so that the port's valid
-and ready move only the buffer's pointers and flags. A beat leaves two
-``clk_vdec`` cycles after it is accepted when ``vdec_out_wready`` is high,
-later when it is low, and is never lost or repeated. The AXI AW, W and AR
-channels, ``wb_`` and ``so_`` have port buffers too (specification, Port
-buffers). Only the AW, W and AR buffers add latency, one NoC cycle before a
-request leaves.
+and ready move only the buffer's pointers and flags. A beat accepted at
+``vdec_in_`` leaves at ``vdec_out_`` two ``clk_vdec`` cycles later when
+``vdec_out_wready`` is high, as it did before the port buffers, later when it
+is low, and is never lost or repeated. The AXI AW, W and AR channels,
+``wb_`` and ``so_`` have port buffers too (specification, Port buffers).
+Only the AW, W and AR buffers add latency, so every AW, W and AR request
+leaves one ``clk_noc`` cycle later than in the frozen RTL of run 13.
 
 ``vdec_in_wready`` and ``vdec_out_wvalid`` come straight from registers, and
 ``vdec_in_wvalid`` and ``vdec_out_wready`` reach only the buffers' pointers
 and flags. The figures at the ports, relative to ``clk_vdec`` at the pin, are
-from the models of run 13 (estimate). Run 13 predates the port buffers, and
-its worst setup path at SS ran from ``vdec_out_wready`` to the output
-register (-48.5 ps in sign-off), so these figures will change with the next
-run.
+from the models of run 17 (estimate). In flat timing of run 17 the through
+bus meets setup at SS by 11.9 ps, on the output stage's read pointer copies
+to ``vdec_out_wdata``.
 
 .. list-table::
    :header-rows: 1
@@ -249,34 +257,34 @@ run.
      - FF (ps)
    * - ``vdec_in_wvalid``
      - setup, hold
-     - -170.8, 325.5
-     - -147.3, 257.4
-     - -129.0, 213.6
+     - -222.7, 441.9
+     - -162.9, 318.2
+     - -123.0, 248.0
    * - ``vdec_in_wdata[0]``
      - setup, hold
-     - -198.1, 330.5
-     - -172.2, 266.9
-     - -150.3, 227.1
+     - -265.5, 418.0
+     - -215.2, 321.6
+     - -181.2, 265.4
    * - ``vdec_out_wready``
      - setup, hold
-     - -29.9, 297.8
-     - -10.7, 217.7
-     - 11.4, 169.9
+     - -200.6, 480.5
+     - -140.1, 343.3
+     - -101.9, 264.5
    * - ``vdec_in_wready``
      - clock to output, max and min
-     - 887.9, 779.9
-     - 653.6, 573.6
-     - 514.2, 451.5
+     - 938.2, 822.7
+     - 658.5, 577.8
+     - 498.1, 436.6
    * - ``vdec_out_wvalid``
      - clock to output, max and min
-     - 874.5, 765.4
-     - 651.1, 568.4
-     - 519.6, 451.7
+     - 983.3, 852.4
+     - 691.1, 599.8
+     - 523.2, 455.5
    * - ``vdec_out_wdata[511]``
      - clock to output, max and min
-     - 798.4, 695.5
-     - 582.8, 508.6
-     - 457.2, 397.8
+     - 956.2, 747.9
+     - 699.6, 555.0
+     - 552.1, 442.1
 
 Test
 ----
@@ -295,26 +303,27 @@ latch is needed between chains. Chains 48s to 48s+47 belong to slice s, and
 
    * - Clock
      - Chains
-     - Longest in run 13 (flops)
+     - Longest in run 17 (flops)
    * - ``clk_core``
      - 34 a slice (48s to 48s+33) and 384 to 400, 289 in all
-     - 354 in a slice, 396 in the top
+     - 354 in a slice, 367 in the top
    * - ``clk_noc``
      - 14 a slice (48s+34 to 48s+47) and 401 to 428, 140 in all
-     - 270 in a slice, 391 in the top
+     - 270 in a slice, 377 in the top
    * - ``clk_cfg``
      - 429 and 430
      - 226
    * - ``clk_vdec``
      - 431 to 437
-     - 386
+     - 343
 
-A load of the longest chain takes 396 cycles, 3.96 us at 100 MHz (run 13).
-Every flop is a scan flop but the eight reset synchronizer stages of the top,
-which must clear asynchronously and which ``test_mode`` bypasses. The final
-netlists of run 13 hold 144,806 flops, 144,798 of them scan flops. A clock
-gate drives 91.3% of a slice's flops and 77.6% of the top's
-(``make test-shares``, run 13).
+A load of the longest chain takes 377 cycles, 3.77 us at 100 MHz (run 17).
+All 438 chains shift with their expected lengths on the final netlists of
+run 17 without delays (``make scan-shift-top``). Every flop is a scan flop
+but the eight reset synchronizer stages of the top, which must clear
+asynchronously and which ``test_mode`` bypasses. The final netlists of run 17
+hold 145,949 flops, 145,941 of them scan flops. A clock gate drives 91.3% of
+a slice's flops and 80.5% of the top's (``make test-shares``, run 17).
 
 Memory BIST runs March C- over the four memories of each slice, through the
 registers:
@@ -325,20 +334,21 @@ registers:
 4. Poll MBIST_STATUS until all eight DONE bits are set, and read the eight
    FAIL bits.
 
-All eight slices finish in 8,032 core cycles, 9.4 us at 850 MHz, on the final
-netlists of run 13 without delays. The staging memory is written on
-``clk_noc`` during the test, so ``clk_noc`` must run.
+All eight slices finish with no fail in 8,032 core cycles, 9.4 us at
+850 MHz, on the final netlists of run 17 without delays (``make mbist-top``).
+The staging memory is written on ``clk_noc`` during the test, so ``clk_noc``
+must run.
 
-Scan shift and memory BIST also pass on the final netlists of run 13 with
+Scan shift and memory BIST also pass on the final netlists of run 17 with
 their routed delays (``make gatesim-sdf``), at the slow corner's late delays
-and at the fast corner's early ones. All 432 chains shift, all eight slices
+and at the fast corner's early ones. All 438 chains shift, all eight slices
 finish BIST with no fail in 8,168 core cycles, and no timing check fails. In
 these runs the functional inputs of the top arrive later than the clock edge
-at the pin by the mean clock arrival at the block's registers (608 ps for
-``clk_core`` and 722 ps for ``clk_cfg`` at SS), as from an SoC balanced as
-above. Driven at the pin's edge instead, the register port missed its first
-read, because its inputs then change before the block's registers sample
-them. The first stages of the synchronizers and the staging memory's write
+at the pin by the mean clock arrival at the block's registers (660 ps for
+``clk_core`` and 777 ps for ``clk_cfg`` at SS in run 17), as from an SoC
+balanced as above. When they were driven at the pin's edge instead (run 13),
+the register port missed its first read, because its inputs then changed
+before the block's registers sampled them. The first stages of the synchronizers and the staging memory's write
 port carry no timing checks in these runs, as the constraints leave them
 untimed.
 
@@ -346,15 +356,16 @@ Power
 -----
 
 The peak workload is both directions at eight pixels a cycle on content that
-codes just under raw size, with the through bus toggling every cycle. Power is
-from sign-off of run 13 at TT on that workload. The figures rest on the
-memories' typical views, so they are estimates.
+codes just under raw size, with the through bus toggling every cycle. The
+power below is from sign-off of run 13 at TT on that workload, before the
+port buffers. Run 17's power and IR drop come from its own sign-off. The
+figures rest on the memories' typical views, so they are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Power at peak (mW)
+     - Run 13, power at peak (mW)
    * - One slice, with its four memories at their Liberty figures
        (14.7 mW of it)
      - 27.3
@@ -364,7 +375,8 @@ memories' typical views, so they are estimates.
      - 269.5
 
 Static IR drop must stay within 3% of the supply on each rail at 1.25 times
-peak power. The drops of the two levels add, so the budget is shared:
+peak power. The drops of the two levels add, so each level has its own part
+of the budget:
 
 .. list-table::
    :header-rows: 1
@@ -386,24 +398,27 @@ peak power. The drops of the two levels add, so the budget is shared:
      - 2.77%
      - 2.62%
 
-The top's VDD drop is over its share (see Open). The drop assumes ideal
-supplies at the bump pads, so the SoC's package and bump resistance come on
-top of it.
+In run 13 the top's VDD drop was over its share, at a port buffer in the
+outermost south row. Run 17 has the stronger edge grid and the centred bumps
+given below. The drop assumes ideal supplies at the bump pads, so the SoC's
+package and bump resistance come on top of it.
 
 Bumps and keep-out
 ------------------
 
 The block's only supply connections are 91 bump pads on M9: 46 VDD and 45
-VSS, each 4 x 16 um, on a 50 um checkerboard over the outline. In run 13 the
-pad middles lie at x = 23.08 + 50 i um for VDD and x = 29.08 + 50 i um for
-VSS, and at y = 25 + 50 j um, with VDD where i + j is even. The next run
-centres the checkerboard on the outline (commit d1abf3a), so its bump file
-replaces these positions. The bump file of the hand-off lists every pad with
-its net, layer, box and middle, and the SoC's bumps must land on these pads.
+VSS, each 8 x 16 um. They form a checkerboard of 13 x 7 bumps on a 50 um
+pitch, centred on the outline, so the outer bump centres lie 38.985 um from
+the west and east edges and 36.3 um from the south and north edges. Each pad
+sits on an M9 strap of its own net, 5 um to one side of its bump centre. In
+run 17 the pad middles lie at x = 33.985 + 50 i um for VDD and
+x = 43.985 + 50 i um for VSS, and at y = 36.3 + 50 j um, with VDD where
+i + j is even. The bump file of the hand-off lists every pad with its net,
+layer, box and middle, and the SoC's bumps must land on these pads.
 
 The abstract blocks M1 to M9 over the whole outline. The SoC must route no
 signal and place no supply over the block on any of these layers, and it
-must not cut the block's M8 and M9 mesh. The grid of run 13, from the
+must not cut the block's M8 and M9 mesh. The grid of run 17, from the
 hand-off's strap files:
 
 .. list-table::
@@ -433,7 +448,7 @@ hand-off's strap files:
      - M5
      - vertical
      - 0.120
-     - 5.4
+     - 5.4, and 2.7 in the edge rows
    * - Top
      - M6
      - horizontal
@@ -448,17 +463,17 @@ hand-off's strap files:
      - M8
      - horizontal
      - 1.600
-     - 10.0
+     - 5.2
    * - Top
      - M9
      - vertical
-     - 4.000
+     - 8.000
      - 50.0
 
-The next run adds M5 straps at 2.7 um in the edge rows, puts M8 on a 5.2 um
-pitch and widens M9 to 8 um (commit d1abf3a). The strap files also list
-short M3 pieces of 0.034 um at the rail pitch,
-about 2.2 um long each. The top's M1, M5 and M6 serve its own rows.
+The edge rows are the top's rows within about 2 um of the south and north
+edges. The strap files also list short M3 pieces of 0.034 um on the rail
+pitch, each 0.09 um long in the final databases of run 17. The top's M1, M5
+and M6 serve its own rows.
 
 Hand-off views
 --------------
@@ -500,8 +515,8 @@ over the outline.
        width, pitch, count and span
 
 The constraints source each other from ``constraints/`` and the port
-budgets use sign-off's helper (``sdc.tcl``), which must be on the SoC's path
-too.
+budgets use sign-off's procedure for the mean clock arrival (``sdc.tcl``),
+which must be on the SoC's path too.
 
 Assumptions to confirm
 ----------------------
@@ -522,13 +537,15 @@ The SoC team must confirm these, or tell us what to change:
 Open
 ----
 
-* Run 13 is the RTL before the port buffers. Its top misses setup at SS by
-  48.5 ps in sign-off (-39.5 ps in flat timing), on paths from
-  ``vdec_out_wready``, ``m_axi_awready`` and ``m_axi_arready``, which the
-  port buffers remove. Every port figure above comes from that layout.
-* The top's VDD drop is 1.65% at peak, over its 1.6% share (run 13), while
-  both levels together stay within 3% at 1.25 times peak.
-* The paths from ``clk_cfg`` to ``clk_core`` leave no margin for skew at the
-  pins (run 13).
+* In flat timing of run 17 the top misses setup at SS by 38.0 ps in the func
+  and mbist modes (total -83.8 ps). The three failing paths run from the
+  input registers of slice 5's encoder (``u_slice5/u_encoder.u_input``) to
+  ``scan_out[269]``, ``scan_out[272]`` and ``scan_out[273]`` under the
+  ``clk_core`` output budget. Setup is met at FF and in the shift mode, and
+  the worst hold slack is +0.2 ps at SS and +3.0 ps at FF.
+* The power and IR figures above are from run 13. Run 17's come from its
+  sign-off.
+* The paths from ``clk_cfg`` to ``clk_core`` allow ``clk_cfg`` to arrive only
+  21.9 ps after ``clk_core`` at the pins (run 17).
 * The gate-level runs with delays take the top's inputs as balanced. A run
   with the SoC's own clock tree and drivers has not been made.
