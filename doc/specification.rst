@@ -525,6 +525,11 @@ Changes after the freeze:
      - the four-state reset run failed on the RTL: ``so_tlast`` and
        ``so_tuser`` were unknown until the first scanout beat and
        ``vdec_out_wlast`` for 3.3 ns after the release
+   * - ``scan_in`` and ``scan_out`` widened from 432 to 438 chains (chains
+       384 to 437 at the top)
+     - the targets check of run 17a found the top's clk_core chains at 416
+       flops and clk_noc's at 422, over the limit of 400, once the port
+       buffers had brought the top to 19,621 flops
 
 The outline follows from the frozen RTL's slice:
 
