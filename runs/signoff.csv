@@ -1,4 +1,6 @@
 name,figure,value
+fbc_slice,bench_decode_latency_bounded_max,72.8
+fbc_slice,bench_decode_latency_worst,185.1
 fbc_slice,bench_so_px_per_cycle,8
 fbc_slice,bench_wb_px_per_cycle,8
 fbc_slice,cell_area_um2,9257.91
@@ -9,23 +11,25 @@ fbc_slice,exceptions,11
 fbc_slice,hold_slack_ns,0.007799
 fbc_slice,max_delays_ns,1
 fbc_slice,period_ns,1.176
-fbc_slice,power_mw,27.3468
+fbc_slice,power_mw,25.7064
 fbc_slice,setup_slack_ns,0.039845
 fbc_slice,synth_cells,38231
 fbc_slice,timed_endpoints,98446
 fbc_slice,wire_length_um,401555
+fbc_top,bench_decode_latency_bounded_max,72.8
+fbc_top,bench_decode_latency_worst,185.1
 fbc_top,bench_so_px_per_cycle,8
 fbc_top,bench_wb_px_per_cycle,8
-fbc_top,cell_area_um2,14726.5
+fbc_top,cell_area_um2,14670.5
 fbc_top,core_area_um2,250347
 fbc_top,die_area_um2,252612
-fbc_top,excepted_endpoints,5730
+fbc_top,excepted_endpoints,6246
 fbc_top,exceptions,12
-fbc_top,hold_slack_ns,0.014083
+fbc_top,hold_slack_ns,0.012432
 fbc_top,max_delays_ns,1
 fbc_top,period_ns,1.176
-fbc_top,power_mw,50.751
-fbc_top,setup_slack_ns,-0.048453
-fbc_top,synth_cells,44132
-fbc_top,timed_endpoints,132500
-fbc_top,wire_length_um,1.91796e+06
+fbc_top,power_mw,43.7457
+fbc_top,setup_slack_ns,0.006587
+fbc_top,synth_cells,42655
+fbc_top,timed_endpoints,139400
+fbc_top,wire_length_um,1.92756e+06
