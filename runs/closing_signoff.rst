@@ -101,5 +101,21 @@ slice's 40,756 (23%), where a quarter was the aim: the top misses it.
 Sign-off
 --------
 
-Still running when this record was written; the verdicts and their report
-lines follow here.
+``fbc_slice``: SIGNOFF PASS, 28 checks (setup +39.8 ps, hold +7.8 ps, IR
+0.55% and 0.54%, power 25.7 mW, 26 of 30 mutants caught).
+
+``fbc_top``: SIGNOFF FAIL, 27 checks pass. From its report::
+
+  FAIL  drc          3 of 4 items passed
+        fail rule/M9.W.5: 26 of 'Max. width of M9 : 2000nm' at (293.99, 185.08) ...
+  PASS  slack        63 of 63 items passed
+  PASS  ir           2 of 2 items passed
+  FAIL  levels       0 of 1 items passed
+        fail fbc_slice: no run of its own has judged this GDS
+
+The deck's M9.W.5 shrinks M9 by 2 um from each side, so it flags M9 over
+4 um wide: the new grid's 8 um straps and pads (top grid record). Two 4 um
+straps a net for each bump column keep the metal; that change was not built
+in this run. The levels item ran before the slice's own sign-off, which then
+passed on the same GDS. The IR budget over both levels passes: VDD 2.00%,
+VSS 2.12% at 1.25 times peak (top 1.05% and 1.16% at peak).
