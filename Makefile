@@ -31,7 +31,7 @@ ci-flow:
 
 # CI
 # On every landing: sign-off's checks of the RTL, and of the testbench, its
-# coverage (from the RTL freeze on) and its mutants at the top, the slice
+# coverage (from the RTL freeze on) and its mutants at each level, the slice
 # through global placement with its constraint checks and its equivalence
 # proof, the floorplan and scan targets on the placed slice and their refusal
 # of a misplaced one, and the early sign-off of the placed slice and of the
@@ -47,7 +47,7 @@ ci:
 	$(MAKE) -j $(CI_JOBS) ci-design-slice ci-design-top ci-early-slice ci-early-top
 
 ci-design-slice:
-	$(SIGNOFF_RUN) signoff/fbc_slice.toml --only lock,design --out $(CI_OUT)/fbc_slice.design
+	$(SIGNOFF_RUN) signoff/fbc_slice.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fbc_slice.design
 
 ci-design-top:
 	$(SIGNOFF_RUN) signoff/fbc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/fbc_top.design
