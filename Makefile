@@ -164,10 +164,23 @@ SIGNOFF_OUT = $(BUILD)/signoff
 layouts:
 	$(MAKE) LEVEL=fbc_top backend final_netlist
 
-signoff-slice: layouts
-	$(SIGNOFF_RUN) signoff/fbc_slice.toml --out $(SIGNOFF_OUT)/fbc_slice
+# The top's levels item reads the slice's verdict on the same GDS, so the
+# top's sign-off depends on the slice's run, whatever -j is. That run keeps
+# its exit status, so that the top is still judged when the slice fails, and
+# signoff-slice fails on it.
+SLICE_VERDICT = $(SIGNOFF_OUT)/fbc_slice.status
 
-signoff-top: layouts
+.PHONY: signoff-slice-run
+
+signoff-slice-run: layouts
+	@mkdir -p $(SIGNOFF_OUT)
+	@rm -f $(SLICE_VERDICT)
+	$(SIGNOFF_RUN) signoff/fbc_slice.toml --out $(SIGNOFF_OUT)/fbc_slice; echo $$? > $(SLICE_VERDICT)
+
+signoff-slice: signoff-slice-run
+	@test "$$(cat $(SLICE_VERDICT))" = 0 || { echo "fbc_slice: sign-off exited $$(cat $(SLICE_VERDICT))"; false; }
+
+signoff-top: layouts signoff-slice-run
 	$(SIGNOFF_RUN) signoff/fbc_top.toml --out $(SIGNOFF_OUT)/fbc_top
 
 final-targets: layouts
