@@ -162,7 +162,7 @@ SIGNOFF_OUT = $(BUILD)/signoff
 .PHONY: layouts signoff signoff-slice signoff-top final-targets ir-budget ir-budget-fault handoff
 
 layouts:
-	$(MAKE) LEVEL=fbc_top backend final_netlist
+	$(MAKE) LEVEL=fbc_top backend final_netlist die_picture
 
 # The top's levels item reads the slice's verdict on the same GDS, so the
 # top's sign-off depends on the slice's run, whatever -j is. That run keeps

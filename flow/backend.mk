@@ -74,6 +74,13 @@ $(REPORTS_DIR)/routed.png: $(RESULTS_DIR)/final.def $(FLOW)/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) -no_splash -exit $(FLOW)/picture.tcl > $(LOG_DIR)/routed_picture.log 2>&1
 
+# The whole die from the merged GDS, with the slices' own layout.
+$(REPORTS_DIR)/die.png: $(RESULTS_DIR)/final.gds $(FLOW)/die_picture.py
+	$(PYTHON_EXE) $(FLOW)/die_picture.py --gds $< --out $@ > $(LOG_DIR)/die_picture.log 2>&1
+
+.PHONY: die_picture
+die_picture: $(REPORTS_DIR)/die.png
+
 .PHONY: cts route finish gds routed_views routed_picture final_netlist backend
 cts: $(RESULTS_DIR)/9_cts.odb
 route: $(RESULTS_DIR)/10_route.odb
