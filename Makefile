@@ -512,7 +512,7 @@ test-shares-fault: $(TEST_SHARES_FAULT)
 	python3 $(TEST_SHARES_FAULT) $(SLICE_NETLIST) $(TEST_SHARES_DIR)/fault_slice.v
 	$(call expect_failures,$(call test_shares,--level fbc_slice $(TEST_SHARES_DIR)/fault_slice.v,$(TEST_SHARES_DIR)/fault_report.txt),$(TEST_SHARES_DIR)/fault.log,$(TEST_SHARES_FAULT_ITEMS))
 
-signoff: test-shares view-timing gatesim-sdf fourstate-netlist
+signoff: test-shares view-timing slice-view-pins gatesim-sdf fourstate-netlist
 
 # HAND-OFF ADDITIONS
 # The supply straps of each level with their pitches, and a check of the
@@ -564,6 +564,8 @@ port_run = PORT_MODEL=$(1) PORT_CORNER=$(2) PORT_FILE=$(VIEWS_DIR)/$(1)_$(2).txt
   SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
   TOP_SPEF=$(BUILD)/fbc_top/final.spef SLICE_SPEF=$(BUILD)/fbc_slice/final.spef \
   $(call run_pnr,$(FLOW)/port_timing.tcl,$(VIEWS_DIR)/$(1)_$(2).log)
+
+include $(FLOW)/view_pins.mk
 
 .PHONY: view-timing
 
