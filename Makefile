@@ -165,23 +165,25 @@ layouts:
 	$(MAKE) LEVEL=fbc_top backend final_netlist die_picture
 
 # The top's levels item reads the slice's verdict on the same GDS, so the
-# top's sign-off depends on the slice's run, whatever -j is. That run keeps
-# its exit status, so that the top is still judged when the slice fails, and
-# signoff-slice fails on it.
-SLICE_VERDICT = $(SIGNOFF_OUT)/fbc_slice.status
+# top's sign-off depends on the slice's run, whatever -j is. Each run keeps
+# its exit status, so that the top and the IR budget are still judged when
+# a sign-off fails, and signoff-slice and signoff-top fail on it.
+verdict = $(SIGNOFF_OUT)/$(1).status
 
-.PHONY: signoff-slice-run
+.PHONY: signoff-slice-run signoff-top-run
 
 signoff-slice-run: layouts
 	@mkdir -p $(SIGNOFF_OUT)
-	@rm -f $(SLICE_VERDICT)
-	$(SIGNOFF_RUN) signoff/fbc_slice.toml --out $(SIGNOFF_OUT)/fbc_slice; echo $$? > $(SLICE_VERDICT)
+	@rm -f $(call verdict,fbc_slice)
+	$(SIGNOFF_RUN) signoff/fbc_slice.toml --out $(SIGNOFF_OUT)/fbc_slice; echo $$? > $(call verdict,fbc_slice)
 
-signoff-slice: signoff-slice-run
-	@test "$$(cat $(SLICE_VERDICT))" = 0 || { echo "fbc_slice: sign-off exited $$(cat $(SLICE_VERDICT))"; false; }
+signoff-top-run: layouts signoff-slice-run
+	@rm -f $(call verdict,fbc_top)
+	$(SIGNOFF_RUN) signoff/fbc_top.toml --out $(SIGNOFF_OUT)/fbc_top; echo $$? > $(call verdict,fbc_top)
 
-signoff-top: layouts signoff-slice-run
-	$(SIGNOFF_RUN) signoff/fbc_top.toml --out $(SIGNOFF_OUT)/fbc_top
+signoff-slice signoff-top: signoff-%: signoff-%-run
+	@level=fbc_$*; test "$$(cat $(SIGNOFF_OUT)/$$level.status)" = 0 \
+	  || { echo "$$level: sign-off exited $$(cat $(SIGNOFF_OUT)/$$level.status)"; false; }
 
 final-targets: layouts
 	$(MAKE) LEVEL=fbc_slice targets TARGETS_STAGE=final
@@ -192,10 +194,10 @@ final-targets: layouts
 # runs on a slice whose drop is over its share, and must fail there alone.
 IR_FAULT = tests/cases/ir_slice_over_budget.csv
 
-ir-budget: ir-budget-fault
+ir-budget: ir-budget-fault signoff-slice-run signoff-top-run
 	$(PYTHON_EXE) flow/ir_budget.py --slice $(SIGNOFF_OUT)/fbc_slice/ir --top $(SIGNOFF_OUT)/fbc_top/ir
 
-ir-budget-fault: $(IR_FAULT)
+ir-budget-fault: $(IR_FAULT) signoff-slice-run signoff-top-run
 	@if $(PYTHON_EXE) flow/ir_budget.py --slice-vdd $(IR_FAULT) --slice $(SIGNOFF_OUT)/fbc_slice/ir \
 	    --top $(SIGNOFF_OUT)/fbc_top/ir > $(SIGNOFF_OUT)/ir_fault.log 2>&1; then \
 	  echo "the IR budget passed $(IR_FAULT)"; false; fi
