@@ -124,36 +124,36 @@ reason = "bit 7 of each channel's length and the zero field 15:12 of each encode
 
 # POWER
 # VDD and VSS bumps are M9 pads on a 50 um checkerboard centred on the outline, 13 columns by 7 rows,
-# each 16 um long on the nearest M9 strap of its net: a bump at column i and row j, at
-# (38.985 + 50 i, 36.3 + 50 j) um, is VDD where i + j is even. The sources are the pads' middles,
-# 5 um west of the column for VDD and 5 um east for VSS, as the grid stage places them and
+# each 16 um long and 4 um wide on the nearest M9 strap of its net: a bump at column i and row j,
+# at (38.985 + 50 i, 36.3 + 50 j) um, is VDD where i + j is even. The sources are the pads' middles,
+# 3 um west of the column for VDD and 3 um east for VSS, as the grid stage places them and
 # flow/bumps.tcl lists them. They are the only sources of the grid.
 [power]
 sources.VDD = [
-  ["M9", 33.985, 36.3], ["M9", 133.985, 36.3], ["M9", 233.985, 36.3], ["M9", 333.985, 36.3],
-  ["M9", 433.985, 36.3], ["M9", 533.985, 36.3], ["M9", 633.985, 36.3], ["M9", 83.985, 86.3],
-  ["M9", 183.985, 86.3], ["M9", 283.985, 86.3], ["M9", 383.985, 86.3], ["M9", 483.985, 86.3],
-  ["M9", 583.985, 86.3], ["M9", 33.985, 136.3], ["M9", 133.985, 136.3], ["M9", 233.985, 136.3],
-  ["M9", 333.985, 136.3], ["M9", 433.985, 136.3], ["M9", 533.985, 136.3], ["M9", 633.985, 136.3],
-  ["M9", 83.985, 186.3], ["M9", 183.985, 186.3], ["M9", 283.985, 186.3], ["M9", 383.985, 186.3],
-  ["M9", 483.985, 186.3], ["M9", 583.985, 186.3], ["M9", 33.985, 236.3], ["M9", 133.985, 236.3],
-  ["M9", 233.985, 236.3], ["M9", 333.985, 236.3], ["M9", 433.985, 236.3], ["M9", 533.985, 236.3],
-  ["M9", 633.985, 236.3], ["M9", 83.985, 286.3], ["M9", 183.985, 286.3], ["M9", 283.985, 286.3],
-  ["M9", 383.985, 286.3], ["M9", 483.985, 286.3], ["M9", 583.985, 286.3], ["M9", 33.985, 336.3],
-  ["M9", 133.985, 336.3], ["M9", 233.985, 336.3], ["M9", 333.985, 336.3], ["M9", 433.985, 336.3],
-  ["M9", 533.985, 336.3], ["M9", 633.985, 336.3],
+  ["M9", 35.985, 36.3], ["M9", 135.985, 36.3], ["M9", 235.985, 36.3], ["M9", 335.985, 36.3],
+  ["M9", 435.985, 36.3], ["M9", 535.985, 36.3], ["M9", 635.985, 36.3], ["M9", 85.985, 86.3],
+  ["M9", 185.985, 86.3], ["M9", 285.985, 86.3], ["M9", 385.985, 86.3], ["M9", 485.985, 86.3],
+  ["M9", 585.985, 86.3], ["M9", 35.985, 136.3], ["M9", 135.985, 136.3], ["M9", 235.985, 136.3],
+  ["M9", 335.985, 136.3], ["M9", 435.985, 136.3], ["M9", 535.985, 136.3], ["M9", 635.985, 136.3],
+  ["M9", 85.985, 186.3], ["M9", 185.985, 186.3], ["M9", 285.985, 186.3], ["M9", 385.985, 186.3],
+  ["M9", 485.985, 186.3], ["M9", 585.985, 186.3], ["M9", 35.985, 236.3], ["M9", 135.985, 236.3],
+  ["M9", 235.985, 236.3], ["M9", 335.985, 236.3], ["M9", 435.985, 236.3], ["M9", 535.985, 236.3],
+  ["M9", 635.985, 236.3], ["M9", 85.985, 286.3], ["M9", 185.985, 286.3], ["M9", 285.985, 286.3],
+  ["M9", 385.985, 286.3], ["M9", 485.985, 286.3], ["M9", 585.985, 286.3], ["M9", 35.985, 336.3],
+  ["M9", 135.985, 336.3], ["M9", 235.985, 336.3], ["M9", 335.985, 336.3], ["M9", 435.985, 336.3],
+  ["M9", 535.985, 336.3], ["M9", 635.985, 336.3],
 ]
 sources.VSS = [
-  ["M9", 93.985, 36.3], ["M9", 193.985, 36.3], ["M9", 293.985, 36.3], ["M9", 393.985, 36.3],
-  ["M9", 493.985, 36.3], ["M9", 593.985, 36.3], ["M9", 43.985, 86.3], ["M9", 143.985, 86.3],
-  ["M9", 243.985, 86.3], ["M9", 343.985, 86.3], ["M9", 443.985, 86.3], ["M9", 543.985, 86.3],
-  ["M9", 643.985, 86.3], ["M9", 93.985, 136.3], ["M9", 193.985, 136.3], ["M9", 293.985, 136.3],
-  ["M9", 393.985, 136.3], ["M9", 493.985, 136.3], ["M9", 593.985, 136.3], ["M9", 43.985, 186.3],
-  ["M9", 143.985, 186.3], ["M9", 243.985, 186.3], ["M9", 343.985, 186.3], ["M9", 443.985, 186.3],
-  ["M9", 543.985, 186.3], ["M9", 643.985, 186.3], ["M9", 93.985, 236.3], ["M9", 193.985, 236.3],
-  ["M9", 293.985, 236.3], ["M9", 393.985, 236.3], ["M9", 493.985, 236.3], ["M9", 593.985, 236.3],
-  ["M9", 43.985, 286.3], ["M9", 143.985, 286.3], ["M9", 243.985, 286.3], ["M9", 343.985, 286.3],
-  ["M9", 443.985, 286.3], ["M9", 543.985, 286.3], ["M9", 643.985, 286.3], ["M9", 93.985, 336.3],
-  ["M9", 193.985, 336.3], ["M9", 293.985, 336.3], ["M9", 393.985, 336.3], ["M9", 493.985, 336.3],
-  ["M9", 593.985, 336.3],
+  ["M9", 91.985, 36.3], ["M9", 191.985, 36.3], ["M9", 291.985, 36.3], ["M9", 391.985, 36.3],
+  ["M9", 491.985, 36.3], ["M9", 591.985, 36.3], ["M9", 41.985, 86.3], ["M9", 141.985, 86.3],
+  ["M9", 241.985, 86.3], ["M9", 341.985, 86.3], ["M9", 441.985, 86.3], ["M9", 541.985, 86.3],
+  ["M9", 641.985, 86.3], ["M9", 91.985, 136.3], ["M9", 191.985, 136.3], ["M9", 291.985, 136.3],
+  ["M9", 391.985, 136.3], ["M9", 491.985, 136.3], ["M9", 591.985, 136.3], ["M9", 41.985, 186.3],
+  ["M9", 141.985, 186.3], ["M9", 241.985, 186.3], ["M9", 341.985, 186.3], ["M9", 441.985, 186.3],
+  ["M9", 541.985, 186.3], ["M9", 641.985, 186.3], ["M9", 91.985, 236.3], ["M9", 191.985, 236.3],
+  ["M9", 291.985, 236.3], ["M9", 391.985, 236.3], ["M9", 491.985, 236.3], ["M9", 591.985, 236.3],
+  ["M9", 41.985, 286.3], ["M9", 141.985, 286.3], ["M9", 241.985, 286.3], ["M9", 341.985, 286.3],
+  ["M9", 441.985, 286.3], ["M9", 541.985, 286.3], ["M9", 641.985, 286.3], ["M9", 91.985, 336.3],
+  ["M9", 191.985, 336.3], ["M9", 291.985, 336.3], ["M9", 391.985, 336.3], ["M9", 491.985, 336.3],
+  ["M9", 591.985, 336.3],
 ]
