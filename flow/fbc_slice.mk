@@ -57,6 +57,12 @@ export CTS_STRUCTURE_TCL =
 # alone, so the slice repairs hold to 10 ps.
 export HOLD_MARGIN = 10
 export ROUTED_ECO_TCL =
+# The top's make exports its own values to the slice's, so the slice sets
+# these empty, or its final stage counts as changed whenever the top level
+# calls it directly.
+export HOLD_UNBUFFER_SETUP =
+export HOLD_UNBUFFER_MARGIN =
+export HOLD_UNBUFFER_STEP =
 
 # SCAN
 export SCAN_CHAINS = clk_core:0-33 clk_noc:34-47
