@@ -28,7 +28,7 @@ fbc_top,exceptions,12
 fbc_top,hold_slack_ns,0.011404
 fbc_top,max_delays_ns,1
 fbc_top,period_ns,1.176
-fbc_top,power_mw,42.2497
+fbc_top,power_mw,247.901
 fbc_top,setup_slack_ns,0.000849
 fbc_top,synth_cells,42764
 fbc_top,timed_endpoints,139400
