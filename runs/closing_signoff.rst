@@ -55,8 +55,11 @@ The flat-timing miss lies on two paths from slice 5's last scan flops
 (``u_encoder.u_input.in_data[145]``, ``g_entry[5].entry_beat[181]``)
 through its ``scan_out`` pins to the top's ``scan_out[269]`` and
 ``scan_out[272]`` in func mode, where the ports carry the clk_core budget.
-The top alone, timed by the slice's view, meets them; flat timing reads
-the slice's inner path about 40 ps longer than the view. The paths were not
+The top alone, timed by the slice's view, meets them. We first read the
+difference as the slice's inner path, about 40 ps longer in flat timing than
+in the view. Run 18a found otherwise (runs, Flat timing and the port
+budgets' reference): the launch agrees within 4 ps, and the port budgets
+count from a register 43 ps earlier in flat timing. The paths were not
 repaired in this run.
 
 From the flat-timing summary::
