@@ -8,19 +8,22 @@ through bumps over the block, and it receives the views listed at the end.
 The ports and registers are in the interface note, and the design is in the
 specification.
 
-Every figure below names the run that gave it. Run 17 is the closing
-layout, of commit 6516315. Its RTL has the port buffers (specification, Port
-buffers) and gives the top 54 scan chains of its own. Run 13, the layout of
-commit 02168cf from the RTL frozen at commit 5cf0035, is quoted only where
-run 17 has no figure yet, and each such place says so. The memories have
-typical views only, and the top times its slices through their timing views,
-so a figure that passes through either is marked as an estimate.
+Every figure below names the run that gave it. Run 18 is the layout of
+the release candidate, commit 9772158. Its RTL has the port buffers (specification,
+Port buffers) and gives the top 54 scan chains of its own. Its slice is the
+layout of run 17 (commit 6516315) unchanged, and its top was rebuilt with the
+M9 strap pairs given below and with 50 ps taken off every ``clk_core``
+output budget during repair. Run 17 and run 13, the layout of commit 02168cf
+from the RTL frozen at commit 5cf0035, are quoted only where run 18 has no
+figure yet, and each such place says so. The memories have typical views
+only, and the top times its slices through their timing views, so a figure
+that passes through either is marked as an estimate.
 
 Pin map
 -------
 
 Signal pins sit on the die edge, on the layers below. The counts are from the
-abstract of run 17, which holds 3,383 signal pins, one for every port of the
+abstract of run 18, which holds 3,383 signal pins, one for every port of the
 final netlist.
 
 .. list-table::
@@ -80,15 +83,15 @@ its rising edges on a rising edge of ``clk_core``. The block times the paths
 between the two as synchronous, with both edges arriving at its pins
 together. The Liberty models cannot check those paths, because they lie
 inside the block, so the SoC's clock tree must deliver the two pins with
-little skew. In flat timing of run 17 the paths between the two clocks leave
+little skew. In flat timing of run 18 the paths between the two clocks leave
 the margins below, and the SoC must keep the skew at the pins within them:
 
-* ``clk_cfg`` may arrive up to 21.9 ps after ``clk_core``. This is the setup
+* ``clk_cfg`` may arrive up to 21.6 ps after ``clk_core``. This is the setup
   slack at SS of the worst path from ``clk_cfg`` to ``clk_core``
-  (``u_regs.enc_en`` to ``u_distributor.g_copy[0].slot[1]``).
-* ``clk_cfg`` may arrive up to 59.5 ps before ``clk_core``. This is the hold
+  (``u_regs.dec_en`` to ``u_frame.dec_base[39]``).
+* ``clk_cfg`` may arrive up to 61.0 ps before ``clk_core``. This is the hold
   slack at FF of the worst path from ``clk_cfg`` to ``clk_core``
-  (``u_regs.enc_pend_width[6]`` to ``u_distributor.blocks_left[6]``).
+  (``u_regs.dec_pend_hdr[19]`` to ``u_frame.dec_hdr[19]``).
 
 Paths between ``clk_core`` and ``clk_noc`` end in synchronizers or on held
 words and are bounded to 1.0 ns. ``clk_vdec`` reaches the through bus and its
@@ -98,7 +101,7 @@ The block's trees are deep. The SoC's tree must balance each clock pin
 against the insertion delay that the Liberty models give as their clock tree
 paths, so that the SoC's registers clock together with the block's. The
 figures below are the models' minimum and maximum at the pin with an ideal
-input slew (run 17, estimate).
+input slew (run 18, estimate).
 
 .. list-table::
    :header-rows: 1
@@ -108,21 +111,21 @@ input slew (run 17, estimate).
      - TT (ps)
      - FF (ps)
    * - ``clk_core``
-     - 581 to 721
-     - 438 to 535
-     - 349 to 429
+     - 541 to 688
+     - 413 to 509
+     - 328 to 406
    * - ``clk_cfg``
-     - 765 to 788
-     - 543 to 560
-     - 415 to 430
+     - 695 to 718
+     - 486 to 503
+     - 367 to 382
    * - ``clk_noc``
-     - 597 to 663
-     - 447 to 498
-     - 358 to 402
+     - 628 to 698
+     - 470 to 525
+     - 374 to 422
    * - ``clk_vdec``
-     - 558 to 596
-     - 406 to 450
-     - 313 to 367
+     - 527 to 571
+     - 388 to 434
+     - 307 to 357
 
 Resets
 ------
@@ -211,20 +214,40 @@ same edge.
      - 500
      - 450
 
+The budgets count from the register at the mean clock arrival, and they
+belong to all of the block's registers, the slices' included. The top's
+repair sees only the top's own registers, because the slices are timing
+views there. Flat timing sees the slices' registers too, and on ``clk_core``
+it picks a register clocked 43 ps earlier (runs, Flat timing and the port
+budgets' reference). Run 17 therefore missed setup in flat timing at SS by
+38.0 ps (total -83.8 ps), on three paths from slice 5's encoder to
+``scan_out[269]``, ``scan_out[272]`` and ``scan_out[273]``. Run 18 was
+repaired with 50 ps taken off every ``clk_core`` output budget, and the
+delivered SDC keeps the budgets of the table. Flat timing of run 18 meets
+them in every mode at SS and FF. Its worst setup slack is +1.2 ps at SS and
++192.0 ps at FF in the func and mbist modes, and +62.3 ps and +502.5 ps in
+the shift mode. Its worst hold slack is +26.5 ps at SS and +8.5 ps at FF.
+
 In the Liberty models the same budgets appear relative to the clock at the
 pin, and the insertion delay moves them. At SS, for example, ``m_axi_awready``
-has a setup figure of -251.0 ps and a hold figure of 522.6 ps, and
-``m_axi_awvalid`` leaves 912.1 ps after the ``clk_noc`` edge at the pin
-(run 17, estimate). An SoC whose tree is balanced against the models' clock
+has a setup figure of -298.7 ps and a hold figure of 558.0 ps, and
+``m_axi_awvalid`` leaves 1,038.8 ps after the ``clk_noc`` edge at the pin
+(run 18, estimate). An SoC whose tree is balanced against the models' clock
 tree paths, as above, can time its ports against these figures directly.
 
 The models' checks already hold the block's 5% OCV, and their delay arcs do
 not, so the SoC's timer must derate the delay arcs as it derates its own
 cells. We compared the models with flat timing of the top with its eight
-slices (``make view-timing``) on 28 ports of all the interfaces. The setup
-and hold figures of the inputs and the clock-to-output times of the outputs
-agree within 3.4 ps at SS, TT and FF, against a limit of 5 ps (run 17). The
-largest difference is the setup figure of ``so_tready`` at SS.
+slices (``make view-timing``) on 28 ports of all the interfaces, against a
+limit of 5 ps. In run 18, 165 of the 168 figures (the setup and hold figures
+of the inputs and the clock-to-output times of the outputs, at SS, TT and
+FF) agree within 1.4 ps. The other three are the setup figures of
+``m_axi_rvalid``, where the model is optimistic by 5.2 ps at SS, 3.9 ps at
+TT and 3.2 ps at FF. At SS this misses the limit, with -309.4 ps in the model
+against -304.2 ps in flat timing. The worst path runs from the pin through
+three hold buffers into the R skid counter
+(``u_noc_side.u_read_master.skid_count[0]``). The model was not corrected,
+so the SoC must time ``m_axi_rvalid`` at SS against flat timing's -304.2 ps.
 
 Through bus
 -----------
@@ -243,9 +266,10 @@ leaves one ``clk_noc`` cycle later than in the frozen RTL of run 13.
 ``vdec_in_wready`` and ``vdec_out_wvalid`` come straight from registers, and
 ``vdec_in_wvalid`` and ``vdec_out_wready`` reach only the buffers' pointers
 and flags. The figures at the ports, relative to ``clk_vdec`` at the pin, are
-from the models of run 17 (estimate). In flat timing of run 17 the through
-bus meets setup at SS by 11.9 ps, on the output stage's read pointer copies
-to ``vdec_out_wdata``.
+from the models of run 18 (estimate). In flat timing of run 18 the through
+bus meets setup at SS by 1.2 ps, which is the block's worst setup slack at
+SS. The path runs from ``vdec_in_wdata[266]`` into the input stage's buffer
+(``u_through_bus.u_stage_in.g_slot[1].data[330]``).
 
 .. list-table::
    :header-rows: 1
@@ -257,34 +281,34 @@ to ``vdec_out_wdata``.
      - FF (ps)
    * - ``vdec_in_wvalid``
      - setup, hold
-     - -222.7, 441.9
-     - -162.9, 318.2
-     - -123.0, 248.0
+     - -195.2, 427.4
+     - -163.9, 327.8
+     - -138.1, 266.1
    * - ``vdec_in_wdata[0]``
      - setup, hold
-     - -265.5, 418.0
-     - -215.2, 321.6
-     - -181.2, 265.4
+     - -211.0, 362.4
+     - -190.9, 298.5
+     - -171.1, 257.3
    * - ``vdec_out_wready``
      - setup, hold
-     - -200.6, 480.5
-     - -140.1, 343.3
-     - -101.9, 264.5
+     - -174.8, 437.9
+     - -125.5, 329.9
+     - -88.4, 262.6
    * - ``vdec_in_wready``
      - clock to output, max and min
-     - 938.2, 822.7
-     - 658.5, 577.8
-     - 498.1, 436.6
+     - 831.5, 721.2
+     - 612.9, 531.3
+     - 484.7, 419.3
    * - ``vdec_out_wvalid``
      - clock to output, max and min
-     - 983.3, 852.4
-     - 691.1, 599.8
-     - 523.2, 455.5
+     - 832.2, 714.9
+     - 613.9, 530.4
+     - 485.9, 421.1
    * - ``vdec_out_wdata[511]``
      - clock to output, max and min
-     - 956.2, 747.9
-     - 699.6, 555.0
-     - 552.1, 442.1
+     - 968.3, 710.7
+     - 710.8, 533.4
+     - 563.1, 426.4
 
 Test
 ----
@@ -303,7 +327,7 @@ latch is needed between chains. Chains 48s to 48s+47 belong to slice s, and
 
    * - Clock
      - Chains
-     - Longest in run 17 (flops)
+     - Longest in run 18 (flops)
    * - ``clk_core``
      - 34 a slice (48s to 48s+33) and 384 to 400, 289 in all
      - 354 in a slice, 367 in the top
@@ -317,13 +341,13 @@ latch is needed between chains. Chains 48s to 48s+47 belong to slice s, and
      - 431 to 437
      - 343
 
-A load of the longest chain takes 377 cycles, 3.77 us at 100 MHz (run 17).
+A load of the longest chain takes 377 cycles, 3.77 us at 100 MHz (run 18).
 All 438 chains shift with their expected lengths on the final netlists of
-run 17 without delays (``make scan-shift-top``). Every flop is a scan flop
+run 18 without delays (``make scan-shift-top``). Every flop is a scan flop
 but the eight reset synchronizer stages of the top, which must clear
-asynchronously and which ``test_mode`` bypasses. The final netlists of run 17
+asynchronously and which ``test_mode`` bypasses. The final netlists of run 18
 hold 145,949 flops, 145,941 of them scan flops. A clock gate drives 91.3% of
-a slice's flops and 80.5% of the top's (``make test-shares``, run 17).
+a slice's flops and 80.5% of the top's (``make test-shares``, run 18).
 
 Memory BIST runs March C- over the four memories of each slice, through the
 registers:
@@ -335,90 +359,88 @@ registers:
    FAIL bits.
 
 All eight slices finish with no fail in 8,032 core cycles, 9.4 us at
-850 MHz, on the final netlists of run 17 without delays (``make mbist-top``).
+850 MHz, on the final netlists of run 18 without delays (``make mbist-top``).
 The staging memory is written on ``clk_noc`` during the test, so ``clk_noc``
 must run.
 
-Scan shift and memory BIST also pass on the final netlists of run 17 with
-their routed delays (``make gatesim-sdf``), at the slow corner's late delays
-and at the fast corner's early ones. All 438 chains shift, all eight slices
-finish BIST with no fail in 8,168 core cycles, and no timing check fails. In
-these runs the functional inputs of the top arrive later than the clock edge
-at the pin by the mean clock arrival at the block's registers (660 ps for
-``clk_core`` and 777 ps for ``clk_cfg`` at SS in run 17), as from an SoC
-balanced as above. When they were driven at the pin's edge instead (run 13),
-the register port missed its first read, because its inputs then changed
-before the block's registers sampled them. The first stages of the synchronizers and the staging memory's write
-port carry no timing checks in these runs, as the constraints leave them
-untimed.
+Scan shift and memory BIST also pass on the final netlists of run 18 with
+the slow corner's late routed delays (``make gatesim-sdf``). All 438 chains
+shift, all eight slices finish BIST with no fail in 8,168 core cycles, and no
+timing check fails. Run 18 was not simulated with the fast corner's early
+delays, and those last passed on run 17. In these runs the functional inputs
+of the top arrive later than the clock edge at the pin by the mean clock
+arrival at the block's registers (623 ps for ``clk_core`` and 708 ps for
+``clk_cfg`` at SS in run 18), as from an SoC balanced as above. When they
+were driven at the pin's edge instead (run 13), the register port missed its
+first read, because its inputs then changed before the block's registers
+sampled them. The first stages of the synchronizers and the staging memory's
+write port carry no timing checks in these runs, as the constraints leave
+them untimed.
 
 Power
 -----
 
 The peak workload is both directions at eight pixels a cycle on content that
 codes just under raw size, with the through bus toggling every cycle. The
-power below is from sign-off of run 13 at TT on that workload, before the
-port buffers. Run 17's power and IR drop come from its own sign-off. The
-figures rest on the memories' typical views, so they are estimates.
+power below is from sign-off of run 18 at TT on that workload. The figures
+rest on the memories' typical views, so they are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Run 13, power at peak (mW)
+     - Run 18, power at peak (mW)
    * - One slice, with its four memories at their Liberty figures
-       (14.7 mW of it)
-     - 27.3
+     - 25.7
    * - The top without its slices
-     - 50.8
+     - 42.2
    * - Whole block (eight slices and the top)
-     - 269.5
+     - 247.9
 
 Static IR drop must stay within 3% of the supply on each rail at 1.25 times
 peak power. The drops of the two levels add, so each level has its own part
-of the budget:
+of the budget. The top's figures take in the eight slices' power, fed
+through the top's grid:
 
 .. list-table::
    :header-rows: 1
 
    * - Level
      - Share at peak
-     - Run 13, VDD
-     - Run 13, VSS
+     - Run 18, VDD
+     - Run 18, VSS
    * - Slice
      - 0.8%
-     - 0.56%
+     - 0.55%
      - 0.54%
    * - Top
      - 1.6%
-     - 1.65%
+     - 1.50%
      - 1.55%
    * - Both at 1.25 times peak
      - 3.0%
-     - 2.77%
-     - 2.62%
+     - 2.57%
+     - 2.61%
 
-In run 13 the top's VDD drop was over its share, at a port buffer in the
-outermost south row. Run 17 has the stronger edge grid and the centred bumps
-given below. The drop assumes ideal supplies at the bump pads, so the SoC's
-package and bump resistance come on top of it.
+The drop assumes ideal supplies at the bump pads, so the SoC's package and
+bump resistance come on top of it.
 
 Bumps and keep-out
 ------------------
 
 The block's only supply connections are 91 bump pads on M9: 46 VDD and 45
-VSS, each 8 x 16 um. They form a checkerboard of 13 x 7 bumps on a 50 um
+VSS, each 4 x 16 um. They form a checkerboard of 13 x 7 bumps on a 50 um
 pitch, centred on the outline, so the outer bump centres lie 38.985 um from
 the west and east edges and 36.3 um from the south and north edges. Each pad
-sits on an M9 strap of its own net, 5 um to one side of its bump centre. In
-run 17 the pad middles lie at x = 33.985 + 50 i um for VDD and
-x = 43.985 + 50 i um for VSS, and at y = 36.3 + 50 j um, with VDD where
+sits on an M9 strap of its own net, 3 um to one side of its bump centre. In
+run 18 the pad middles lie at x = 35.985 + 50 i um for VDD and
+x = 41.985 + 50 i um for VSS, and at y = 36.3 + 50 j um, with VDD where
 i + j is even. The bump file of the hand-off lists every pad with its net,
 layer, box and middle, and the SoC's bumps must land on these pads.
 
 The abstract blocks M1 to M9 over the whole outline. The SoC must route no
 signal and place no supply over the block on any of these layers, and it
-must not cut the block's M8 and M9 mesh. The grid of run 17, from the
+must not cut the block's M8 and M9 mesh. The grid of run 18, from the
 hand-off's strap files:
 
 .. list-table::
@@ -467,12 +489,12 @@ hand-off's strap files:
    * - Top
      - M9
      - vertical
-     - 8.000
-     - 50.0
+     - 4.000
+     - 25.0
 
 The edge rows are the top's rows within about 2 um of the south and north
 edges. The strap files also list short M3 pieces of 0.034 um on the rail
-pitch, each 0.09 um long in the final databases of run 17. The top's M1, M5
+pitch, each 0.09 um long in the final databases of run 18. The top's M1, M5
 and M6 serve its own rows.
 
 Hand-off views
@@ -537,15 +559,13 @@ The SoC team must confirm these, or tell us what to change:
 Open
 ----
 
-* In flat timing of run 17 the top misses setup at SS by 38.0 ps in the func
-  and mbist modes (total -83.8 ps). The three failing paths run from the
-  input registers of slice 5's encoder (``u_slice5/u_encoder.u_input``) to
-  ``scan_out[269]``, ``scan_out[272]`` and ``scan_out[273]`` under the
-  ``clk_core`` output budget. Setup is met at FF and in the shift mode, and
-  the worst hold slack is +0.2 ps at SS and +3.0 ps at FF.
-* The power and IR figures above are from run 13. Run 17's come from its
-  sign-off.
+* The timing model of run 18 is 5.2 ps optimistic on the setup of
+  ``m_axi_rvalid`` at SS, over the 5 ps limit. The SoC must time that pin as
+  given in Port timing.
+* The top's sign-off of run 18 failed on its record item alone (the
+  recorded power left out the slices), so the block is not yet signed off at
+  the top; every other check passed.
 * The paths from ``clk_cfg`` to ``clk_core`` allow ``clk_cfg`` to arrive only
-  21.9 ps after ``clk_core`` at the pins (run 17).
+  21.6 ps after ``clk_core`` at the pins (run 18).
 * The gate-level runs with delays take the top's inputs as balanced. A run
   with the SoC's own clock tree and drivers has not been made.

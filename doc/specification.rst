@@ -634,8 +634,8 @@ widths and the crossings need more flops than were planned:
 * the port buffers add 1,143 flops at the top (19,621 in run 17 against
   18,478 in run 13), most of them in the AXI master's AW, W and AR buffers
 
-In run 17 the slices hold 38,231 cells each after synthesis, 40,756 placed
-and 50,131 routed, and the top 42,655, 57,899 and 101,578: 348,503 after
-synthesis, 383,947 placed and 502,626 routed in all. Hold buffers are most
-of what routing adds at the top (27,825 of 43,679), on its ports and its own
+In run 18 the slices hold 38,231 cells each after synthesis, 40,756 placed
+and 50,131 routed, and the top 42,764, 57,936 and 101,842: 348,612 after
+synthesis, 383,984 placed and 502,890 routed in all. Hold buffers are most
+of what routing adds at the top (28,488 of 43,906), on its ports and its own
 scan paths (runs, Top clock structure).

@@ -8,7 +8,12 @@ built on the routed slice's abstract, its timing view a corner and its GDS.
 
 .. image:: fbc_top_routed.png
    :width: 600
-   :alt: the routed top, slices 0 to 3 in the south row and 4 to 7 in the north row, the spine between them and the through bus crossing the slices on M7
+   :alt: the spine of the routed top across the die's width, between the south and north slice rows
+
+The picture is a strip of the top's routed DEF at y = 145 to 228 um, the
+spine between the two slice rows across the whole width, with the supply
+nets hidden. It is the layout of run 17 (``make layouts`` writes it as the
+top's ``reports/routed.png``); the whole die is in the README.
 
 Runs
 ----

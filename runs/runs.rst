@@ -246,14 +246,36 @@ have a typical view only, so every path through them is an estimate.
      - Top clock structure
    * - 17
      - fbc_top
-     - routed, GDS, own checks; sign-off running
-     - +0.9 (router's final report); flat -38.0
+     - routed, GDS, own checks; sign-off: slice PASS, top FAIL (drc,
+       levels)
+     - +6.6 (sign-off); flat -38.0
      - 0; flat -83.8
-     - +13.0; flat +0.2
+     - +12.4; flat +0.2
      - 1,393
-     - 0
-     - not read
+     - M9.W.5 at 26 places
+     - 14,671
      - Closing sign-off
+   * - 18a
+     - fbc_top
+     - routed, GDS; sign-off's power, ir, drc, slack and figures
+     - +1.7 (router's final report); flat +1.2
+     - 0; flat 0
+     - +11.8; flat +8.5
+     - not read
+     - 0 (517 windows)
+     - 14,679
+     - Top grid, M9 width; Flat timing and the port budgets' reference
+   * - 18
+     - both
+     - release candidate, sign-off with ``--release`` (slice PASS, top
+       FAIL on record alone), own checks
+     - +0.8 (sign-off); flat +1.2
+     - 0; flat 0
+     - +11.4; flat +8.5
+     - not read
+     - 0
+     - 14,679
+     - Release sign-off
 
 From run 9 on, overflow counts gcell edges over 75% of their tracks, the
 share that the routing stage gives global routing; no edge is short of its

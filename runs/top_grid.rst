@@ -167,3 +167,40 @@ Risks and what was not checked
   the core. The router's check found nothing in five windows, but it did not
   flag a VDD strap drawn over a VSS strap either, so supply-to-supply spacing
   is left to the KLayout deck, which was not run.
+
+M9 width (run 18a)
+------------------
+
+Run 17's top failed DRC on M9.W.5 at 26 places. The deck flags M9 that is
+still there after it is shrunk by 1 um twice, so M9 may be at most 4 um wide
+(the rule's text says 2000 nm), and the 8 um straps and pads were twice that.
+The grid stage now draws M9 as pairs of 4 um straps every 25 um, half the
+bump pitch: a VDD strap 3 um west and a VSS strap 3 um east of every bump
+column, a pair midway between columns, and a pair in each of the west and
+east strips outside the array. That keeps the M9 metal of one 8 um pair every
+50 um. The pads are the strap's width, 4 x 16 um, and the sign-off sources
+moved with their middles (x = 35.985 + 50 i um for VDD, 41.985 + 50 i um for
+VSS). M8, the edge-row M5 straps and the via cut pitches are unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, top at peak
+     - Run 17 (8 um every 50 um)
+     - Run 18a (4 um pairs every 25 um)
+   * - DRC, M9 and V8/V9 rules
+     - M9.W.5 at 26 places
+     - none (517 windows, 465 with M9)
+   * - VDD drop (%)
+     - 1.05
+     - 1.06
+   * - VSS drop (%)
+     - 1.16
+     - 1.07
+
+Run 18a is sign-off's power, ir and drc checks on the rebuilt top
+(``--only``), with the same layout as run 18. Neither run 17 nor run 18a had a
+slice run on its GDS, so the slices' power was left out of the top's grid. In
+run 18, with each slice at its own run's 25.71 mW, the top drops 1.50% (VDD)
+and 1.55% (VSS) at peak, within its 1.6%, and both levels at 1.25 times peak
+2.57% and 2.61% (Release sign-off).

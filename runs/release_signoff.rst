@@ -1,0 +1,178 @@
+Release sign-off
+================
+
+Run 18 is the run of the release candidate, commit 9772158, on a clean
+checkout with an empty build folder and eight threads. Its layout is the one of run 18a: the
+M9 strap pairs (Top grid, M9 width) and the flow's 50 ps off the clk_core
+output budgets (Flat timing and the port budgets' reference). The build of
+both levels took 10.5 minutes, and its top DEF is byte for byte that of
+run 18a, whose router's final report gave setup +1.7 ps and hold +11.8 ps
+with no routing marker.
+
+The make targets of ``make -k signoff`` ran in three makes, so that the
+sign-offs went first: ``make -k signoff-top-run SIGNOFF_FLAGS=--release``
+(the slice's sign-off, then the top's), beside it ``make -k -o layouts`` with
+every own check, and after the top's run ``make signoff-slice signoff-top
+ir-budget`` with the two runs taken as made. Both sign-offs ran with
+``--release``. The build, the slice's sign-off and the own checks ran on a
+checkout of commit f7aac78. Commit 9772158, which adds only run 18a's
+figures in ``runs/signoff.csv``, was checked out 16 minutes into the top's
+sign-off, ahead of its record item, which reads that file.
+
+The own checks' make also ran the slice's final stage again (twice), because
+the top's make exports its hold-unbuffer settings to the slice's make and the
+target check calls the slice directly. The database, views and netlist came
+out byte for byte the same and the GDS differs only in its time stamp, but
+the slice's GDS was rewritten while its sign-off ran, and the top's GDS was
+merged again by ``make handoff``. The commit after the release candidate
+sets those settings empty in the slice.
+
+Sign-off
+--------
+
+``fbc_slice``: SIGNOFF PASS with ``--release``, 29 checks pass and five
+have nothing to judge (frozen, antenna, rebuilt, levels, faults). Setup
++39.8 ps, hold +7.8 ps, IR 0.55% and 0.54%, power 25.7 mW, 26 of 30 mutants
+caught, record 19 of 19 within 2% of the committed figures.
+
+``fbc_top``: SIGNOFF FAIL with ``--release``, on the record item alone. 29
+checks pass and four have nothing to judge (frozen, antenna, rebuilt,
+faults). From its report::
+
+  PASS  drc          3 of 3 items passed, 1874 s
+  PASS  slack        63 of 63 items passed, 1732 s
+  PASS  ir           2 of 2 items passed, 4517 s
+  PASS  power        6 of 6 items passed, 4252 s
+          note: each fbc_slice counts with the 25.71 mW of its own run
+  PASS  levels       1 of 1 items passed, 0 s
+  FAIL  record       18 of 19 items passed, 0 s
+          fail power_mw: 247.9, recorded as 42.25 (within 0.845)
+  SIGNOFF FAIL fbc_top (not signed off): 29 passed; failed: record
+
+Setup +0.8 ps, hold +11.4 ps, IR VDD 1.50% and VSS 1.55% at peak (limit
+1.6%), 42,764 synthesized cells. The recorded power came from run 18a, whose
+sign-off had no slice run on that GDS and counted the slices by Liberty
+alone (42.25 mW). With the slice's own run in place, the top's power and IR
+take in the eight slices' 25.71 mW each, which also raised the top's drop
+from 1.06% and 1.07% (run 18a) to 1.50% and 1.55%. We renewed the figure
+with ``signoff run --only power --record`` on run 18's layout (247.9 mW) and
+committed it. The top's release run on that record was not made, so release
+1.0 is not signed off at the top.
+
+The IR budget over both levels passes::
+
+  PASS top VDD 1.50% (at most 1.6%)
+  PASS both at 1.25x VDD 2.57% (at most 3.0%)
+  PASS top VSS 1.55% (at most 1.6%)
+  PASS both at 1.25x VSS 2.61% (at most 3.0%)
+
+At 1.25 times peak alone the slice drops 0.69% and 0.68% and the top 1.88%
+and 1.94%, since a static drop scales with the current.
+
+``make handoff`` ran from the same checkout and its abstract check passes
+(``PASS abstract``, and the bad abstract fails on pins and obstructions).
+
+Own checks
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Bad input refused
+     - Run 18
+   * - Targets on the final databases
+     - (CI) a misplaced slice
+     - slice 8 of 8 (56.7% routed, SLVT 4.3%, chains at most 354), top 8 of
+       8 (SLVT 7.5%, 54 chains at most 377 flops, channels 10.8 um)
+   * - Flat timing, SS and FF, every mode
+     - clk_core 400 ps faster: -344.0 ps
+     - passes: func and mbist +1.2 ps at SS and +192.0 ps at FF, shift
+       +62.3 and +502.5 ps; worst hold +26.5 ps (SS), +8.5 ps (FF)
+   * - Slice views against flat timing, 25 classes of slice pin
+     - the FF view read at SS: 15 classes (setup) and 11 (hold) over
+     - largest optimism 2.7 ps (SS setup), 3.1 ps (SS hold), 1.2 and 1.6 ps
+       at FF (at most 5)
+   * - Scan shift, final netlists
+     - a cut link in chain 17
+     - slice 48 of 48, top 438 of 438
+   * - Scan shift and memory BIST with the slow corner's routed delays
+     - a late setup on chain 17
+     - all chains shift, eight of eight slices pass, no timing check fails
+   * - Memory BIST, final netlists
+     - a stuck bit in slice 0, and in slice 5 at the top
+     - eight of eight done, no fail (8,168 core cycles at the top)
+   * - Four-state reset, RTL and final netlists
+     - resets released with no clock edge: 17 outputs X
+     - 19 of 19 control outputs known from release
+   * - Decode-latency limit
+     - line-buffer writes seen 16 cycles late: 88.5 cycles
+     - bench: 72.8 at most (limit 80)
+   * - Scan and clock-gate shares
+     - a slice with a plain flop and a flop clocked from logic
+     - slice 100% scan, 91.3% gated; top 99.96% scan (8 reset synchronizer
+       stages), 80.5% gated, 262 clock gates
+   * - Top's timing models against flat timing, 28 ports
+     - the FF model against SS flat timing: 56 figures
+     - **fails**: ``m_axi_rvalid`` setup 5.2 ps optimistic in the model at
+       SS (at most 5.0), 3.9 ps at TT and 3.2 ps at FF; the other 165
+       figures within 1.4 ps
+   * - IR budget over both levels
+     - a slice VDD over its share
+     - VDD 2.57%, VSS 2.61% at 1.25 times peak (at most 3%)
+
+From the flat-timing summary::
+
+  FLAT PASS func slow setup 1.2 ps tns 0.0 ps hold 26.5 ps
+  FLAT PASS func fast setup 192.0 ps tns 0.0 ps hold 8.5 ps
+  FLAT PASS shift slow setup 62.3 ps tns 0.0 ps hold 26.5 ps
+
+The worst flat path at SS lies inside the top, on ``clk_vdec`` from
+``vdec_in_wdata[266]`` into the through bus's input stage
+(``u_through_bus.u_stage_in.g_slot[1].data[330]``), where flat timing and
+sign-off share the reference, since ``clk_vdec`` clocks no slice register.
+Every ``clk_core`` path has 21.0 ps or more, slice 5's scan outputs
+included.
+
+The timing model of the top reads the setup of ``m_axi_rvalid`` 5.2 ps
+later than flat timing does at SS (model -309.4 ps, flat -304.2 ps; 3.9 ps at
+TT, 3.2 ps at FF). The worst path runs from the pin through the R skid
+counter's increment into ``u_noc_side.u_read_master.skid_count[0]``, behind
+three hold buffers. Every other figure agrees within 1.4 ps. The model was
+not corrected, so the SoC should take 5.2 ps off that pin's setup at SS
+(Integration notes). The check stays failed.
+
+Cells
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Synthesized
+     - Placed
+     - Routed
+   * - Slice (each)
+     - 38,231
+     - 40,756
+     - 50,131
+   * - Top
+     - 42,764
+     - 57,936
+     - 101,842 (28,488 hold buffers, 1,535 clock buffers)
+   * - All levels
+     - 348,612
+     - 383,984
+     - 502,890
+
+The top's clock trees and repairs add 43,906 cells to its 57,936 placed
+(76%), where a quarter was the aim.
+
+What was not run
+----------------
+
+* The clock-tree report (insertion and skew by clock) was not run again on
+  run 18; Closing sign-off has run 17's.
+* The deck checked 517 of the top's 2,584 windows, as sign-off draws them;
+  465 of them hold M9, with 460,955 V8 cuts and no V9 (the block has no pad
+  layer).
