@@ -9,6 +9,8 @@ if {[info exists ::env(REPORT_STAGE)]} {
       read_liberty -corner $corner $lib
     }
   }
+  # The libraries are read by corner above, so setup.tcl reads none.
+  set ::env(LIB_FILES) {}
   source [file join [file dirname [info script]] setup.tcl]
   set ::clock_tree_built 1
   load_design $::env(REPORT_STAGE)
