@@ -246,8 +246,15 @@ FF) agree within 1.4 ps. The other three are the setup figures of
 TT and 3.2 ps at FF. At SS this misses the limit, with -309.4 ps in the model
 against -304.2 ps in flat timing. The worst path runs from the pin through
 three hold buffers into the R skid counter
-(``u_noc_side.u_read_master.skid_count[0]``). The model was not corrected,
-so the SoC must time ``m_axi_rvalid`` at SS against flat timing's -304.2 ps.
+(``u_noc_side.u_read_master.skid_count[0]``). It passes the output-to-output
+arc of a full adder (``FAx1``, ``CON`` to ``SN``), and the model writer leaves
+out paths through such an arc: with the derates off, flat timing reads
+-352.5 ps and the model -357.7 ps, and with that one arc disabled in both
+sessions flat timing reads -357.5 ps, within 0.2 ps of the model (run 18's
+layout, SS). The model was not corrected, so the SoC must time
+``m_axi_rvalid`` at SS against flat timing's -304.2 ps. The slices' views
+come from the same writer; flat timing, which passes in every mode, times
+the paths that they may leave out.
 
 Through bus
 -----------
