@@ -8,7 +8,10 @@ through bumps over the block, and it receives the views listed at the end.
 The ports and registers are in the interface note, and the design is in the
 specification.
 
-Every figure below names the run that gave it. Run 18 is the layout of
+Every figure below names the run that gave it. Release 1.0 is commit
+40db91f, whose release run, run 19, rebuilt the layout of run 18 byte for
+byte and gave SIGNOFF PASS at both levels with the same figures, so run 18's
+figures below are also the release's. Run 18 is the layout of
 the release candidate, commit 9772158. Its RTL has the port buffers (specification,
 Port buffers) and gives the top 54 scan chains of its own. Its slice is the
 layout of run 17 (commit 6516315) unchanged, and its top was rebuilt with the
@@ -566,12 +569,10 @@ The SoC team must confirm these, or tell us what to change:
 Open
 ----
 
-* The timing model of run 18 is 5.2 ps optimistic on the setup of
-  ``m_axi_rvalid`` at SS, over the 5 ps limit. The SoC must time that pin as
+* The timing model of runs 18 and 19 is 5.2 ps optimistic on the setup of
+  ``m_axi_rvalid`` at SS, over the 5 ps limit, because the model writer
+  leaves out a path through a full adder's ``CON`` to ``SN`` arc. The SoC must time that pin as
   given in Port timing.
-* The top's sign-off of run 18 failed on its record item alone (the
-  recorded power left out the slices), so the block is not yet signed off at
-  the top; every other check passed.
 * The paths from ``clk_cfg`` to ``clk_core`` allow ``clk_cfg`` to arrive only
   21.6 ps after ``clk_core`` at the pins (run 18).
 * The gate-level runs with delays take the top's inputs as balanced. A run

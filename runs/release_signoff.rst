@@ -1,6 +1,100 @@
 Release sign-off
 ================
 
+Release 1.0 is commit 40db91f. Run 19 is its release run, and run 18 the
+candidate's run before it.
+
+Run 19
+------
+
+A clean clone of commit 40db91f with an empty build folder, on eight
+threads. ``make layouts`` took 10 minutes and rebuilt the layout of run 18
+byte for byte: the top's and the slice's DEF, final netlists, extracted
+wires, abstract and timing views are the same files (the GDS differ in their
+time stamps only). The make targets of ``make -k signoff`` ran in three
+makes, so that the sign-offs went first: ``make -k -o layouts
+signoff-top-run SIGNOFF_FLAGS=--release`` (the slice's sign-off, then the
+top's; 17 and 111 minutes), beside it ``make -k -o layouts THREADS=4`` with
+every own check, and after the top's run ``make signoff-slice signoff-top
+ir-budget`` with the two runs taken as made (exit 0). ``make handoff`` ran
+from the same checkout, and the slice's and top's GDS were the same before
+and after it.
+
+Sign-off
+~~~~~~~~
+
+Both levels SIGNOFF PASS with ``--release``::
+
+  SIGNOFF PASS fbc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  drc          3 of 3 items passed, 1808 s
+  PASS  slack        63 of 63 items passed, 2141 s
+  PASS  power        6 of 6 items passed, 2270 s
+          note: each fbc_slice counts with the 25.71 mW of its own run
+  PASS  ir           2 of 2 items passed, 4644 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS fbc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The last five lines and the DRC line are the top's. Figures from the two
+reports, the same as run 18's: setup +39.8 ps (slice) and +0.8 ps (top, func
+and mbist at SS), hold +7.8 and +11.4 ps (FF), IR 0.55% (slice) and 1.55%
+(top, VSS) at peak, power 25.7 mW a slice and 247.9 mW for the block with its
+slices, no DRC violation in the windows that sign-off samples (517 of the
+top's 2,584), mutants 86.7% (slice) and 96.7% (top).
+
+The IR budget over both levels::
+
+  PASS slice VDD 0.55% (at most 0.8%)
+  PASS top VDD 1.50% (at most 1.6%)
+  PASS both at 1.25x VDD 2.57% (at most 3.0%)
+  PASS slice VSS 0.54% (at most 0.8%)
+  PASS top VSS 1.55% (at most 1.6%)
+  PASS both at 1.25x VSS 2.61% (at most 3.0%)
+
+Own checks
+~~~~~~~~~~
+
+Every own check ran on run 19's final databases and netlists, each first on
+its bad input, and gave the figures of run 18 below: flat timing (func and
+mbist +1.2 ps at SS, +192.0 ps at FF; shift +62.3 and +502.5 ps; hold +26.5
+and +8.5 ps), the targets (slice and top 8 of 8), scan shift (48 of 48 slice
+chains, 438 of 438 at the top), memory BIST (eight of eight slices, no fail),
+both with and without the slow corner's routed delays, the four-state reset
+run on the RTL and the final netlists (19 of 19 outputs known), the
+decode-latency limit (refuses 88.5 cycles), the test shares, and the slice's
+views against flat timing (largest optimism 2.7 and 3.1 ps at SS). The
+comparison of the top's timing models with flat timing fails again, on
+``m_axi_rvalid`` setup alone (5.2 ps at SS, 3.9 ps at TT, 3.2 ps at FF): the
+model writer leaves out the path through a full adder's ``CON`` to ``SN``
+arc, which the integration notes give with the figure the SoC must use. The
+own checks' make exits 2 on that check alone.
+
+Clock trees
+~~~~~~~~~~~
+
+From ``flow/clock_report.tcl`` on run 19's extracted top, in ps (registers
+include the slices' own insertion)::
+
+  clock     corner view          min      max     skew
+  clk_core  slow   registers    554.3    747.6    193.3
+  clk_core  fast   registers    328.6    431.5    102.9
+  clk_noc   slow   registers    639.3    766.7    127.4
+  clk_noc   fast   registers    370.1    455.8     85.7
+  clk_cfg   slow   registers    676.2    771.2     95.0
+  clk_vdec  slow   registers    529.6    632.6    103.0
+
+  HOLD BUFFERS BY CLASS
+  slice          6299
+  clocks         1629
+  ports          6972
+  registers     13607
+
+The worst register-to-register hold paths share 91 to 93% of their clock
+path; ports and the slice interface share none.
+
+Run 18, the candidate
+---------------------
+
 Run 18 is the run of the release candidate, commit 9772158, on a clean
 checkout with an empty build folder and eight threads. Its layout is the one of run 18a: the
 M9 strap pairs (Top grid, M9 width) and the flow's 50 ps off the clk_core
@@ -28,7 +122,7 @@ merged again by ``make handoff``. The commit after the release candidate
 sets those settings empty in the slice.
 
 Sign-off
---------
+~~~~~~~~
 
 ``fbc_slice``: SIGNOFF PASS with ``--release``, 29 checks pass and five
 have nothing to judge (frozen, antenna, rebuilt, levels, faults). Setup
@@ -54,7 +148,7 @@ Setup +0.8 ps, hold +11.4 ps, IR VDD 1.50% and VSS 1.55% at peak (limit
 sign-off had no slice run on that GDS and counted the slices by Liberty
 alone (42.25 mW). With the slice's own run in place, the top's power and IR
 take in the eight slices' 25.71 mW each, which also raised the top's drop
-from 1.06% and 1.07% (run 18a) to 1.50% and 1.55%. We renewed the figure
+from 1.06% and 1.07% (run 18a) to 1.50% and 1.55%. The figure was renewed
 with ``signoff run --only power --record`` on run 18's layout (247.9 mW) and
 committed it. The top's release run on that record was not made, so release
 1.0 is not signed off at the top.
@@ -73,7 +167,7 @@ and 1.94%, since a static drop scales with the current.
 (``PASS abstract``, and the bad abstract fails on pins and obstructions).
 
 Own checks
-----------
+~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -143,7 +237,7 @@ not corrected, so the SoC should take 5.2 ps off that pin's setup at SS
 (Integration notes). The check stays failed.
 
 Cells
------
+~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -169,7 +263,7 @@ The top's clock trees and repairs add 43,906 cells to its 57,936 placed
 (76%), where a quarter was the aim.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 * The clock-tree report (insertion and skew by clock) was not run again on
   run 18; Closing sign-off has run 17's.

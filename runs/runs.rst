@@ -275,7 +275,19 @@ have a typical view only, so every path through them is an estimate.
      - not read
      - 0
      - 14,679
-     - Release sign-off
+     - Release sign-off, Run 18, the candidate
+   * - 19
+     - both
+     - release 1.0, commit 40db91f: the layout of run 18 rebuilt byte for
+       byte, sign-off with ``--release`` (SIGNOFF PASS at both levels), own
+       checks, hand-off
+     - +0.8 (sign-off); flat +1.2
+     - 0; flat 0
+     - +11.4; flat +8.5
+     - not read
+     - 0
+     - 14,679
+     - Release sign-off, Run 19
 
 From run 9 on, overflow counts gcell edges over 75% of their tracks, the
 share that the routing stage gives global routing; no edge is short of its
