@@ -219,8 +219,8 @@ Second review
 Changes after the RTL freeze
 ----------------------------
 
-Each change to a unit's structure after the freeze was read by one reviewer
-against the requirements, the specification and the change alone.
+Each change to a unit's structure after the freeze was checked against the
+requirements, the specification and the change alone.
 
 .. list-table::
    :header-rows: 1

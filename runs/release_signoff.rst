@@ -2,7 +2,54 @@ Release sign-off
 ================
 
 Release 1.0 is commit 40db91f. Run 19 is its release run, and run 18 the
-candidate's run before it.
+candidate's run before it. Run 20 repeated run 19 on a slower host.
+
+Run 20, release 1.0 on a slower host
+------------------------------------
+
+``make -k signoff SIGNOFF_FLAGS=--release`` on a clean clone of commit
+7eacfcf (the documents after release 1.0), with an empty build folder and
+``THREADS=8``, on a host where the top's sign-off took 178 minutes against
+run 19's 111. The serial make took 4 h 19 min. Only the figures and verdicts
+that sign-off and the own checks printed are kept from this run, and they
+are the ones quoted here.
+
+The layouts and every figure agree with run 19: slice setup +39.8 ps, hold
++7.8 ps, IR 0.55%, 25.71 mW; top setup +0.8 ps, hold +11.4 ps, IR 1.55%,
+247.9 mW, with DRC, LVS and record passing. Every own check gave run 19's
+result, and the timing model check failed at ``m_axi_rvalid`` alone. The
+verdicts differ:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Run 19
+     - Run 20
+   * - ``fbc_slice``
+     - SIGNOFF PASS, mutants 26 of 30 over all modules (one more proved
+       equivalent), 16 of 20 in control logic
+     - SIGNOFF FAIL on mutants alone: 25 of 30 over all modules (85%
+       needed), 16 of 20 in control logic
+   * - ``fbc_top``
+     - SIGNOFF PASS
+     - SIGNOFF FAIL on levels alone, because the slice's report says FAIL;
+       its own mutants pass
+
+The mutant that made the difference changes bit 26 of the encoder's beat
+FIFO write data (``push_data | tail_data``). In run 19 its proof finished
+and showed it equivalent, so it was replaced; in run 20 the proof stopped at
+its CPU limit with no verdict, and it counted as a survivor. The survivors'
+proofs are not decided within their limit on either host, so release 1.0's
+slice verdict rested on one mutant and on the host's speed. Release 1.0.1
+adds bench checks so that the score holds with margin whatever the proofs
+decide (Run 21).
+
+A first attempt at this repeat, ``make -k -j2 signoff`` from an empty build
+folder, started the own checks' bad inputs before the layouts existed
+(flat timing's bad input, scan shift's and memory BIST's), so the checks
+behind them never ran. The Makefile of release 1.0.1 gives every own check
+and bad input the prerequisites that it reads.
 
 Run 19
 ------

@@ -288,6 +288,18 @@ have a typical view only, so every path through them is an estimate.
      - 0
      - 14,679
      - Release sign-off, Run 19
+   * - 20
+     - both
+     - release 1.0 repeated on a slower host, commit 7eacfcf, serial
+       ``make -k signoff`` with ``--release``: same layouts and figures,
+       slice FAIL on mutants (25 of 30), top FAIL on levels
+     - +0.8 (sign-off)
+     - 0
+     - +11.4
+     - not read
+     - 0
+     - 14,679
+     - Release sign-off, Run 20
 
 From run 9 on, overflow counts gcell edges over 75% of their tracks, the
 share that the routing stage gives global routing; no edge is short of its
