@@ -76,8 +76,12 @@ GATE_MEMORIES = $(foreach macro,$(MEMORIES),tb/models/$(macro).v)
 GATE_TOP_BENCH = tb/fbc_tb_pkg.sv tb/fbc_tb_axil.sv
 SLICE_NETLIST = $(BUILD)/fbc_slice/final_netlist/fbc_slice.v
 TOP_NETLIST ?= $(BUILD)/fbc_top/final_netlist/fbc_top.v
-SLICE_CHAINS = --slice-chains $(BUILD)/fbc_slice/reports/scan_chains.txt
-TOP_CHAINS = $(SLICE_CHAINS) --slices 8 --top-chains $(BUILD)/fbc_top/reports/scan_chains.txt
+SLICE_CHAIN_REPORT = $(BUILD)/fbc_slice/reports/scan_chains.txt
+TOP_CHAIN_REPORT = $(BUILD)/fbc_top/reports/scan_chains.txt
+SLICE_CHAINS = --slice-chains $(SLICE_CHAIN_REPORT)
+TOP_CHAINS = $(SLICE_CHAINS) --slices 8 --top-chains $(TOP_CHAIN_REPORT)
+SLICE_SCAN_INPUTS = $(SLICE_NETLIST) $(SLICE_CHAIN_REPORT)
+TOP_SCAN_INPUTS = $(SLICE_SCAN_INPUTS) $(TOP_NETLIST) $(TOP_CHAIN_REPORT)
 
 .PHONY: scan-shift-slice scan-shift-top scan-shift-fault mbist-slice mbist-slice-fault mbist-top mbist-fault
 
@@ -113,11 +117,11 @@ define expect_failures
 	@echo "$(2): fails on exactly $(3)"
 endef
 
-scan-shift-slice: scan-shift-fault
+scan-shift-slice: scan-shift-fault $(SLICE_SCAN_INPUTS)
 	$(call scan_shift,scan_slice,$(SLICE_NETLIST),$(SLICE_CHAINS),)
 	$(call scan_check,scan_slice,$(SLICE_CHAINS))
 
-scan-shift-top: scan-shift-fault
+scan-shift-top: scan-shift-fault $(TOP_SCAN_INPUTS)
 	$(call scan_shift,scan_top,$(TOP_NETLIST) $(SLICE_NETLIST),$(TOP_CHAINS),FBC_GATE_TOP)
 	$(call scan_check,scan_top,$(TOP_CHAINS))
 
@@ -125,7 +129,7 @@ scan-shift-top: scan-shift-fault
 SCAN_FAULT = tests/cases/cut_scan_link.py
 SCAN_FAULT_ITEMS = chain 17
 
-scan-shift-fault:
+scan-shift-fault: $(SCAN_FAULT) $(SLICE_SCAN_INPUTS)
 	@mkdir -p $(GATESIM_DIR)/scan_fault
 	python3 $(SCAN_FAULT) $(SLICE_NETLIST) $(GATESIM_DIR)/scan_fault/fbc_slice.v
 	$(call scan_shift,scan_fault,$(GATESIM_DIR)/scan_fault/fbc_slice.v,$(SLICE_CHAINS),)
@@ -135,19 +139,19 @@ scan-shift-fault:
 MBIST_FAULT_MEMORIES = $(filter-out tb/models/fakeregfile_64x64.v,$(GATE_MEMORIES)) tests/cases/fakeregfile_64x64_stuck.v
 MBIST_FAULT_SLICE = 5
 
-mbist-slice: mbist-slice-fault
+mbist-slice: mbist-slice-fault $(SLICE_NETLIST)
 	$(call gate_run,mbist_slice,$(SLICE_NETLIST),$(GATE_MEMORIES),tb/fbc_gate_mbist_tb.sv,fbc_gate_mbist_tb,,)
 	$(call mbist_check,mbist_slice,1)
 
-mbist-slice-fault:
+mbist-slice-fault: $(SLICE_NETLIST) $(MBIST_FAULT_MEMORIES)
 	$(call gate_run,mbist_slice_fault,$(SLICE_NETLIST),$(MBIST_FAULT_MEMORIES),tb/fbc_gate_mbist_tb.sv,fbc_gate_mbist_tb,FBC_MBIST_STUCK,+stuck_slice=0)
 	$(call expect_failures,$(call mbist_check,mbist_slice_fault,1),$(GATESIM_DIR)/mbist_slice_fault/check.log,slice 0)
 
-mbist-top: mbist-fault
+mbist-top: mbist-fault $(SLICE_NETLIST) $(TOP_NETLIST)
 	$(call gate_run,mbist_top,$(TOP_NETLIST) $(SLICE_NETLIST),$(GATE_MEMORIES),$(GATE_TOP_BENCH) tb/fbc_gate_mbist_tb.sv,fbc_gate_mbist_tb,FBC_GATE_TOP,)
 	$(call mbist_check,mbist_top,8)
 
-mbist-fault:
+mbist-fault: $(SLICE_NETLIST) $(TOP_NETLIST) $(MBIST_FAULT_MEMORIES)
 	$(call gate_run,mbist_fault,$(TOP_NETLIST) $(SLICE_NETLIST),$(MBIST_FAULT_MEMORIES),$(GATE_TOP_BENCH) tb/fbc_gate_mbist_tb.sv,fbc_gate_mbist_tb,FBC_GATE_TOP FBC_MBIST_STUCK,+stuck_slice=$(MBIST_FAULT_SLICE))
 	$(call expect_failures,$(call mbist_check,mbist_fault,8),$(GATESIM_DIR)/mbist_fault/check.log,slice $(MBIST_FAULT_SLICE))
 
@@ -163,6 +167,17 @@ SIGNOFF_OUT = $(BUILD)/signoff
 
 layouts:
 	$(MAKE) LEVEL=fbc_top backend final_netlist die_picture
+
+# LAYOUT FILES
+# The checks name the files that they read from the layouts as
+# prerequisites, and each of these waits for the layouts, so that make -j
+# starts no check on a missing or half-written file. The empty recipe leaves
+# the file's date as the layout wrote it.
+FINAL_SPEF = $(BUILD)/fbc_slice/final.spef $(BUILD)/fbc_top/final.spef
+LEVEL_LIBS = $(foreach level,fbc_slice fbc_top,$(foreach corner,SS TT FF,$(BUILD)/$(level)/$(level).$(corner).lib))
+LAYOUT_FILES = $(SLICE_SCAN_INPUTS) $(TOP_NETLIST) $(TOP_CHAIN_REPORT) $(FINAL_SPEF) $(LEVEL_LIBS)
+
+$(LAYOUT_FILES): layouts ;
 
 # The top's levels item reads the slice's verdict on the same GDS, so the
 # top's sign-off depends on the slice's run, whatever -j is. Each run keeps
@@ -244,7 +259,9 @@ flat_run = FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_SDC=$(3) FLAT_REPORTS=$(FLAT_DIR
 
 .PHONY: flat-timing flat-timing-fault
 
-flat-timing: flat-timing-fault
+FLAT_INPUTS = $(SLICE_NETLIST) $(TOP_NETLIST) $(FINAL_SPEF)
+
+flat-timing: flat-timing-fault $(FLAT_INPUTS)
 	@rm -f $(FLAT_DIR)/summary.txt
 	@$(foreach mode,$(FLAT_MODES),$(foreach corner,slow fast,\
 	  $(call flat_run,$(mode),$(corner),constraints/fbc_top.$(mode).sdc,$(FLAT_DIR)/$(mode)_$(corner).log); \
@@ -253,7 +270,7 @@ flat-timing: flat-timing-fault
 	@cat $(FLAT_DIR)/summary.txt
 	@test $$(grep -c '^FLAT PASS' $(FLAT_DIR)/summary.txt) -eq 6
 
-flat-timing-fault: $(FLAT_FAULT_SDC)
+flat-timing-fault: $(FLAT_FAULT_SDC) $(FLAT_INPUTS)
 	@mkdir -p $(FLAT_DIR)
 	@$(call flat_run,func,slow,$(FLAT_FAULT_SDC),$(FLAT_DIR)/fault.log) || true
 	@line=$$(grep -h '^FLAT ' $(FLAT_DIR)/fault.log); echo "$$line"; \
@@ -300,7 +317,7 @@ fourstate-fault: $(FOURSTATE_FAULT)
 
 # The same run on the final netlists of both levels, with the kit's cell
 # models and the memories' models.
-fourstate-netlist:
+fourstate-netlist: $(SLICE_NETLIST) $(TOP_NETLIST)
 	$(call gate_run,fourstate_netlist,$(TOP_NETLIST) $(SLICE_NETLIST),$(GATE_MEMORIES),tb/fbc_fourstate_tb.sv,$(FOURSTATE_TOP),,)
 	@grep '^FOURSTATE PASS' $(GATESIM_DIR)/fourstate_netlist/sim.log || $(call log_tail,$(GATESIM_DIR)/fourstate_netlist/sim.log)
 
@@ -506,10 +523,10 @@ test_shares = python3 $(FLOW)/test_shares.py --cells $(GATE_CELLS) $(1) --report
 
 .PHONY: test-shares test-shares-fault
 
-test-shares: test-shares-fault
+test-shares: test-shares-fault $(SLICE_NETLIST) $(TOP_NETLIST)
 	$(call test_shares,--level fbc_slice $(SLICE_NETLIST) --level fbc_top $(TOP_NETLIST),$(TEST_SHARES_DIR)/report.txt)
 
-test-shares-fault: $(TEST_SHARES_FAULT)
+test-shares-fault: $(TEST_SHARES_FAULT) $(SLICE_NETLIST)
 	@mkdir -p $(TEST_SHARES_DIR)
 	python3 $(TEST_SHARES_FAULT) $(SLICE_NETLIST) $(TEST_SHARES_DIR)/fault_slice.v
 	$(call expect_failures,$(call test_shares,--level fbc_slice $(TEST_SHARES_DIR)/fault_slice.v,$(TEST_SHARES_DIR)/fault_report.txt),$(TEST_SHARES_DIR)/fault.log,$(TEST_SHARES_FAULT_ITEMS))
@@ -571,7 +588,7 @@ include $(FLOW)/view_pins.mk
 
 .PHONY: view-timing
 
-view-timing:
+view-timing: $(SLICE_NETLIST) $(TOP_NETLIST) $(FINAL_SPEF) $(foreach corner,$(VIEW_CORNERS),$(BUILD)/fbc_top/fbc_top.$(corner).lib)
 	@mkdir -p $(VIEWS_DIR)/fault
 	$(compare_views) wrapper --netlist $(TOP_NETLIST) --out $(VIEWS_DIR)/wrapper.v
 	@$(foreach corner,$(VIEW_CORNERS),\
@@ -600,7 +617,7 @@ SDF_CORNER ?= slow
 # $(call sdf_file,LEVEL)
 sdf_file = $(SDF_DIR)/$(1).$(SDF_CORNER).sdf
 
-$(SDF_DIR)/%.$(SDF_CORNER).sdf: $(SLICE_NETLIST) $(TOP_NETLIST) $(FLOW)/write_sdf.tcl $(FLOW)/bench_sdf.py
+$(SDF_DIR)/%.$(SDF_CORNER).sdf: $(SLICE_NETLIST) $(TOP_NETLIST) $(FINAL_SPEF) $(FLOW)/write_sdf.tcl $(FLOW)/bench_sdf.py
 	@mkdir -p $(@D)
 	SDF_LEVEL=$* SDF_CORNER=$(SDF_CORNER) SDF_FILE=$(@:.sdf=.all.sdf) SDF_ARRIVALS=$(@:.sdf=.arrivals) \
 	  SDF_SDC=constraints/$*.views.sdc \
@@ -651,17 +668,17 @@ endef
 
 .PHONY: $(SDF_GATESIM_TARGETS)
 
-scan-shift-slice-sdf: scan-shift-sdf-fault $(call sdf_file,fbc_slice)
+scan-shift-slice-sdf: scan-shift-sdf-fault $(SLICE_SCAN_INPUTS) $(call sdf_file,fbc_slice)
 	$(call scan_shift_sdf,scan_slice,$(SLICE_NETLIST),$(SLICE_CHAINS),,$(call sdf_file,fbc_slice))
 	$(call scan_check,scan_slice,$(SLICE_CHAINS))
 	$(call timing_checks,scan_slice)
 
-scan-shift-top-sdf: scan-shift-sdf-fault $(call sdf_file,fbc_top)
+scan-shift-top-sdf: scan-shift-sdf-fault $(TOP_SCAN_INPUTS) $(call sdf_file,fbc_top)
 	$(call scan_shift_sdf,scan_top,$(TOP_NETLIST) $(SLICE_NETLIST),$(TOP_CHAINS),FBC_GATE_TOP,$(call sdf_file,fbc_top))
 	$(call scan_check,scan_top,$(TOP_CHAINS))
 	$(call timing_checks,scan_top)
 
-scan-shift-sdf-fault: $(call sdf_file,fbc_slice) $(SDF_FAULT)
+scan-shift-sdf-fault: $(SLICE_SCAN_INPUTS) $(call sdf_file,fbc_slice) $(SDF_FAULT)
 	@mkdir -p $(GATESIM_DIR)/scan_fault
 	python3 $(SDF_FAULT) $(SLICE_NETLIST) $(call sdf_file,fbc_slice) $(GATESIM_DIR)/scan_fault/fbc_slice.sdf
 	$(call scan_shift_sdf,scan_fault,$(SLICE_NETLIST),$(SLICE_CHAINS),,$(GATESIM_DIR)/scan_fault/fbc_slice.sdf)
@@ -670,12 +687,12 @@ scan-shift-sdf-fault: $(call sdf_file,fbc_slice) $(SDF_FAULT)
 	if ! [ "$$violations" -gt 0 ] 2>/dev/null; then echo "scan_fault: no failed timing check ($$violations)"; false; fi; \
 	echo "scan_fault: timing checks failed: $$violations"
 
-mbist-slice-sdf: scan-shift-sdf-fault $(call sdf_file,fbc_slice)
+mbist-slice-sdf: scan-shift-sdf-fault $(SLICE_NETLIST) $(call sdf_file,fbc_slice)
 	$(call gate_run_sdf,mbist_slice,$(SLICE_NETLIST),$(GATE_MEMORIES),tb/fbc_gate_mbist_tb.sv,fbc_gate_mbist_tb,,,$(call sdf_file,fbc_slice))
 	$(call mbist_check,mbist_slice,1)
 	$(call timing_checks,mbist_slice)
 
-mbist-top-sdf: scan-shift-sdf-fault $(call sdf_file,fbc_top)
+mbist-top-sdf: scan-shift-sdf-fault $(SLICE_NETLIST) $(TOP_NETLIST) $(call sdf_file,fbc_top)
 	$(call gate_run_sdf,mbist_top,$(TOP_NETLIST) $(SLICE_NETLIST),$(GATE_MEMORIES),$(GATE_TOP_BENCH) tb/fbc_gate_mbist_tb.sv,fbc_gate_mbist_tb,FBC_GATE_TOP,,$(call sdf_file,fbc_top))
 	$(call mbist_check,mbist_top,8)
 	$(call timing_checks,mbist_top)
