@@ -160,7 +160,9 @@ mbist-fault: $(SLICE_NETLIST) $(TOP_NETLIST) $(MBIST_FAULT_MEMORIES)
 # that it does not make: the floorplan, scan and SLVT targets on the final
 # databases, flat timing, the IR budget over both levels, scan shift and
 # memory BIST on the final netlists, and the four-state reset run. Run it as
-# make -k signoff, so that one miss does not hide the others.
+# make -k -j 2 signoff. With -k one miss does not hide the others, and with
+# two jobs a sign-off runs beside one other job at most, which fits in
+# memory.
 SIGNOFF_OUT = $(BUILD)/signoff
 
 .PHONY: layouts signoff signoff-slice signoff-top final-targets ir-budget ir-budget-fault handoff
