@@ -135,6 +135,13 @@ within a few cycles without waiting for ``awready``. ``bready`` is always 1.
 at the full-rate workload. An error response (``SLVERR`` or ``DECERR``) sets
 STATUS.BUS_ERROR; read data is used as it arrives, and a write is not retried.
 
+The read master grants a slice at most once in eight NoC cycles, and once in
+twelve after the slice's two-beat read, so that the slice's skid has returned
+a credit before its next beat even when few slices have requests. While
+``arready`` stays high, a slot read leaves the port a fixed number of cycles
+after its grant, and two slot reads of one slice are seen at least that far
+apart.
+
 Reads and writes to one address are not ordered against each other. A frame
 that is decoded while it is being encoded gives pixels from whichever data
 the memory holds, and still gives exactly 64 pixels for every block.
