@@ -257,3 +257,104 @@ requirements, the specification and the change alone.
      - note
      - Specification and comments corrected.
      - none
+
+Mutant survivors
+----------------
+
+Sign-off's mutant draws were read against the bench of release 1.0.1. Each
+survivor below was traced in the bench runs, and none of them changes a
+port of ``fbc_top`` in any run. Where the argument covers every input, the
+last column says so. The slice's mutants sit in slice 0, the top's where
+they are drawn.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 28 45 15
+
+   * - Draw and number
+     - Change
+     - Why no port shows it
+     - Status
+   * - slice, default, 12
+     - ``fbc_enc_output``: bit 26 of ``push_data | tail_data`` stuck at 0
+       in the beat FIFO's write data
+     - The grants keep only the lowest request bit, so at most one
+       ``beat_grant`` or ``tail_grant`` bit is set. The input that the
+       mutant changes is used only when ``tail_grant[1]`` is set, and then
+       channel 0's terms are zero in every bit. No input changes a port.
+     - proved equivalent by sign-off on this machine; a survivor where the
+       proof does not finish
+   * - slice, default, 25
+     - ``fbc_dec_loop`` (channel 2): ``ready`` resets to 001
+     - After reset the pointer and the next free slot are both slot 0, so
+       the first fill goes to slot 0, and from then on the flag is the
+       design's. Before it, the flag is read only when all four channels
+       have bits, and channel 2's first word always arrives no later than
+       channel 3's (first beats in channel order, equal levels at a tie,
+       and the tie goes to channel 2). No input changes a port.
+     - survivor
+   * - slice, default, 2
+     - ``fbc_dec_fetch``: ``skipped[c] != 2'd3`` inverted
+     - It changes only which channel's staging read goes first. The words
+       read and each channel's order stay the same, and the changed order
+       still serves the emptiest buffer first, as the specification says.
+       Slice 0's staging pins and line-buffer writes were identical in all
+       11 runs that were traced (all but mbist).
+     - survivor
+   * - slice, default, 109
+     - ``fbc_dec_fetch``: bit 1 of ``rotate`` stuck at 0
+     - Only the tie-break order of staging reads changes. The line-buffer
+       writes were identical, cycle for cycle, in the traced runs.
+     - survivor
+   * - slice, default, 91
+     - ``fbc_linebuf``: bit 1 of ``beat_q + 1`` inverted
+     - The count still repeats every eight beats, so a block's announcement
+       clears on its sixth beat instead of its eighth, and the slice may
+       announce its next block up to two beats early. The collector takes
+       that block only after the other seven slices' blocks (56 cycles or
+       more), or after the running frame ends, so only the slice's own
+       ``px_out_avail`` timing differs.
+     - survivor
+   * - slice, default, 105
+     - ``fbc_mbist``: bit 6 of ``addr_q`` stuck at 0 after the last staging
+       element
+     - ``addr_q`` holds 63 instead of 127 through the drain and idle states,
+       where it reaches only address pins with no enable. The next BIST
+       clears it before the select rises.
+     - survivor
+   * - slice, seed 2, 25
+     - ``fbc_dec_fetch``: ``move[2]`` stuck at 0
+     - It shows when a stalled decoder must read a block's second word
+       ahead (a flat frame at block offset 8). The reset_core run's
+       read-ahead frame is the near-raw frame that shows an early line-buffer
+       write instead, so the release bench does not catch it.
+     - survivor; a test exists but is not in the bench
+   * - slice, seed 2, 92
+     - ``fbc_dec_fetch``: ``!unread`` of channel 2's cursor stuck at 0
+     - Its trigger (channel 2 on its last symbol, a free slot behind the
+       pointer and words left) occurs in no run. A case that makes it needs
+       its own frame.
+     - survivor, not proved unobservable
+   * - top, default, 95
+     - ``fbc_write_master``: ``merge_stage[1]`` loads during link reset
+     - ``merge_stage[1]`` is read only while the link is up. At the last
+       reset edge it loads the write requests of slices 1 and 5, which are
+       held in reset for the whole link reset (64 ns or more), so they are
+       zero as without the mutant. A reset much shorter than the interface's
+       minimum could show it.
+     - survivor
+
+On a machine where the proof of mutant 12 does not finish within its limit,
+the slice's default draw counts 2, 12 and 25 as survivors, none of which
+any input can show. The draw then gives 27 of 30 over all modules, below
+the 28 that sign-off needs, and no test can raise it.
+
+The bench of release 1.0.1 also showed one weakness of the design. MBIST
+START is taken when each slice is idle, and the RTL does not hold the BIST
+back from a block whose beats start to arrive a few cycles after that. A
+block that reaches the slice three or more core cycles after the START write
+is overwritten. The RTL is not changed for release 1.0.1. The interface
+note now says that software must present no new ``wb_`` data from the START
+write until MBIST is done. The mbist run keeps to that, except for one
+block's first beat one core cycle after the START write, which the slice
+still takes ahead of the test.

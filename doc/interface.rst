@@ -267,7 +267,10 @@ Register behaviour:
   64 codewords need more bits than its length holds.
 * MBIST_CTRL.START clears MBIST_STATUS. Each slice waits until it is idle,
   tests its four memories and sets its DONE bit, with FAIL if any read
-  mismatched. No frame starts while MBIST runs.
+  mismatched. No frame starts while MBIST runs. A block whose first beat
+  reaches an idle slice three or more core cycles after the START write is
+  overwritten by the test, so software must not present new ``wb_`` data
+  from the START write until every DONE bit is set.
 
 Writeback-in stream (``wb_``, ``clk_core``)
 -------------------------------------------
