@@ -8,10 +8,15 @@ through bumps over the block, and it receives the views listed at the end.
 The ports and registers are in the interface note, and the design is in the
 specification.
 
-Every figure below names the run that gave it. Release 1.0 is commit
-40db91f, whose release run, run 19, rebuilt the layout of run 18 byte for
-byte and gave SIGNOFF PASS at both levels with the same figures, so run 18's
-figures below are also the release's. Run 18 is the layout of
+Every figure below names the run that gave it. The current release is
+1.0.1, commit b8c5492, whose release run, run 21, rebuilt release 1.0's
+layout byte for byte and gave SIGNOFF PASS at both levels with the same
+figures; it changes only the testbench and the Makefile. Release 1.0 is
+commit 40db91f, whose release run, run 19, rebuilt the layout of run 18 byte
+for byte and gave SIGNOFF PASS at both levels with the same figures, so run
+18's figures below are also the releases'. Software must present no ``wb_``
+data from an MBIST START write until MBIST is done (interface note, Register
+map). Run 18 is the layout of
 the release candidate, commit 9772158. Its RTL has the port buffers (specification,
 Port buffers) and gives the top 54 scan chains of its own. Its slice is the
 layout of run 17 (commit 6516315) unchanged, and its top was rebuilt with the

@@ -1,8 +1,101 @@
 Release sign-off
 ================
 
-Release 1.0 is commit 40db91f. Run 19 is its release run, and run 18 the
-candidate's run before it. Run 20 repeated run 19 on a slower host.
+Release 1.0.1 is commit b8c5492, and run 21 is its release run. Release 1.0
+is commit 40db91f. Run 19 is its release run, and run 18 the candidate's run
+before it. Run 20 repeated run 19 on a slower host.
+
+Run 21, release 1.0.1
+---------------------
+
+A clean clone of commit b8c5492 with an empty build folder, on eight
+threads, with one make: ``make -k -j 2 signoff SIGNOFF_FLAGS=--release``
+(started 22:41, 2 h 18 min in all). ``make layouts`` took about 9 minutes and rebuilt
+release 1.0's layout byte for byte: the top's and the slice's DEF, final
+netlists, extracted wires, abstract and timing views are the files of run 19.
+The slice's sign-off took 19 minutes and the top's 110 minutes, and the own
+checks ran beside them in the make's second job. The largest
+resident set of any process in the make was 15.5 GB. ``make handoff`` ran from
+the same checkout. The die picture (``runs/fbc_top_die.png``, drawn from run
+18's GDS) shows this layout too.
+
+Sign-off
+~~~~~~~~
+
+Both levels SIGNOFF PASS with ``--release``::
+
+  SIGNOFF PASS fbc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  drc          3 of 3 items passed, 1766 s
+  PASS  ir           2 of 2 items passed, 4361 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS fbc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The last five lines are the top's. The figures are run 19's: setup +39.8 ps (slice) and +0.8 ps (top), hold
++7.8 and +11.4 ps, IR 0.55% (slice) and 1.55% (top, VSS), power 25.7 mW a
+slice and 247.9 mW for the block with its slices, no DRC violation in the
+windows that sign-off samples, and the bench's figures (8.000 pixels a cycle
+each way, decode latency 72.8 and 185.1 cycles). The record item passes at
+both levels against the committed figures.
+
+Mutants
+~~~~~~~
+
+The release bench against sign-off's draws. The default draws are run 21's;
+the slice's ``--seed 2`` draw ran with ``--only mutants`` on the same commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - All modules
+     - Control logic
+     - Survivors
+   * - ``fbc_slice``, default, run 19
+     - 26 of 30, one more proved equivalent
+     - 16 of 20
+     - 2, 4, 20, 25; 91, 94, 105, 109
+   * - ``fbc_slice``, default, run 21
+     - 28 of 30, one more proved equivalent (12)
+     - 17 of 20
+     - 2, 25; 91, 105, 109
+   * - ``fbc_slice``, ``--seed 2``, release 1.0
+     - 24 of 30
+     - 19 of 20
+     - 1, 2, 11, 15, 25, 27; 92
+   * - ``fbc_slice``, ``--seed 2``, release 1.0.1
+     - 29 of 30
+     - 19 of 20
+     - 25; 92
+   * - ``fbc_top``, default, run 19
+     - 29 of 30
+     - 17 of 20, one set aside
+     - 14; 95, 101, 102
+   * - ``fbc_top``, default, run 21
+     - 30 of 30
+     - 19 of 20, one set aside
+     - 95
+
+The slice's survivors 2 and 25, and mutant 12, change no port under any
+input (design review, Mutant survivors). Where sign-off's proof of 12 stops
+undecided, as in run 20, the slice's default draw gives 27 of 30, below its
+bar of 28, and no test can raise it. The bench's 12 runs took 25.9 s
+together in the slice's sign-off (mbist 7.8 s, workload 5.6 s).
+
+Own checks
+~~~~~~~~~~
+
+Every own check ran in the same make, after the files that it reads, and
+gave run 19's figures: flat timing (func and mbist +1.2 ps at SS, +192.0 ps
+at FF; shift +62.3 and +502.5 ps; hold +26.5 and +8.5 ps), the targets,
+scan shift (48 of 48 slice chains, 438 of 438 at the top) and memory BIST
+(eight of eight slices), both with and without routed delays, the four-state
+reset run on the RTL and the final netlists, the decode-latency limit
+(refuses 88.5 cycles), the test shares, the IR budget, and the slice's views
+against flat timing. Each first refused its bad input. The comparison of
+the top's timing models with flat timing fails again on ``m_axi_rvalid``
+setup alone (model -309.4 ps, flat -304.2 ps at SS), so the make exits 2 on
+that check alone.
 
 Run 20, release 1.0 on a slower host
 ------------------------------------

@@ -300,6 +300,18 @@ have a typical view only, so every path through them is an estimate.
      - 0
      - 14,679
      - Release sign-off, Run 20
+   * - 21
+     - both
+     - release 1.0.1, commit b8c5492: release 1.0's layout rebuilt byte for
+       byte, ``make -k -j 2 signoff`` with ``--release`` (SIGNOFF PASS at
+       both levels), own checks, hand-off
+     - +0.8 (sign-off); flat +1.2
+     - 0; flat 0
+     - +11.4; flat +8.5
+     - not read
+     - 0
+     - 14,679
+     - Release sign-off, Run 21
 
 From run 9 on, overflow counts gcell edges over 75% of their tracks, the
 share that the routing stage gives global routing; no edge is short of its
