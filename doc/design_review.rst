@@ -346,8 +346,11 @@ they are drawn.
 
 On a machine where the proof of mutant 12 does not finish within its limit,
 the slice's default draw counts 2, 12 and 25 as survivors, none of which
-any input can show. The draw then gives 27 of 30 over all modules, below
-the 28 that sign-off needs, and no test can raise it.
+any input can show. The draw then gives 27 of 30 over all modules, and no
+test can raise it. That passes sign-off's bar, which is 26 of 30 over all
+modules and 14 of 20 in control logic (``signoff help function``, mutants),
+and misses by one the project's aim for release 1.0.1, 28 of 30. Run 21's
+default draw gave 28 of 30 and 17 of 20, with mutant 12 proved equivalent.
 
 The bench of release 1.0.1 also showed one weakness of the design. MBIST
 START is taken when each slice is idle, and the RTL does not hold the BIST

@@ -78,8 +78,11 @@ the slice's ``--seed 2`` draw ran with ``--only mutants`` on the same commit.
 
 The slice's survivors 2 and 25, and mutant 12, change no port under any
 input (design review, Mutant survivors). Where sign-off's proof of 12 stops
-undecided, as in run 20, the slice's default draw gives 27 of 30, below its
-bar of 28, and no test can raise it. The bench's 12 runs took 25.9 s
+undecided, as in run 20, the slice's default draw gives 27 of 30, and no
+test can raise it. Sign-off's bar is 26 of 30 over all modules and 14 of 20
+in control logic (``signoff help function``, mutants), so that draw passes
+it; release 1.0.1's own aim was 28 of 30, which run 21 met and that draw
+misses by one. The bench's 12 runs took 25.9 s
 together in the slice's sign-off (mbist 7.8 s, workload 5.6 s).
 
 Own checks
