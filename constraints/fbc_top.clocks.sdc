@@ -8,6 +8,18 @@ create_generated_clock -name clk_cfg -source [get_ports clk_core] -divide_by $cf
 set_clock_uncertainty -setup 70 [get_clocks clk_cfg]
 set_clock_uncertainty -hold 8 [get_clocks clk_cfg]
 
+# CLK_CFG WINDOW (ps)
+# The SoC's divided clk_cfg may reach its pin up to cfg_late after clk_core and up to cfg_early before it, at every corner.
+# Each direction between the two clocks takes the window on top of the capture clock's own uncertainty.
+set cfg_late 100
+set cfg_early 50
+# From clk_cfg to clk_core: a late clk_cfg launches late (setup), an early one launches early (hold).
+set_clock_uncertainty -from [get_clocks clk_cfg] -to [get_clocks clk_core] -setup [expr {35 + $cfg_late}]
+set_clock_uncertainty -from [get_clocks clk_cfg] -to [get_clocks clk_core] -hold [expr {8 + $cfg_early}]
+# From clk_core to clk_cfg: an early clk_cfg captures early (setup), a late one captures late (hold).
+set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_cfg] -setup [expr {70 + $cfg_early}]
+set_clock_uncertainty -from [get_clocks clk_core] -to [get_clocks clk_cfg] -hold [expr {8 + $cfg_late}]
+
 create_clock -name clk_noc -period $noc_period [get_ports clk_noc]
 set_clock_uncertainty -setup 30 [get_clocks clk_noc]
 set_clock_uncertainty -hold 8 [get_clocks clk_noc]

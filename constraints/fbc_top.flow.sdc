@@ -13,11 +13,22 @@ set_driving_cell -lib_cell BUFx4_ASAP7_75t_L -pin Y [all_inputs]
 source constraints/fbc_top.ports.sdc
 source constraints/test_controls.sdc
 
-# FLAT MARGIN ON CLK_CORE OUTPUTS
-# Sign-off times the top on the slices' views, so the port budgets count from
-# the top's own register at the mean clock arrival. Flat timing counts them
-# from the mean over every register, the slices' too, and on clk_core that
-# register is clocked 43 ps earlier at the slow corner (run 17: 1824.7 against
-# 1867.9 ps). The flow repairs the clk_core outputs against that earlier
-# reference, with 50 ps taken off their budget.
-set_output_delay {*}$core_outside -max [expr {$core_budget + 50.0}] $core_outputs
+# FLAT MARGINS ON THE PORTS (ps)
+# Sign-off times the top on the slices' views, so the port budgets count
+# from the mean clock arrival over the top's own registers. Flat timing and
+# the SoC count them from the mean over every register, the slices' too. The
+# slices' clock pins are balanced so that the two means meet at SS; in flat
+# timing of run 22b the top's mean less that of all registers was, for
+# clk_core, +6.2 at SS and -22.0 at FF, and for clk_noc, -5.0 at SS and
+# -13.9 at FF (clk_cfg and clk_vdec clock no slice). Where the top's mean is
+# the later one, flat timing's reference comes earlier, and output setup and
+# input hold are harder there; where it is the earlier one, output hold and
+# input setup are. The flow repairs each against the harder reference, by
+# the gap rounded up to the next 5 ps, since the layout moves a few ps
+# between runs. The specification's budgets and zero minimum delays stand in
+# the sign-off constraints.
+set_output_delay {*}$core_outside -max [expr {$core_budget + 10.0}] $core_outputs
+set_output_delay {*}$core_outside -min -25.0 $core_outputs
+set_input_delay {*}$core_outside -min -10.0 $core_inputs
+set_output_delay {*}$noc_outside -min -15.0 $noc_outputs
+set_input_delay {*}$noc_outside -max [expr {$noc_budget + 10.0}] $noc_inputs

@@ -40,3 +40,50 @@ report_checks -path_delay min -group_path_count 3 \
 set verdict [expr {$setup >= 0 && $hold >= 0 ? "PASS" : "FAIL"}]
 puts [format "FLAT %s %s %s setup %.1f ps tns %.1f ps hold %.1f ps" $verdict \
   $::env(FLAT_MODE) $::env(FLAT_CORNER) $setup $setup_tns $hold]
+
+# MEAN ARRIVALS
+# Sign-off at the top counts the port budgets from the mean arrival over
+# the top's own registers, flat timing and the SoC from the mean over all of
+# them, the slices' too. The gap between the two, by clock, at this corner.
+foreach clock {clk_core clk_noc clk_cfg clk_vdec} {
+  set sums {all 0.0 top 0.0}
+  set counts {all 0 top 0}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq ""} {
+      continue
+    }
+    set kinds [list all]
+    if {![string match u_slice* [get_full_name $pin]]} {
+      lappend kinds top
+    }
+    foreach kind $kinds {
+      dict set sums $kind [expr {[dict get $sums $kind] + $arrival}]
+      dict incr counts $kind
+    }
+  }
+  if {[dict get $counts top] == 0 || [dict get $counts all] == 0} {
+    error "no registers of $clock"
+  }
+  # Pin properties are in the constraints' unit, ps.
+  set all [expr {[dict get $sums all] / [dict get $counts all]}]
+  set top [expr {[dict get $sums top] / [dict get $counts top]}]
+  puts [format "FLAT MEANS %s %s %s all %.1f ps (%d registers) top %.1f ps (%d) gap %.1f ps" \
+    $::env(FLAT_MODE) $::env(FLAT_CORNER) $clock $all [dict get $counts all] $top [dict get $counts top] [expr {$top - $all}]]
+}
+
+# CLK_CFG WINDOW
+# The constraints time the paths between clk_cfg and clk_core with clk_cfg
+# up to cfg_late after clk_core and cfg_early before it. The worst slack of
+# each kind of path adds to that: how late and how early clk_cfg may come.
+proc window_slack {from to delay} {
+  set paths [find_timing_paths -path_delay $delay -from [get_clocks $from] -to [get_clocks $to]]
+  if {![llength $paths]} {
+    error "no $delay path from $from to $to"
+  }
+  return [get_property [lindex $paths 0] slack]
+}
+set late [expr {$cfg_late + min([window_slack clk_cfg clk_core max], [window_slack clk_core clk_cfg min])}]
+set early [expr {$cfg_early + min([window_slack clk_cfg clk_core min], [window_slack clk_core clk_cfg max])}]
+puts [format "FLAT WINDOW %s %s clk_cfg may arrive %.1f ps late and %.1f ps early" \
+  $::env(FLAT_MODE) $::env(FLAT_CORNER) $late $early]
