@@ -392,7 +392,7 @@ $(RESULTS_DIR)/1_synth.v: $(RESULTS_DIR)/1_synth.sum
 # Each stage saves a database and a DEF of the same name.
 # $(call stage,NAME,INPUTS,SCRIPT,VARIABLES)
 define stage
-$(RESULTS_DIR)/$(1).sum: $(2) $(3) $(FLOW)/setup.tcl $(SDC_INPUTS) $(LIB_FILES) $(ADDITIONAL_LEFS) FORCE
+$(RESULTS_DIR)/$(1).sum: $(2) $(3) $(FLOW)/setup.tcl $(SDC_INPUTS) $(LIB_FILES) $(ADDITIONAL_LEFS) $(LEVEL_INPUTS) FORCE
 	$$(call content_sum,$(COMMON_VARS) $(4))
 
 $(RESULTS_DIR)/$(1).odb: $(RESULTS_DIR)/$(1).sum

@@ -6,14 +6,14 @@ BACKEND_STAGES = $(foreach stage,9_cts 10_route final,$(RESULTS_DIR)/$(stage).od
 $(BACKEND_STAGES): private export LIB_FILES =
 $(BACKEND_STAGES): private export LIB_slow = $(SLOW_LIB_FILES) $(MACRO_LIBS_slow)
 $(BACKEND_STAGES): private export LIB_fast = $(FAST_LIB_FILES) $(MACRO_LIBS_fast)
-BACKEND_VARS = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER FAST_LIB_FILES MACRO_LIBS_fast CTS_MEMORY_MASTERS CTS_EXTRA_ARGS CTS_FOLLOW_CLOCKS CTS_STRUCTURE_TCL HOLD_MARGIN
+BACKEND_VARS = DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER FAST_LIB_FILES MACRO_LIBS_fast CTS_MEMORY_MASTERS CTS_EXTRA_ARGS CTS_FOLLOW_CLOCKS CTS_STRUCTURE_TCL HOLD_MARGIN HOLD_CELLS
 
 # A quarter of the tracks is kept back for detailed routing in the global
 # route of the routing stage only; the placement keeps its own setting.
 $(BACKEND_STAGES) $(BACKEND_STAGES:.odb=.sum): private export ROUTING_LAYER_ADJUSTMENT = 0.25
 
 # CLOCK TREE AND ROUTING
-$(eval $(call stage,9_cts,$(RESULTS_DIR)/8_placed.odb $(CTS_STRUCTURE_TCL),$(FLOW)/cts.tcl,$(BACKEND_VARS)))
+$(eval $(call stage,9_cts,$(RESULTS_DIR)/8_placed.odb $(CTS_STRUCTURE_TCL) $(CTS_STRUCTURE_INPUTS),$(FLOW)/cts.tcl,$(BACKEND_VARS) $(CTS_STRUCTURE_VARS)))
 # The router's own commands read the deck's cut rules that the technology
 # LEF lacks.
 export ROUTE_RULES_TCL = tools/route_rules.tcl

@@ -53,6 +53,9 @@ export CTS_MEMORY_MASTERS = fake*
 export CTS_EXTRA_ARGS =
 export CTS_FOLLOW_CLOCKS =
 export CTS_STRUCTURE_TCL =
+# The slice's hold repair keeps the platform's cells; the top's make exports
+# its own list, so the slice sets it empty.
+export HOLD_CELLS =
 # Flat timing reads hold inside a slice 4 to 6 ps worse than the slice
 # alone, so the slice repairs hold to 10 ps.
 export HOLD_MARGIN = 10

@@ -5,6 +5,10 @@ export DESIGN_NAME = fbc_top
 LEVEL_PREFIX = top
 export SDC_FILE = constraints/fbc_top.flow.sdc
 export SYNTH_BLACKBOXES = fbc_slice
+# The top uses no full adder: the timing-model writer leaves out FAx1's arc
+# from CON to SN, one output to another, and so the model of run 21 read
+# m_axi_rvalid 5.2 ps better than flat timing, on a path through that arc.
+DONT_USE_CELLS += FAx1_ASAP7*
 LOWER_LEVEL = fbc_slice
 SLICE_DIR = $(BUILD)/fbc_slice
 MACRO_LIBS_slow = $(SLICE_DIR)/fbc_slice.SS.lib
@@ -14,6 +18,8 @@ MACRO_GDS = $(SLICE_DIR)/final.gds
 export LIB_FILES = $(SLOW_LIB_FILES) $(MACRO_LIBS_slow)
 export ADDITIONAL_LEFS = $(SLICE_DIR)/fbc_slice.lef
 export SET_RC_TCL = flow/top_rc.tcl
+# Its content counts for every stage.
+LEVEL_INPUTS = $(SET_RC_TCL)
 
 # FLOORPLAN
 # Four slices of 156.384 um and three 10.8 um channels, with 10 um at the
@@ -47,16 +53,26 @@ export BUMP_PITCH = 50
 export EDGE_STRAP_PITCH = 2.7
 
 # CLOCK TREE
-# The top has no memories. Each slice's clock pins stay on the tree, which
-# reads their insertion delay from the slice's views. A trunk along the spine
-# with a tap for each slice column (CTS_STRUCTURE_TCL = $(FLOW)/top_clock.tcl)
-# cleared the slice-interface hold buffers at the clock tree, but left as
-# many hold buffers at global route as the stock tree, because the ports and
-# the top's own scan paths take most of them (run 16).
+# The top has no memories. Each clock's slice pins get a tree of their own
+# from the port, apart from the top's registers, and the earlier of the two
+# is delayed at its root until the slices' registers and the top's own
+# arrive at the same mean at the slow corner (flow/top_clock.tcl). The
+# slices' own means behind their clock pins, from the slice's timing on its
+# extracted layout (run 21): clk_core 299.3 ps over its flops less 15.1 ps to
+# its clock port, clk_noc 294.8 less 15.1, at SS. The top's scan chains are
+# then stitched along the leaves of the trees (flow/scan_leaf_order.tcl).
 export CTS_MEMORY_MASTERS =
 export CTS_EXTRA_ARGS =
 export CTS_FOLLOW_CLOCKS = clk_cfg:clk_core
-export CTS_STRUCTURE_TCL =
+export CTS_STRUCTURE_TCL = $(FLOW)/top_clock.tcl
+CTS_STRUCTURE_INPUTS = $(FLOW)/scan_leaf_order.tcl
+export SLICE_CLOCK_MEANS = clk_core:284 clk_noc:280
+CTS_STRUCTURE_VARS = SLICE_CLOCK_MEANS SCAN_CHAINS SCAN_AVOID_END
+# Hold repair may use the kit's delay cells, which the platform's list of
+# cells to avoid leaves out with the other xp cells. In run 21, 23,785 of the
+# 28,488 hold buffers were BUFx2 and BUFx4, which give 13 to 15 ps at FF;
+# HB4xp67 gives 34 ps for 1.4 times a BUFx2's area.
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # Flat timing of run 13 read the top's own paths 5 to 7 ps better than the
 # top alone and put no path across a slice's edge among the worst, so the top
 # keeps the slice's 10 ps and needs no more.

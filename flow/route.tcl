@@ -37,7 +37,14 @@ estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 repair_design
 repair_timing -setup
+# Hold repair alone may use the delay cells that a level names (HOLD_CELLS).
+if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
+  unset_dont_use $::env(HOLD_CELLS)
+}
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
+  set_dont_use $::env(HOLD_CELLS)
+}
 
 global_route -start_incremental
 detailed_placement
@@ -234,11 +241,16 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 # cut-spacing markers and an open. The mending pass clears them in place.
 # Where some stay beside a grid via, which routing again alone left as it
 # was, the cells under each marker get two free sites on each side, their
-# nets lose their wires, and the router goes again, at most twice.
+# nets and the nets that the marker names lose their wires, and the router
+# goes again, at most three times, each time reaching 0.5 um further around
+# the markers (run 22b left one marker between a port's wire and a grid via
+# with no cell under it).
 set left [finish_route]
 puts "Markers after the mending pass: $left"
 set report $::env(REPORTS_DIR)/10_route_drc.rpt
-for {set round 1} {$left > 0 && $round <= 2} {incr round} {
+for {set round 1} {$left > 0 && $round <= 3} {incr round} {
+  # Each round reaches 0.5 um further around the markers than the last.
+  set reach_out [ord::microns_to_dbu [expr {0.5 * ($round - 1)}]]
   set markers [regexp -all -inline {bbox = \(([0-9.]+), ([0-9.]+)\) - \(([0-9.]+), ([0-9.]+)\)} \
     [read [open $report]]]
   set moved {}
@@ -248,15 +260,25 @@ for {set round 1} {$left > 0 && $round <= 2} {incr round} {
         continue
       }
       set cell [$inst getBBox]
-      if {[$cell xMin] <= [ord::microns_to_dbu $x1] && [$cell xMax] >= [ord::microns_to_dbu $x0]
-          && [$cell yMin] <= [ord::microns_to_dbu $y1] && [$cell yMax] >= [ord::microns_to_dbu $y0]
+      if {[$cell xMin] <= [ord::microns_to_dbu $x1] + $reach_out && [$cell xMax] >= [ord::microns_to_dbu $x0] - $reach_out
+          && [$cell yMin] <= [ord::microns_to_dbu $y1] + $reach_out && [$cell yMax] >= [ord::microns_to_dbu $y0] - $reach_out
           && [[$inst getMaster] getType] eq "CORE"} {
         lappend moved $inst
       }
     }
   }
   set moved [lsort -unique $moved]
-  puts "Round $round: [llength $moved] cells under [expr {[llength $markers] / 5}] markers"
+  # The signal nets that a marker names lose their wires too, since a
+  # marker between a net's via and the grid may have no cell under it.
+  set named {}
+  foreach {all name} [regexp -all -inline {net:([^ \n]+)} [read [open $report]]] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      lappend named $net
+    }
+  }
+  set named [lsort -unique $named]
+  puts "Round $round: [llength $moved] cells under [expr {[llength $markers] / 5}] markers, [llength $named] nets named"
   global_route -start_incremental
   foreach inst $moved {
     set_placement_padding -instances [get_cells [$inst getName]] -left 2 -right 2
@@ -268,6 +290,11 @@ for {set round 1} {$left > 0 && $round <= 2} {incr round} {
       if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
+    }
+  }
+  foreach net $named {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
     }
   }
   global_route -end_incremental

@@ -1,277 +1,136 @@
-# SPINE AND COLUMNS
-# Each column holds a south and a north slice, whose clock pins face each
-# other across the spine. Its tap stands between them, in the middle of the
-# spine, and the column reaches from channel middle to channel middle.
+# TOP CLOCK STRUCTURE
+# Sourced by cts.tcl in place of the tree builder's plain call. Each clock
+# gets two trees from its port: one for the top's own registers and one for
+# the slices' clock pins, balanced so that the slices' registers and the
+# top's own arrive at the same mean at the slow corner. Built as one tree,
+# the builder matched the top's registers to the slices' latest registers,
+# 738 ps deep for clk_core in run 21, while the slices' registers averaged
+# about 100 ps less, and the derates acted on the whole of it at every port.
+# The top's scan chains are then stitched again along the leaves of the new
+# trees.
 set block [ord::get_db_block]
 set db [ord::get_db]
-set slices {}
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    lappend slices $inst
-  }
-}
-set south_top 0
-set north_bottom [[$block getDieArea] yMax]
-set column_lefts {}
-foreach inst $slices {
-  set box [$inst getBBox]
-  if {[$box yMax] < [[$block getDieArea] yMax] / 2} {
-    set south_top [expr {max($south_top, [$box yMax])}]
-  } else {
-    set north_bottom [expr {min($north_bottom, [$box yMin])}]
-  }
-  if {[$box xMin] ni $column_lefts} {
-    lappend column_lefts [$box xMin]
-  }
-}
-set column_lefts [lsort -integer $column_lefts]
-set spine_y [expr {($south_top + $north_bottom) / 2}]
-set slice_width [[[lindex $slices 0] getMaster] getWidth]
+set clocks {clk_core clk_noc clk_cfg clk_vdec}
 
-set column_middles {}
-foreach left $column_lefts {
-  lappend column_middles [expr {$left + $slice_width / 2}]
-}
-set column_bounds {}
-for {set column 1} {$column < [llength $column_lefts]} {incr column} {
-  lappend column_bounds [expr {([lindex $column_lefts $column] + [lindex $column_lefts $column-1] + $slice_width) / 2}]
+# ESTIMATES
+# cts.tcl prices clock wires by M5's table values, and that overrides the
+# extraction rules that the top's estimates follow (flow/top_rc.tcl): on
+# run 21's tree it put clk_core's registers 392 to 783 ps behind the pin at
+# SS, against 352 to 732 ps with the rules and 363 to 748 ps once extracted.
+# The rules are put back in force for the rest of the stage.
+set_extraction_rules_file -flow $::env(RCX_RULES)
+
+# SLICE CLOCK MEANS
+# SLICE_CLOCK_MEANS gives, for each clock, the slice's mean register arrival
+# behind its clock pin at the slow corner, in ps, from the slice's own
+# timing: the mean over its flops less the arrival at its clock port.
+set slice_means {}
+foreach entry $::env(SLICE_CLOCK_MEANS) {
+  lassign [split $entry :] clock mean
+  dict set slice_means $clock $mean
 }
 
-# Returns the column whose span holds x.
-proc column_at {x} {
-  set column 0
-  foreach bound $::column_bounds {
-    if {$x >= $bound} {
-      incr column
+# Returns the middle of a box as {x y}.
+proc box_middle {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Returns the output net of an instance.
+proc output_net {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getNet]
     }
   }
-  return $column
+  return NULL
 }
 
-# TRUNK CELLS AND RULE
-# ASAP7's width tables allow no double width on M4 to M7, so the trunk rule
-# doubles the spacing alone, as the tree builder's own rule does.
-set trunk_cell BUFx12f_ASAP7_75t_R
-set tap_cell BUFx16f_ASAP7_75t_R
-set trunk_step [ord::microns_to_dbu 100.0]
-create_ndr -name clock_trunk -spacing {M4:M7 *2}
-
-# Adds a clock buffer at x y (dbu) that takes over the loads, all on one
-# net, and returns its output net.
-proc add_buffer {name cell x y loads} {
-  set inst [odb::dbInst_create $::block [$::db findMaster $cell] $name]
-  set net [odb::dbNet_create $::block $name]
-  $net setSigType CLOCK
-  set source [[lindex $loads 0] getNet]
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $net
+# Returns the input pin of an instance that its clock or data enters.
+proc input_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] in {A CLK}} {
+      return $iterm
+    }
   }
+  return NULL
+}
+
+# SLICE PINS OFF THE TREE
+set slice_pins {}
+foreach clock $clocks {
+  set net [[$block findBTerm $clock] getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend slice_pins $clock $iterm
+    }
+  }
+  if {[dict exists $slice_pins $clock]} {
+    foreach iterm [dict get $slice_pins $clock] {
+      $iterm disconnect
+    }
+  }
+}
+
+# THE TOP'S OWN TREES
+# The bound on skew keeps the port registers within sign-off's port skew of
+# the mean arrival. The trees are built of buffers alone.
+clock_tree_synthesis -max_skew 30 -max_slew 60 -no_inverters {*}$::env(CTS_EXTRA_ARGS)
+
+# THE SLICES' TREES
+# Each clock's slice pins hang on a net of their own, behind a buffer beside
+# the port, and get a tree of their own that ignores the slices' insertion
+# delay, so that the eight pins are balanced with each other at the least
+# latency.
+set feed_nets {}
+dict for {clock iterms} $slice_pins {
+  set port [$block findBTerm $clock]
+  lassign [box_middle [$port getBBox]] port_x port_y
+  set feed [odb::dbNet_create $block ${clock}_slices]
+  $feed setSigType CLOCK
+  foreach iterm $iterms {
+    $iterm connect $feed
+  }
+  set inst [odb::dbInst_create $block [$db findMaster BUFx16f_ASAP7_75t_R] ${clock}_slices_root]
   foreach iterm [$inst getITerms] {
     if {[$iterm isInputSignal]} {
-      $iterm connect $source
+      $iterm connect [$port getNet]
     } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $net
+      $iterm connect $feed
     }
   }
-  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] $y
+  $inst setLocation $port_x [expr {$port_y + [ord::microns_to_dbu 4.0]}]
   $inst setPlacementStatus PLACED
-  lappend ::trunk_nets $net
-  return $net
-}
-
-# Returns the input pin of the buffer that drives net.
-proc buffer_input {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      foreach input [[$iterm getInst] getITerms] {
-        if {[$input isInputSignal]} {
-          return $input
-        }
-      }
-    }
-  }
-}
-
-# TRUNKS AND TAPS
-# Every sink of a clock port goes to the tap of its column: the slice pins
-# and the top's registers and clock gates beside them, so that a path across
-# a slice's edge has its clock path in common down to the tap. Above the
-# taps the trunk runs from the port along the middle of the spine to its
-# centre, and splits there twice, with a buffer halfway along each branch,
-# so that every tap is reached through the same cells and lengths of wire.
-set tap_nets {}
-set trunk_nets {}
-foreach clock {clk_core clk_noc clk_cfg clk_vdec} {
-  set port [$block findBTerm $clock]
-  set root [$port getNet]
-  set port_box [$port getBBox]
-
-  set sinks {}
-  set pin_x {}
-  foreach iterm [$root getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
-    set inst [$iterm getInst]
-    set box [$inst getBBox]
-    if {[[$inst getMaster] isBlock]} {
-      set column [column_at [$box xMin]]
-      dict lappend pin_x $column [[$iterm getBBox] xMin]
-    } else {
-      set column [column_at [expr {([$box xMin] + [$box xMax]) / 2}]]
-    }
-    dict lappend sinks $column $iterm
-  }
-
-  # Taps
-  set tap_x {}
-  set tap_inputs {}
-  foreach column [lsort -integer [dict keys $sinks]] {
-    if {[dict exists $pin_x $column]} {
-      set xs [dict get $pin_x $column]
-      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-    } else {
-      set x [lindex $column_middles $column]
-    }
-    dict set tap_x $column $x
-    set net [add_buffer ${clock}_tap_$column $tap_cell $x $spine_y [dict get $sinks $column]]
-    lappend tap_nets [$net getName]
-    dict set tap_inputs $column [buffer_input $net]
-  }
-
-  # Branches
-  set columns [llength $column_lefts]
-  set half [expr {$columns / 2}]
-  set tap_middle [expr {([lindex $column_middles 0] + [lindex $column_middles end]) / 2}]
-  if {[dict exists $pin_x 0]} {
-    set tap_middle [expr {([dict get $tap_x 0] + [dict get $tap_x [expr {$columns - 1}]]) / 2}]
-  }
-  set centre_loads {}
-  foreach side {west east} first [list 0 $half] {
-    set loads {}
-    set side_xs {}
-    for {set column $first} {$column < $first + $half} {incr column} {
-      if {[dict exists $tap_inputs $column]} {
-        lappend loads [dict get $tap_inputs $column]
-      }
-      if {[dict exists $pin_x 0]} {
-        lappend side_xs [dict get $tap_x $column]
-      } else {
-        lappend side_xs [lindex $column_middles $column]
-      }
-    }
-    if {![llength $loads]} {
-      continue
-    }
-    set side_x [expr {([lindex $side_xs 0] + [lindex $side_xs end]) / 2}]
-    set net [add_buffer ${clock}_${side}_split $trunk_cell $side_x $spine_y $loads]
-    set net [add_buffer ${clock}_${side}_branch $trunk_cell [expr {($side_x + $tap_middle) / 2}] $spine_y \
-      [list [buffer_input $net]]]
-    lappend centre_loads [buffer_input $net]
-  }
-  set net [add_buffer ${clock}_centre $trunk_cell $tap_middle $spine_y $centre_loads]
-
-  # Trunk from the port
-  # The first buffer stands beside the port, and the rest every 100 um
-  # along the spine.
-  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-  set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-  if {$port_x < $tap_middle} {
-    set direction 1
-    set first_x [expr {$port_x + [ord::microns_to_dbu 4.0]}]
-  } else {
-    set direction -1
-    set first_x [expr {$port_x - [ord::microns_to_dbu 4.0]}]
-  }
-  set steps [expr {int(abs($tap_middle - $first_x) / $trunk_step)}]
-  for {set step 1} {$step <= $steps} {incr step} {
-    set x [expr {$tap_middle - $direction * round(abs($tap_middle - $first_x) * $step / ($steps + 1.0))}]
-    set net [add_buffer ${clock}_trunk_[expr {$steps + 1 - $step}] $trunk_cell $x $spine_y [list [buffer_input $net]]]
-  }
-  set net [add_buffer ${clock}_port $trunk_cell $first_x $port_y [list [buffer_input $net]]]
-
-  puts "$clock: taps in columns [dict keys $tap_x], [expr {$steps + 1}] trunk buffers to the centre"
-}
-foreach net $trunk_nets {
-  if {[$net getName] ni $tap_nets} {
-    assign_ndr -ndr clock_trunk -net [$net getName]
-  }
+  lappend feed_nets ${clock}_slices
 }
 detailed_placement
-
-# NETS BEHIND CLOCK GATES
-# The builder gives a net behind a gate a tree only if it is listed, and
-# balances a tap's tree against the time behind a gate only where that tree
-# is already built. The gated nets are therefore built first, the deepest
-# gates first, and the taps last.
-set gated_levels {}
-set pending $tap_nets
-while {[llength $pending]} {
-  set level {}
-  foreach name $pending {
-    foreach iterm [[$block findNet $name] getITerms] {
-      set inst [$iterm getInst]
-      if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]
-          || ![string match ICG* [[$inst getMaster] getName]]} {
-        continue
-      }
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend level [[$output getNet] getName]
-        }
-      }
-    }
-  }
-  if {[llength $level]} {
-    set gated_levels [linsert $gated_levels 0 $level]
-  }
-  set pending $level
-}
-puts "Tap nets: [llength $tap_nets], nets behind clock gates by depth: [lreverse [lmap level $gated_levels {llength $level}]]"
-
-# TREES BELOW THE TAPS
-foreach nets [concat $gated_levels [list $tap_nets]] {
-  clock_tree_synthesis -clk_nets $nets -max_skew 30 -max_slew 60 -no_inverters {*}$::env(CTS_EXTRA_ARGS)
+if {[llength $feed_nets]} {
+  clock_tree_synthesis -clk_nets $feed_nets -no_insertion_delay -max_skew 20 -max_slew 60 -no_inverters
 }
 
-# TAP BALANCE
-# The taps' trees are built apart, so a tap with few registers, or none
-# behind a gate, ends well ahead of the rest (clk_vdec's through bus had one
-# column 210 ps late). Delay buffers ahead of the early taps bring each
-# tap's mean register arrival within 20 ps of the latest, at the slow
-# corner. A buffer adds about 33 ps there, so a tighter bound makes the
-# taps overtake each other in turn.
+# EQUAL MEANS
+# The earlier of the two trees gets delay buffers at its root, beside the
+# port, until the top's mean register arrival and the slices' (pin arrival
+# and SLICE_CLOCK_MEANS) lie within 15 ps at the slow corner.
 set delay_cell BUFx4_ASAP7_75t_R
 
-# Returns the clock pins of the registers below a tap, through the tree's
-# buffers and the clock gates.
-proc tap_registers {net} {
+# Returns the clock pins of the top's registers of a clock: its registers
+# less the slices.
+proc top_register_pins {clock} {
   set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![$iterm isInputSignal] || [[$inst getMaster] isBlock]} {
-      continue
-    }
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(BUF|ICG)} $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          lappend pins {*}[tap_registers [$output getNet]]
-        }
-      }
-    } else {
-      lappend pins [$inst getName]/[[$iterm getMTerm] getName]
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    set inst [$::block findInst [get_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || ![[$inst getMaster] isBlock]} {
+      lappend pins $pin
     }
   }
   return $pins
 }
 
-proc mean_pin_arrival {pins} {
+proc mean_of_pins {pins} {
   set sum 0.0
   set count 0
   foreach pin $pins {
-    set arrival [get_property [get_pins $pin] arrival_max_rise]
+    set arrival [get_property $pin arrival_max_rise]
     if {$arrival ne ""} {
       set sum [expr {$sum + $arrival}]
       incr count
@@ -280,42 +139,68 @@ proc mean_pin_arrival {pins} {
   return [expr {$count ? $sum / $count : 0.0}]
 }
 
-estimate_parasitics -placement
-foreach clock {clk_core clk_noc clk_cfg clk_vdec} {
-  set taps {}
-  foreach name $tap_nets {
-    if {[string match ${clock}_tap_* $name]} {
-      dict set taps $name [tap_registers [$block findNet $name]]
+# Puts a delay buffer in front of the given loads of a net, beside the port.
+proc delay_root {clock loads name} {
+  set port [$::block findBTerm $clock]
+  lassign [box_middle [$port getBBox]] port_x port_y
+  set names [lmap iterm $loads {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
+  return [insert_buffer -buffer_cell $::delay_cell -load_pins [get_pins $names] \
+    -location [list [ord::dbu_to_microns $port_x] [ord::dbu_to_microns [expr {$port_y + [ord::microns_to_dbu 8.0]}]]] \
+    -buffer_name $name -net_name $name]
+}
+
+dict for {clock iterms} $slice_pins {
+  set port_net [[$block findBTerm $clock] getNet]
+  set feed_root [$block findInst ${clock}_slices_root]
+  for {set step 0} {$step < 40} {incr step} {
+    estimate_parasitics -placement
+    set top_mean [mean_of_pins [top_register_pins $clock]]
+    set pin_sum 0.0
+    foreach iterm $iterms {
+      set pin_sum [expr {$pin_sum + [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]}]
     }
-  }
-  set added 0
-  for {set round 0} {$round < 30} {incr round} {
-    set arrivals {}
-    dict for {name pins} $taps {
-      dict set arrivals $name [mean_pin_arrival $pins]
-    }
-    set latest [tcl::mathfunc::max {*}[dict values $arrivals]]
-    set early {}
-    dict for {name arrival} $arrivals {
-      if {$latest - $arrival > 20.0} {
-        lappend early $name
-      }
-    }
-    if {![llength $early]} {
+    set slice_mean [expr {$pin_sum / [llength $iterms] + [dict get $slice_means $clock]}]
+    set gap [expr {$slice_mean - $top_mean}]
+    if {abs($gap) < 15.0} {
       break
     }
-    foreach name $early {
-      set input [buffer_input [$block findNet $name]]
-      set tap [$input getInst]
-      lassign [$tap getLocation] x y
-      insert_buffer -buffer_cell $delay_cell -load_pins [get_pins [$tap getName]/[[$input getMTerm] getName]] \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name ${name}_delay -net_name ${name}_delay
-      incr added
+    # The root's loads other than the slices' tree are the top's.
+    set feed_input [input_pin $feed_root]
+    set top_loads {}
+    set feed_loads {}
+    foreach iterm [[$feed_input getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      if {[$iterm getInst] eq $feed_root} {
+        lappend feed_loads $iterm
+      } else {
+        lappend top_loads $iterm
+      }
     }
-    estimate_parasitics -placement
+    if {$gap > 0} {
+      delay_root $clock $top_loads ${clock}_top_delay_$step
+    } else {
+      delay_root $clock $feed_loads ${clock}_slices_delay_$step
+      # The new buffer drives the old root and is the root from now on.
+      foreach iterm [[[input_pin $feed_root] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set feed_root [$iterm getInst]
+        }
+      }
+    }
   }
-  set spread [expr {$latest - [tcl::mathfunc::min {*}[dict values $arrivals]]}]
-  puts [format "%s taps: %d delay buffers, means %.1f ps apart" $clock $added $spread]
+  puts [format "%s: the top's registers at %.1f ps, the slices' at %.1f ps, after %d delay buffers" \
+    $clock $top_mean $slice_mean $step]
 }
 detailed_placement
+
+# SCAN CHAINS ALONG THE LEAVES
+# A shift path between two flops of one leaf meets hold with about 30 ps to
+# spare at the fast corner, and one between leaves lacks up to the skew and
+# the derates on the branches apart: in run 21, 9,200 of the top's 28,488
+# hold buffers stood in front of scan inputs. Each clock's chains are
+# stitched again in the order of its tree, leaf by leaf, depth first, with
+# the leaves of one buffer side by side. Each chain keeps its ports, its
+# port buffers and its length; only the flops on it change.
+source [file join [file dirname [info script]] scan_leaf_order.tcl]

@@ -61,12 +61,25 @@ foreach {side y} [list in 0 out $die_top] {
   }
 }
 
-# CLOCKS, RESETS AND SCAN
+# CLOCKS
+# In the middle channel at the south edge, beside the through bus's
+# handshake, so that every clock enters where its trunk to the spine's middle
+# is shortest: the spine holds the top's registers and the slices' clock pins
+# along its whole width, and the farthest of them lie 525 um from this point,
+# against 780 um from the west edge (run 21's ports). clk_noc and clk_cfg
+# stand on the west side of the handshake, clk_core and clk_vdec on the east,
+# two tracks apart.
+foreach {name offset} {clk_cfg -6.48 clk_noc -4.32 clk_core 4.32 clk_vdec 6.48} {
+  place_pin -pin_name $name -layer $::env(PIN_VERTICAL_LAYERS) -location [list [expr {$middle + $offset}] 0] \
+    -pin_size {0.032 0.2} -force_to_die_boundary
+}
+
+# RESETS AND SCAN
 # Outside the bus groups, on the west and east edges beside the slice rows.
 # The chains of each slice leave on the edge and row nearest to it. The top's
 # own chains are stitched in the spine, so their ports take the 10 um of edge
-# just south of it: clk_noc and clk_cfg on the west, by the AXI logic, and
-# clk_core and clk_vdec on the east, by the pixel streams.
+# just south of it: clk_noc's and clk_cfg's on the west, by the AXI logic,
+# and clk_core's and clk_vdec's on the east, by the pixel streams.
 set own_chains [format %.3f-%.3f [expr {$spine_bottom - 12.0}] [expr {$spine_bottom - 2.0}]]
 set south_side [format %.3f-%.3f 0 [expr {$spine_bottom - 14.0}]]
 set north_side [format %.3f-%.3f [expr {$spine_top + 2.0}] $die_height]
@@ -80,7 +93,7 @@ proc chain_ports {first last} {
   return $names
 }
 
-set_io_pin_constraint -pin_names [concat [port_names {clk_* rst_* test_mode scan_en}] \
+set_io_pin_constraint -pin_names [concat [port_names {rst_* test_mode scan_en}] \
   [chain_ports 0 95]] -region left:$south_side
 set_io_pin_constraint -pin_names [chain_ports 401 430] -region left:$own_chains
 set_io_pin_constraint -pin_names [chain_ports 192 287] -region left:$north_side
