@@ -17,18 +17,23 @@ source constraints/test_controls.sdc
 # Sign-off times the top on the slices' views, so the port budgets count
 # from the mean clock arrival over the top's own registers. Flat timing and
 # the SoC count them from the mean over every register, the slices' too. The
-# slices' clock pins are balanced so that the two means meet at SS; in flat
-# timing of run 22b the top's mean less that of all registers was, for
-# clk_core, +6.2 at SS and -22.0 at FF, and for clk_noc, -5.0 at SS and
-# -13.9 at FF (clk_cfg and clk_vdec clock no slice). Where the top's mean is
-# the later one, flat timing's reference comes earlier, and output setup and
-# input hold are harder there; where it is the earlier one, output hold and
-# input setup are. The flow repairs each against the harder reference, by
-# the gap rounded up to the next 5 ps, since the layout moves a few ps
-# between runs. The specification's budgets and zero minimum delays stand in
-# the sign-off constraints.
+# slices' clock pins are balanced so that the two means meet at SS. The
+# top's mean less that of all registers, in flat timing of runs 22b and 22c:
+#   clk_core  +6.2 and -6.7 at SS, -22.0 and -28.1 at FF
+#   clk_noc   -5.0 and -2.8 at SS, -13.9 and -16.7 at FF
+# (clk_cfg and clk_vdec clock no slice). Where the top's mean is the earlier
+# one, flat timing's reference comes later, and output hold and input setup
+# are harder there; where it is the later one, output setup and input hold
+# are. At SS the gap changed sign between the two runs, so both directions
+# get 10 ps; at FF the top's mean is the earlier in both, and output hold
+# gets the larger gap rounded up to the next 5 ps, and 5 ps more for the
+# change between runs. The specification's budgets and zero minimum delays
+# stand in the sign-off constraints.
 set_output_delay {*}$core_outside -max [expr {$core_budget + 10.0}] $core_outputs
-set_output_delay {*}$core_outside -min -25.0 $core_outputs
+set_output_delay {*}$core_outside -min -35.0 $core_outputs
+set_input_delay {*}$core_outside -max [expr {$core_budget + 10.0}] $core_inputs
 set_input_delay {*}$core_outside -min -10.0 $core_inputs
-set_output_delay {*}$noc_outside -min -15.0 $noc_outputs
+set_output_delay {*}$noc_outside -max [expr {$noc_budget + 10.0}] $noc_outputs
+set_output_delay {*}$noc_outside -min -25.0 $noc_outputs
 set_input_delay {*}$noc_outside -max [expr {$noc_budget + 10.0}] $noc_inputs
+set_input_delay {*}$noc_outside -min -10.0 $noc_inputs

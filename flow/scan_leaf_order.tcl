@@ -313,7 +313,7 @@ foreach entry $::env(SCAN_CHAINS) {
     if {$inverted} {
       set last_flop [lindex $new end]
       set inverter [odb::dbInst_create $block [[ord::get_db] findMaster INVx2_ASAP7_75t_R] scan_end_inverter_$index]
-      set inverted_net [odb::dbNet_create $block scan_end_inverter_$index]
+      set inverted_net [odb::dbNet_create $block scan_end_inverted_$index]
       [$inverter findITerm A] connect $previous
       [$inverter findITerm Y] connect $inverted_net
       lassign [$last_flop getLocation] x y
