@@ -66,6 +66,7 @@ export ROUTED_ECO_TCL =
 export HOLD_UNBUFFER_SETUP =
 export HOLD_UNBUFFER_MARGIN =
 export HOLD_UNBUFFER_STEP =
+export ROUTED_SETUP_MARGIN =
 
 # SCAN
 export SCAN_CHAINS = clk_core:0-33 clk_noc:34-47

@@ -84,6 +84,11 @@ export ROUTED_ECO_TCL = $(FLOW)/hold_unbuffer.tcl
 export HOLD_UNBUFFER_SETUP = 20
 export HOLD_UNBUFFER_MARGIN = 15
 export HOLD_UNBUFFER_STEP = 20
+# The repair on extracted wires aims 15 ps of setup above the flow's own
+# constraints: sign-off read run 22b 11.5 ps worse than the flow's final
+# report (+16.2 against +27.7 ps), and flat timing read run 22d's clk_noc
+# outputs at -15.6 ps where the flow kept at least +8.5 ps.
+export ROUTED_SETUP_MARGIN = 15
 GRID_VARS = BUMP_PITCH EDGE_STRAP_PITCH
 
 # SCAN

@@ -198,8 +198,8 @@ detailed_placement
 # SCAN CHAINS ALONG THE LEAVES
 # A shift path between two flops of one leaf meets hold with about 30 ps to
 # spare at the fast corner, and one between leaves lacks up to the skew and
-# the derates on the branches apart: in run 21, 9,200 of the top's 28,488
-# hold buffers stood in front of scan inputs. Each clock's chains are
+# the derates on the branches apart: in run 21, 8,124 chains of hold
+# buffers ended at a scan input. Each clock's chains are
 # stitched again in the order of its tree, leaf by leaf, depth first, with
 # the leaves of one buffer side by side. Each chain keeps its ports, its
 # port buffers and its length; only the flops on it change.
