@@ -27,13 +27,32 @@ source constraints/test_controls.sdc
 # are. At SS the gap changed sign between the two runs, so both directions
 # get 10 ps; at FF the top's mean is the earlier in both, and output hold
 # gets the larger gap rounded up to the next 5 ps, and 5 ps more for the
-# change between runs. The specification's budgets and zero minimum delays
-# stand in the sign-off constraints.
+# change between runs.
+# The top's own reference register also shares the top's tree with the port
+# registers, so the top alone gets credit for that common path, where flat
+# timing, whose reference is a slice's register, gets none: run 22e's
+# clk_noc output m_axi_awaddr[33] met by 39.7 ps alone (55.4 ps of credit)
+# and missed by 21.6 ps flat. Outputs therefore keep 65 ps for setup: the
+# credit, and 10 ps of gap. The scan outputs, which the slices' last flops
+# drive and which flat timing met in run 22d with 10 ps, keep 10 ps: a
+# slice's register gets no credit alone either. The specification's budgets
+# and zero minimum delays stand in the sign-off constraints.
+proc ports_but_scan {ports} {
+  set kept {}
+  foreach port $ports {
+    if {![string match scan_out* [get_full_name $port]]} {
+      lappend kept $port
+    }
+  }
+  return $kept
+}
 set_output_delay {*}$core_outside -max [expr {$core_budget + 10.0}] $core_outputs
+set_output_delay {*}$core_outside -max [expr {$core_budget + 65.0}] [ports_but_scan $core_outputs]
 set_output_delay {*}$core_outside -min -35.0 $core_outputs
 set_input_delay {*}$core_outside -max [expr {$core_budget + 10.0}] $core_inputs
 set_input_delay {*}$core_outside -min -10.0 $core_inputs
 set_output_delay {*}$noc_outside -max [expr {$noc_budget + 10.0}] $noc_outputs
+set_output_delay {*}$noc_outside -max [expr {$noc_budget + 65.0}] [ports_but_scan $noc_outputs]
 set_output_delay {*}$noc_outside -min -25.0 $noc_outputs
 set_input_delay {*}$noc_outside -max [expr {$noc_budget + 10.0}] $noc_inputs
 set_input_delay {*}$noc_outside -min -10.0 $noc_inputs
