@@ -205,11 +205,13 @@ result keepouts [expr {[llength $problems] == 0}] \
 # PIN SIDES
 # A slice faces the spine with its north edge. The top's AXI and register
 # ports face the NoC bridge (west), the pixel streams the blender (east), and
-# the through bus enters south and leaves north on M7.
+# the through bus enters south and leaves north on M7. From release 1.1 the
+# clocks enter on M7 in the middle of the south edge (flow/top_pins.tcl).
 set top_sides {
   m_axi_* {west {}} s_axil_* {west {}} irq {west {}}
   wb_* {east {}} so_* {east {}}
   vdec_in_* {south M7} vdec_out_* {north M7}
+  clk_* {south M7}
 }
 set problems {}
 set checked 0
