@@ -20,16 +20,16 @@ fbc_top,bench_decode_latency_bounded_max,72.8
 fbc_top,bench_decode_latency_worst,185.1
 fbc_top,bench_so_px_per_cycle,8
 fbc_top,bench_wb_px_per_cycle,8
-fbc_top,cell_area_um2,14678.8
+fbc_top,cell_area_um2,11767.2
 fbc_top,core_area_um2,250347
 fbc_top,die_area_um2,252612
 fbc_top,excepted_endpoints,6246
 fbc_top,exceptions,12
-fbc_top,hold_slack_ns,0.011404
+fbc_top,hold_slack_ns,0.010309
 fbc_top,max_delays_ns,1
 fbc_top,period_ns,1.176
-fbc_top,power_mw,247.901
-fbc_top,setup_slack_ns,0.000849
-fbc_top,synth_cells,42764
+fbc_top,power_mw,35.0407
+fbc_top,setup_slack_ns,0.04704
+fbc_top,synth_cells,43268
 fbc_top,timed_endpoints,139400
 fbc_top,wire_length_um,1.92093e+06
