@@ -28,7 +28,7 @@ fbc_top,exceptions,12
 fbc_top,hold_slack_ns,0.010309
 fbc_top,max_delays_ns,1
 fbc_top,period_ns,1.176
-fbc_top,power_mw,35.0407
+fbc_top,power_mw,240.692
 fbc_top,setup_slack_ns,0.04704
 fbc_top,synth_cells,43268
 fbc_top,timed_endpoints,139400
