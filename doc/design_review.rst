@@ -258,6 +258,67 @@ requirements, the specification and the change alone.
      - Specification and comments corrected.
      - none
 
+Findings on the plan of release 1.1
+-----------------------------------
+
+Five findings on the plan to rebuild the top's clock structure and hold
+repair (release 1.1), each with the run or check that answers it. The runs
+are in the record of the rebuild (runs, Clock trees and hold repair at the
+top).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Finding
+     - Severity
+     - Resolution
+     - Check
+   * - R1
+     - The ports' minimum delays are the specification's limits (0), so the
+       port class of hold buffers falls only with less latency and less
+       spread at the port registers.
+     - risk
+     - No budget or minimum delay eased. The top's registers arrive 374 to
+       527 ps after the clk_core pin at SS (run 22e) against 554 to 748 ps
+       (run 21), and hold repair may use delay cells.
+     - port class: 3,421 hold buffers in run 22e against 6,972 in run 21
+   * - R2
+     - Hold repair on estimates of global routes overstates the top's clocks
+       (run 16: 667 to 981 ps on estimates against 614 to 841 ps at the tree
+       stage), and an idea judged there is judged wrongly.
+     - serious
+     - The top's estimates follow the kit's extraction rules. On run 21's
+       global routes they read clk_core 356 to 740 ps at SS, against 440 to
+       909 ps from the table alone and 363 to 748 ps extracted.
+     - the calibration on run 21's routes; hold buffers at the tree, global
+       route and routed stages of runs 21 and 22a to 22e
+   * - R3
+     - Two means: sign-off at the top counts the port budgets from the top's
+       own registers, flat timing and the SoC from all registers, most of
+       them the slices'.
+     - serious
+     - The slices' clock pins get a tree of their own, balanced so that both
+       means meet at SS; the flow's port margins come from the measured gap
+       by clock and corner (``constraints/fbc_top.flow.sdc``).
+     - flat timing prints both means by clock, mode and corner, and passes
+       in every mode at SS and FF
+   * - R4
+     - The clk_cfg window was given in one direction only (21.6 ps late,
+       run 18).
+     - serious
+     - The constraints time the paths both ways with clk_cfg up to 100 ps
+       late and 50 ps early, at every corner and mode.
+     - flat timing's window line at SS and FF; sign-off slack
+   * - R5
+     - A balanced SoC presents clk_cfg early by the difference of the
+       means, and a moved insertion delay changes its port budgets.
+     - risk
+     - clk_cfg's mean is kept at clk_core's at SS; the new insertion delays
+       by clock and corner are published as a change of the interface.
+     - integration notes, Clocks; flat timing's means
+
 Mutant survivors
 ----------------
 

@@ -146,6 +146,27 @@ and finishing stages add to the placed count.
      - 22c with margins from 22b and 22c, names apart
      - 58,288 / 69,099 / 10,811 (18.5%)
      - 6,813 (2,067, 689, 3,423, 702)
+     - sign-off with ``--only``: lock, size, structure, equiv, rtl,
+       crossings, gatesim, grid, placement, power, lvs, macros, drc,
+       parasitics, electrical, slack, corners and ir pass (clocks, sdc,
+       constrained and exceptions were stopped unfinished); flat timing
+       misses clk_noc outputs at SS by 15.6 ps; the models match flat
+       timing within 1.1 ps; scan shift 438 of 438
+   * - 22e
+     - 22d with the routed repair aiming 15 ps above the flow's constraints
+     - 58,288 / 69,096 / 10,808 (18.5%)
+     - 6,810 (2,066, 689, 3,421, 702)
+     - flat timing misses ``m_axi_awaddr[33]`` at SS by 21.6 ps: the top
+       alone met it by 39.7 ps with 55.4 ps of common-path credit
+   * - 22f
+     - 22e with 65 ps on every output's setup in the flow
+     - not finished
+     - not counted
+     - the flow's final report missed the slices' scan outputs by 22.3 ps
+   * - 22g
+     - 22f with the slices' scan outputs back at 10 ps
+     - 58,983 / 67,610 / 8,627 (14.6%)
+     - 4,251 (331, 651, 2,753, 598)
      - the release candidate, below
 
 The chains of runs 22a and 22b were stitched with a fault: where the path
@@ -162,3 +183,93 @@ top's clk_noc registers 6 ps before the slices' mean in 22c and 9 ps after
 it in 22d (estimates at the tree stage); a path from a slice output is the
 short side, so a top that ends later costs it hold. A balance that aims the
 top a little before the slices' mean was not tried.
+
+The release candidate, run 22g
+------------------------------
+
+Run 22g is commit e2205eb, every stage of both levels run again on eight
+threads. Its slice is release 1.0.1's, byte for byte.
+
+.. image:: fbc_top_die_22g.png
+   :width: 600
+   :alt: run 22g's die from its GDS: the eight slices framed in white, the spine between the rows, the through bus on M7 and the M9 strap pairs
+
+.. image:: fbc_top_spine_routed_22g.png
+   :width: 600
+   :alt: run 22g's routed spine at about 0.2 um a pixel
+
+The die from run 22g's GDS (``flow/die_picture.py``) and its routed spine
+(``flow/picture.tcl``).
+
+Clock insertion and skew from ``flow/clock_report.tcl`` on the extracted
+top, at the registers (the slices' registers with their own insertion), in
+ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock, corner
+     - Run 21
+     - Run 22g
+   * - clk_core, SS
+     - 554.3 to 747.6 (193.3)
+     - 391.4 to 542.6 (151.2)
+   * - clk_core, FF
+     - 328.6 to 431.5 (102.9)
+     - 242.2 to 344.1 (101.9)
+   * - clk_noc, SS
+     - 639.3 to 766.7 (127.4)
+     - 468.0 to 565.7 (97.7)
+   * - clk_noc, FF
+     - 370.1 to 455.8 (85.7)
+     - 266.7 to 338.8 (72.0)
+   * - clk_cfg, SS
+     - 676.2 to 771.2 (95.0)
+     - 441.2 to 514.7 (73.5)
+   * - clk_cfg, FF
+     - 355.3 to 408.4 (53.1)
+     - 246.3 to 294.5 (48.2)
+   * - clk_vdec, SS
+     - 529.6 to 632.6 (103.0)
+     - 365.4 to 468.3 (102.9)
+   * - clk_vdec, FF
+     - 301.8 to 386.5 (84.7)
+     - 218.1 to 295.3 (77.2)
+
+Cells after placement, from the same report: hold buffers 4,251 (run 21:
+28,488), clock tree buffers 1,365 and 262 clock gates (1,550 and 262),
+slew and length repair 1,333 (14,298), setup rebuffering 14,861 (12,207,
+most of them placed before the tree in both). Hold buffers by the class of
+the worst path through a chain's last buffer: slice interface 331 (6,299),
+clocks 651 (1,629), ports 2,753 (6,972), registers 598 (13,607).
+
+Flat timing (``make flat-timing``'s script, run on run 22g's netlists and
+wires) passes in every mode at SS and FF: setup +18.9 ps at SS in func and
+mbist, +135.6 ps in shift; hold +26.5 ps at SS and +7.7 ps at FF. The means
+of the top's own registers and of all registers, and the gap:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS: all, top, gap (ps)
+     - FF: all, top, gap (ps)
+   * - clk_core
+     - 513.1, 500.9, -12.2
+     - 326.0, 294.0, -31.9
+   * - clk_noc
+     - 551.5, 552.8, +1.3
+     - 330.9, 320.7, -10.2
+   * - clk_cfg
+     - 512.3 (no slice)
+     - 289.9 (no slice)
+   * - clk_vdec
+     - 449.9 (no slice)
+     - 270.4 (no slice)
+
+The clk_cfg window that flat timing leaves, with both pins together:
+147.0 ps late and 145.1 ps early at SS (func, mbist), 359.0 and 186.7 ps in
+shift, and 165.6 and 85.3 ps at FF in every mode. The top's timing models
+agree with flat timing on all 168 figures within 1.2 ps (``m_axi_rvalid``
+setup at SS -140.3 ps in both). Scan shift passes on all 438 chains of the
+final netlists.

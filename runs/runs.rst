@@ -312,6 +312,28 @@ have a typical view only, so every path through them is an estimate.
      - 0
      - 14,679
      - Release sign-off, Run 21
+   * - 22a to 22f
+     - fbc_top
+     - the top's clock structure and hold repair rebuilt step by step (slice
+       unchanged): routed, flat timing and part of sign-off
+     - see the record
+     - see the record
+     - see the record
+     - not read
+     - 0
+     - not read
+     - Clock trees and hold repair at the top
+   * - 22g
+     - fbc_top
+     - release 1.1's layout: sign-off of size, placement, power, slack and
+       clocks with ``--record``; flat timing, model comparison, scan shift
+     - flat +18.9 (func and mbist at SS)
+     - flat 0
+     - flat +7.7 (FF)
+     - not read
+     - 0
+     - not read
+     - Clock trees and hold repair at the top
 
 From run 9 on, overflow counts gcell edges over 75% of their tracks, the
 share that the routing stage gives global routing; no edge is short of its
