@@ -9,23 +9,21 @@ The ports and registers are in the interface note, and the design is in the
 specification.
 
 Every figure below names the run that gave it. The current release is
-1.0.1, commit b8c5492, whose release run, run 21, rebuilt release 1.0's
-layout byte for byte and gave SIGNOFF PASS at both levels with the same
-figures; it changes only the testbench and the Makefile. Release 1.0 is
-commit 40db91f, whose release run, run 19, rebuilt the layout of run 18 byte
-for byte and gave SIGNOFF PASS at both levels with the same figures, so run
-18's figures below are also the releases'. Software must present no ``wb_``
-data from an MBIST START write until MBIST is done (interface note, Register
-map). Run 18 is the layout of
-the release candidate, commit 9772158. Its RTL has the port buffers (specification,
-Port buffers) and gives the top 54 scan chains of its own. Its slice is the
-layout of run 17 (commit 6516315) unchanged, and its top was rebuilt with the
-M9 strap pairs given below and with 50 ps taken off every ``clk_core``
-output budget during repair. Run 17 and run 13, the layout of commit 02168cf
-from the RTL frozen at commit 5cf0035, are quoted only where run 18 has no
-figure yet, and each such place says so. The memories have typical views
-only, and the top times its slices through their timing views, so a figure
-that passes through either is marked as an estimate.
+1.1, whose release run is run 23. Release 1.1 rebuilt the top's clock pins,
+clock trees, scan order and hold repair (runs, Clock trees and hold repair
+at the top); its slice, RTL and testbench are release 1.0.1's. Run 22g is
+release 1.1's layout, built from the same flow as the release commit, and
+its figures are quoted in Clocks and Port timing. The interface changes
+since release 1.0.1 are the clock pins' place (Pin map), the clock
+insertion delays and the ``clk_cfg`` window (Clocks). Release 1.0.1 is
+commit b8c5492 (run 21), which rebuilt release 1.0's layout (runs 18 and 19)
+byte for byte. Software must present no ``wb_`` data from an MBIST START
+write until MBIST is done (interface note, Register map). The sections
+Through bus, Test and Bumps and keep-out give run 18's figures (the
+release 1.0 layout) except where a figure names run 22g or run 23; the
+slice's figures there are unchanged. The memories have typical views only,
+and the top times its slices through their timing views, so a figure that
+passes through either is marked as an estimate.
 
 Pin map
 -------
@@ -42,15 +40,17 @@ final netlist.
      - Pins
    * - West
      - M4, M6
-     - ``m_axi_`` (706), ``s_axil_`` (112), ``irq``, the four clocks, the
-       four resets, ``test_mode``, ``scan_en``, and 222 ``scan_in`` and 222
-       ``scan_out``
+     - ``m_axi_`` (706), ``s_axil_`` (112), ``irq``, the four resets,
+       ``test_mode``, ``scan_en``, and 222 ``scan_in`` and 222 ``scan_out``
    * - East
      - M4, M6
      - ``wb_`` (260), ``so_`` (260), and 216 ``scan_in`` and 216 ``scan_out``
    * - South
      - M7
-     - ``vdec_in_`` (579), spread over the slice columns
+     - ``vdec_in_`` (579), spread over the slice columns, and from release
+       1.1 the four clocks, in the middle channel beside the through bus's
+       handshake: ``clk_cfg`` and ``clk_noc`` 6.48 and 4.32 um west of its
+       middle, ``clk_core`` and ``clk_vdec`` 4.32 and 6.48 um east
    * - North
      - M7
      - ``vdec_out_`` (579), spread over the slice columns
@@ -88,49 +88,86 @@ Clocks
 
 ``clk_cfg`` must come from the SoC's divider on ``clk_core``, with each of
 its rising edges on a rising edge of ``clk_core``. The block times the paths
-between the two as synchronous, with both edges arriving at its pins
-together. The Liberty models cannot check those paths, because they lie
-inside the block, so the SoC's clock tree must deliver the two pins with
-little skew. In flat timing of run 18 the paths between the two clocks leave
-the margins below, and the SoC must keep the skew at the pins within them:
+between the two as synchronous. From release 1.1 its constraints give them
+a window: ``clk_cfg`` may reach its pin up to 100 ps after ``clk_core`` and
+up to 50 ps before it, at every corner, and sign-off and flat timing check
+every path between the two clocks against it, both ways (``clk_cfg`` to
+``clk_core``, and ``clk_core`` to ``clk_cfg``: the status, event, link and
+MBIST DONE and FAIL bits into the register file). The Liberty models cannot
+check those paths, because they lie inside the block, so the SoC's clock
+tree must keep the two pins within the window. With the pins together,
+flat timing of run 22g leaves these windows, which hold the 100 and 50 ps:
 
-* ``clk_cfg`` may arrive up to 21.6 ps after ``clk_core``. This is the setup
-  slack at SS of the worst path from ``clk_cfg`` to ``clk_core``
-  (``u_regs.dec_en`` to ``u_frame.dec_base[39]``).
-* ``clk_cfg`` may arrive up to 61.0 ps before ``clk_core``. This is the hold
-  slack at FF of the worst path from ``clk_cfg`` to ``clk_core``
-  (``u_regs.dec_pend_hdr[19]`` to ``u_frame.dec_hdr[19]``).
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk_cfg`` late by at most (ps)
+     - ``clk_cfg`` early by at most (ps)
+   * - SS, func and mbist
+     - 147.0
+     - 145.1
+   * - FF, every mode
+     - 165.6
+     - 85.3
+
+Release 1.0.1 allowed 21.6 ps late and 61.0 ps early (run 18). The block
+keeps ``clk_cfg``'s mean register arrival at ``clk_core``'s at SS (512.3 ps
+against 513.1 ps over all of ``clk_core``'s registers, flat timing of run
+22g); at FF ``clk_cfg``'s registers come 36.1 ps earlier (289.9 against
+326.0 ps), because the buffers that delay ``clk_cfg`` at its pin speed up
+more at FF than the slices' trees do. An SoC that balances each pin against
+the models' insertion delays therefore presents ``clk_cfg`` about that much
+late at FF, which the window at FF holds with 65.6 ps to spare.
 
 Paths between ``clk_core`` and ``clk_noc`` end in synchronizers or on held
 words and are bounded to 1.0 ns. ``clk_vdec`` reaches the through bus and its
 reset synchronizer only.
 
-The block's trees are deep. The SoC's tree must balance each clock pin
-against the insertion delay that the Liberty models give as their clock tree
-paths, so that the SoC's registers clock together with the block's. The
-figures below are the models' minimum and maximum at the pin with an ideal
-input slew (run 18, estimate).
+The SoC's tree must balance each clock pin against the insertion delay that
+the Liberty models give as their clock tree paths, so that the SoC's
+registers clock together with the block's. Release 1.1 rebuilt the top's
+trees and moved every clock's insertion delay: this is a change of the
+interface since release 1.0.1, and an SoC balanced to release 1.0.1 must be
+balanced again. The figures are the models' minimum and maximum at the pin
+with an ideal input slew (run 22g, estimate), with release 1.0.1's (run 18)
+beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
-     - SS (ps)
-     - TT (ps)
-     - FF (ps)
+     - SS (ps), 1.1
+     - TT (ps), 1.1
+     - FF (ps), 1.1
+     - SS (ps), 1.0.1
+     - TT (ps), 1.0.1
+     - FF (ps), 1.0.1
    * - ``clk_core``
+     - 393 to 520
+     - 312 to 398
+     - 250 to 331
      - 541 to 688
      - 413 to 509
      - 328 to 406
    * - ``clk_cfg``
+     - 460 to 485
+     - 332 to 354
+     - 257 to 278
      - 695 to 718
      - 486 to 503
      - 367 to 382
    * - ``clk_noc``
+     - 468 to 518
+     - 347 to 389
+     - 272 to 320
      - 628 to 698
      - 470 to 525
      - 374 to 422
    * - ``clk_vdec``
+     - 371 to 431
+     - 278 to 329
+     - 223 to 274
      - 527 to 571
      - 388 to 434
      - 307 to 357
@@ -224,45 +261,43 @@ same edge.
 
 The budgets count from the register at the mean clock arrival, and they
 belong to all of the block's registers, the slices' included. The top's
-repair sees only the top's own registers, because the slices are timing
-views there. Flat timing sees the slices' registers too, and on ``clk_core``
-it picks a register clocked 43 ps earlier (runs, Flat timing and the port
-budgets' reference). Run 17 therefore missed setup in flat timing at SS by
-38.0 ps (total -83.8 ps), on three paths from slice 5's encoder to
-``scan_out[269]``, ``scan_out[272]`` and ``scan_out[273]``. Run 18 was
-repaired with 50 ps taken off every ``clk_core`` output budget, and the
-delivered SDC keeps the budgets of the table. Flat timing of run 18 meets
-them in every mode at SS and FF. Its worst setup slack is +1.2 ps at SS and
-+192.0 ps at FF in the func and mbist modes, and +62.3 ps and +502.5 ps in
-the shift mode. Its worst hold slack is +26.5 ps at SS and +8.5 ps at FF.
+repair and sign-off see only the top's own registers, because the slices
+are timing views there; flat timing sees the slices' registers too. Release
+1.1 balances the slices' clock pins so that the two means meet at SS. In
+flat timing of run 22g the top's mean less that of all registers is -12.2
+ps (``clk_core``) and +1.3 ps (``clk_noc``) at SS, and -31.9 and -10.2 ps at
+FF; ``clk_cfg`` and ``clk_vdec`` clock no slice. The top's own reference
+register also shares the top's tree with the port registers, so the top
+alone credits that common path, where flat timing's reference, a slice's
+register, shares none. The flow therefore repairs the ports against the
+harder of the two references (``constraints/fbc_top.flow.sdc``), and the
+delivered SDC keeps the budgets of the table. Flat timing of run 22g meets
+them in every mode at SS and FF: worst setup slack +18.9 ps at SS and +210.4
+ps at FF in the func and mbist modes, +135.6 and +504.2 ps in the shift
+mode; worst hold slack +26.5 ps at SS and +7.7 ps at FF. Release 1.0.1's
+flat timing gave +1.2 ps of setup at SS (run 18).
 
 In the Liberty models the same budgets appear relative to the clock at the
 pin, and the insertion delay moves them. At SS, for example, ``m_axi_awready``
-has a setup figure of -298.7 ps and a hold figure of 558.0 ps, and
-``m_axi_awvalid`` leaves 1,038.8 ps after the ``clk_noc`` edge at the pin
-(run 18, estimate). An SoC whose tree is balanced against the models' clock
-tree paths, as above, can time its ports against these figures directly.
+has a setup figure of -128.3 ps and a hold figure of 369.0 ps, and
+``m_axi_awvalid`` leaves 804.8 ps after the ``clk_noc`` edge at the pin
+(run 22g, estimate; release 1.0.1: -298.7, 558.0 and 1,038.8 ps). An SoC
+whose tree is balanced against the models' clock tree paths, as above, can
+time its ports against these figures directly.
 
 The models' checks already hold the block's 5% OCV, and their delay arcs do
 not, so the SoC's timer must derate the delay arcs as it derates its own
-cells. We compared the models with flat timing of the top with its eight
+cells. The models are compared with flat timing of the top with its eight
 slices (``make view-timing``) on 28 ports of all the interfaces, against a
-limit of 5 ps. In run 18, 165 of the 168 figures (the setup and hold figures
-of the inputs and the clock-to-output times of the outputs, at SS, TT and
-FF) agree within 1.4 ps. The other three are the setup figures of
-``m_axi_rvalid``, where the model is optimistic by 5.2 ps at SS, 3.9 ps at
-TT and 3.2 ps at FF. At SS this misses the limit, with -309.4 ps in the model
-against -304.2 ps in flat timing. The worst path runs from the pin through
-three hold buffers into the R skid counter
-(``u_noc_side.u_read_master.skid_count[0]``). It passes the output-to-output
-arc of a full adder (``FAx1``, ``CON`` to ``SN``), and the model writer leaves
-out paths through such an arc: with the derates off, flat timing reads
--352.5 ps and the model -357.7 ps, and with that one arc disabled in both
-sessions flat timing reads -357.5 ps, within 0.2 ps of the model (run 18's
-layout, SS). The model was not corrected, so the SoC must time
-``m_axi_rvalid`` at SS against flat timing's -304.2 ps. The slices' views
-come from the same writer; flat timing, which passes in every mode, times
-the paths that they may leave out.
+limit of 5 ps. In run 22g all 168 figures (the setup and hold figures of the
+inputs and the clock-to-output times of the outputs, at SS, TT and FF) agree
+within 1.2 ps; ``m_axi_rvalid`` reads -140.3 ps of setup at SS in both. In
+release 1.0.1 the model was 5.2 ps optimistic there, on a path through a
+full adder's output-to-output arc (``FAx1``, ``CON`` to ``SN``), which the
+model writer leaves out. From release 1.1 the top uses no full adder, so no
+path of the top passes such an arc, and that pin needs no figure of its own.
+The slices' views come from the same writer; flat timing, which passes in
+every mode, times the paths that they may leave out.
 
 Through bus
 -----------
@@ -397,19 +432,27 @@ Power
 
 The peak workload is both directions at eight pixels a cycle on content that
 codes just under raw size, with the through bus toggling every cycle. The
-power below is from sign-off of run 18 at TT on that workload. The figures
-rest on the memories' typical views, so they are estimates.
+power below is from sign-off at TT on that workload: run 23 for release 1.1,
+run 18 for release 1.0.1, whose slice release 1.1 keeps. The figures rest on
+the memories' typical views, so they are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Run 18, power at peak (mW)
+     - Run 23, power at peak (mW)
+     - Run 18 (mW)
    * - One slice, with its four memories at their Liberty figures
      - 25.7
+     - 25.7
    * - The top without its slices
+     - 35.0
      - 42.2
+   * - of it, the clock network; the hold buffers
+     - 6.65; 0.68
+     - 7.24; 4.29
    * - Whole block (eight slices and the top)
+     - 240.7
      - 247.9
 
 Static IR drop must stay within 3% of the supply on each rail at 1.25 times
@@ -422,8 +465,8 @@ through the top's grid:
 
    * - Level
      - Share at peak
-     - Run 18, VDD
-     - Run 18, VSS
+     - Run 23, VDD
+     - Run 23, VSS
    * - Slice
      - 0.8%
      - 0.55%
@@ -431,11 +474,11 @@ through the top's grid:
    * - Top
      - 1.6%
      - 1.50%
-     - 1.55%
+     - 1.54%
    * - Both at 1.25 times peak
      - 3.0%
-     - 2.57%
-     - 2.61%
+     - 2.56%
+     - 2.60%
 
 The drop assumes ideal supplies at the bump pads, so the SoC's package and
 bump resistance come on top of it.
@@ -574,11 +617,10 @@ The SoC team must confirm these, or tell us what to change:
 Open
 ----
 
-* The timing model of runs 18 and 19 is 5.2 ps optimistic on the setup of
-  ``m_axi_rvalid`` at SS, over the 5 ps limit, because the model writer
-  leaves out a path through a full adder's ``CON`` to ``SN`` arc. The SoC must time that pin as
-  given in Port timing.
-* The paths from ``clk_cfg`` to ``clk_core`` allow ``clk_cfg`` to arrive only
-  21.6 ps after ``clk_core`` at the pins (run 18).
+* ``clk_cfg``'s registers come 36.1 ps before ``clk_core``'s mean at FF
+  while the two meet at SS (Clocks, run 22g); the window holds it.
+* The top's nets among the slices get no noise cures from the layout tool,
+  and no check of the specification or of sign-off judges crosstalk (runs,
+  Clock trees and hold repair at the top).
 * The gate-level runs with delays take the top's inputs as balanced. A run
   with the SoC's own clock tree and drivers has not been made.

@@ -1,9 +1,66 @@
 Release sign-off
 ================
 
-Release 1.0.1 is commit b8c5492, and run 21 is its release run. Release 1.0
+Release 1.1 is commit 6ebfa13, and run 23 is its release run. Release 1.0.1
+is commit b8c5492, and run 21 is its release run. Release 1.0
 is commit 40db91f. Run 19 is its release run, and run 18 the candidate's run
 before it. Run 20 repeated run 19 on a slower host.
+
+Run 23, release 1.1
+-------------------
+
+A clean clone of commit 253efc3 with an empty build folder, on eight
+threads, with one make: ``make -k -j 2 signoff SIGNOFF_FLAGS=--release``
+(started 06:30). ``make layouts`` rebuilt run 22g's layout byte for byte
+(the top's and the slice's DEF, final netlists, extracted wires, abstract and
+timing views), and the slice's files are release 1.0.1's (run 21).
+
+Commit 253efc3 recorded the top's figures of run 22g's ``--only
+size,placement,power,slack --record`` run, whose power (35.0 mW) counted
+the slices by Liberty alone, because no slice run had judged that GDS. Once
+run 23's slice sign-off had passed, ``signoff run --only levels,power
+--record`` in the same checkout gave 240.692 mW with each slice's own run,
+and commit 6ebfa13, which changes only that figure in ``runs/signoff.csv``,
+was checked out in the release checkout about 30 minutes into the top's
+sign-off, ahead of its record item, which reads that file. Release 1.1 is
+therefore commit 6ebfa13; its flow, constraints, RTL and bench are those of
+253efc3.
+
+The make ran 1 h 43 min (6,174 s) and exited 0: both sign-offs pass and
+every own check passes after refusing its bad input, the comparison of the
+top's timing models with flat timing included. ``make handoff`` ran from the
+same checkout afterwards.
+
+Both levels SIGNOFF PASS with ``--release``::
+
+  SIGNOFF PASS fbc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  slack        63 of 63 items passed, 1443 s
+  PASS  drc          3 of 3 items passed, 1524 s
+  PASS  ir           2 of 2 items passed, 3342 s
+  PASS  clocks       42 of 42 items passed, 4560 s
+  PASS  routing      6 of 6 items passed, 4830 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS fbc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lines after the first are the top's. Top: setup +47.0 ps (func and
+mbist at SS; the path from ``scan_in[83]`` into slice 1's scan input), hold
++10.3 ps (FF), port skew 25.2 ps, clock slew 40.8 ps, power 240.7 mW with
+the slices (35.04 mW of its own, clock network 6.65 mW, hold buffers 0.68 mW
+by ``flow/power_split.py``), IR 1.50% (VDD) and 1.54% (VSS), DRC on 517 of
+the die's 2,584 windows, mutants 30 of 30 and 19 of 20 (one set aside).
+Slice: the figures of run 21, mutants 28 of 30 (one more proved equivalent)
+and 17 of 20.
+
+Own checks: flat timing in every mode at SS and FF (setup +18.9 ps at SS in
+func and mbist, +135.6 ps in shift; hold +26.5 ps at SS, +7.7 ps at FF;
+clk_cfg window 147.0 ps late and 145.1 ps early at SS, 165.6 and 85.3 ps at
+FF), the targets at both levels, scan shift (48 of 48, 438 of 438) and
+memory BIST with and without routed delays, the four-state reset, the
+decode-latency limit, the test shares, the slice's views against flat
+timing (largest optimism 2.8 ps for setup and 3.5 ps for hold at SS), the
+top's models against flat timing (168 figures within 1.2 ps) and the IR
+budget over both levels (VDD 2.56%, VSS 2.60% at 1.25 times peak).
 
 Run 21, release 1.0.1
 ---------------------

@@ -334,6 +334,18 @@ have a typical view only, so every path through them is an estimate.
      - 0
      - not read
      - Clock trees and hold repair at the top
+   * - 23
+     - both
+     - release 1.1, commit 6ebfa13: run 22g's layout rebuilt byte for byte,
+       ``make -k -j 2 signoff`` with ``--release`` (SIGNOFF PASS at both
+       levels), own checks, hand-off
+     - +47.0 (sign-off); flat +18.9
+     - 0; flat 0
+     - +10.3; flat +7.7
+     - not read
+     - 0
+     - 11,767
+     - Release sign-off, Run 23
 
 From run 9 on, overflow counts gcell edges over 75% of their tracks, the
 share that the routing stage gives global routing; no edge is short of its
