@@ -16,6 +16,13 @@ run_synth = $(SYNTH) $(SYNTH_SCRIPT) > $(1) 2>&1 || $(call log_tail,$(1))
 # PLACE AND ROUTE
 PNR = laypnr
 
+# The layout tool's own commands, which the flow scripts source: the
+# extraction rules of the estimates, the noise cures that the top leaves
+# out and the router's mending pass.
+export EXTRACTION_RULES_TCL = tools/extraction_rules.tcl
+export NOISE_CURES_TCL = tools/noise_cures.tcl
+export FINISH_ROUTE_TCL = tools/finish_route.tcl
+
 # $(call run_pnr,SCRIPT,LOG)
 run_pnr = $(PNR) -no_splash -threads $(NUM_CORES) -log $(2) -exit $(1) > /dev/null || $(call log_tail,$(2))
 
