@@ -19,7 +19,7 @@ export LIB_FILES = $(SLOW_LIB_FILES) $(MACRO_LIBS_slow)
 export ADDITIONAL_LEFS = $(SLICE_DIR)/fbc_slice.lef
 export SET_RC_TCL = flow/top_rc.tcl
 # Its content counts for every stage.
-LEVEL_INPUTS = $(SET_RC_TCL)
+LEVEL_INPUTS = $(SET_RC_TCL) $(EXTRACTION_RULES_TCL) $(NOISE_CURES_TCL)
 
 # FLOORPLAN
 # Four slices of 156.384 um and three 10.8 um channels, with 10 um at the

@@ -245,7 +245,7 @@ detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_laye
 # goes again, at most three times, each time reaching 0.5 um further around
 # the markers (run 22b left one marker between a port's wire and a grid via
 # with no cell under it).
-set left [finish_route]
+source $::env(FINISH_ROUTE_TCL)
 puts "Markers after the mending pass: $left"
 set report $::env(REPORTS_DIR)/10_route_drc.rpt
 for {set round 1} {$left > 0 && $round <= 3} {incr round} {
@@ -301,7 +301,7 @@ for {set round 1} {$left > 0 && $round <= 3} {incr round} {
   set report $::env(REPORTS_DIR)/10_route_drc_$round.rpt
   detailed_route -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
     -output_drc $report -verbose 1
-  set left [finish_route]
+  source $::env(FINISH_ROUTE_TCL)
   puts "Markers after round $round: $left"
 }
 if {$left > 0} {

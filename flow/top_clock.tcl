@@ -18,7 +18,7 @@ set clocks {clk_core clk_noc clk_cfg clk_vdec}
 # run 21's tree it put clk_core's registers 392 to 783 ps behind the pin at
 # SS, against 352 to 732 ps with the rules and 363 to 748 ps once extracted.
 # The rules are put back in force for the rest of the stage.
-set_extraction_rules_file -flow $::env(RCX_RULES)
+source $::env(EXTRACTION_RULES_TCL)
 
 # SLICE CLOCK MEANS
 # SLICE_CLOCK_MEANS gives, for each clock, the slice's mean register arrival

@@ -56,10 +56,10 @@ from the flow's logs.
        extraction rules the same routes read 356 to 740 ps (clk_noc 384 to
        748 against 394 to 767 extracted, clk_vdec 528 to 635 against 530 to
        633).
-   * - repair over the slices (RSZ-9972)
+   * - repair over the slices
      - 14,276 buffers at global route
      - The layout tool cures nets among hardened blocks against switching
-       neighbours, to a slew of its own (71 ps, RSZ-9976) that no limit of
+       neighbours, to a slew of its own (71 ps) that no limit of
        the specification sets and that sign-off does not check. In run 22a,
        7,567 of the 9,916 nets that it buffered were under 50 um long, in
        the spine between the slice rows, and 790 had a box over a slice:
@@ -94,8 +94,8 @@ Each change names the report above that gives its reason.
 * The top's estimates follow the kit's extraction rules, including the
   clock tree stage, which priced clock wires by M5's table values.
 * The layout tool's noise cures among the slices are off at the top
-  (``set_signoff_parts -noise_cures 0``); sign-off's slew and capacitance
-  limits stay the repair's.
+  (``tools/noise_cures.tcl``); sign-off's slew and capacitance limits stay
+  the repair's.
 * The clk_cfg window of 100 ps late and 50 ps early as inter-clock
   uncertainty, and the flow's port margins from the measured gap between
   the two means (``constraints/fbc_top.flow.sdc``).

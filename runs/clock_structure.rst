@@ -239,6 +239,6 @@ Unchecked and open
 - The run used run 13's placement. The top's RTL and grid have changed
   since.
 - The route's ``repair_design`` again added about 14,000 buffers against
-  edges over the slices (RSZ-9972), as in run 13.
+  edges over the slices, as in run 13 (the layout tool's noise cures).
 - The aim of a quarter of the placed cells is not met. Next trials: a shorter trunk (a fishbone from the port with delay at the
   near taps, or M6 and M7 for the trunk), and the scan order at the top.
