@@ -223,7 +223,7 @@ ir-budget-fault: $(IR_FAULT) signoff-slice-run signoff-top-run
 	@echo "the IR budget refuses $(IR_FAULT)"
 
 signoff: signoff-slice signoff-top final-targets flat-timing ir-budget \
-  scan-shift-slice scan-shift-top mbist-slice mbist-top fourstate latency-fault
+  scan-shift-slice scan-shift-top mbist-slice mbist-top fourstate latency-fault crosstalk
 
 # HAND-OFF VIEWS
 # What integration takes: the top's GDS, abstract, timing views by corner,
@@ -280,6 +280,76 @@ flat-timing-fault: $(FLAT_FAULT_SDC) $(FLAT_INPUTS)
 	    "FLAT FAIL func slow setup -"*" hold "[0-9]*) echo "flat timing refuses $(FLAT_FAULT_SDC) on setup";; \
 	    *) echo "flat timing on $(FLAT_FAULT_SDC) did not fail on setup alone"; false;; \
 	  esac
+
+# CROSSTALK
+# Both levels' final databases, in every mode at the slow and the fast
+# corner, one session each, timed plainly and with the layout tool's
+# crosstalk model (tools/crosstalk.tcl): each must meet setup and hold with
+# coupling, keep the glitch estimate of its resets, test controls and clock
+# nets under the limit, and, at the top, the bound on the top's M7 wires
+# over the slices. That bound takes the capacitance a micron that the
+# top's wires over a slice of each row have to the slice's nets, from an
+# extraction of the slice with those wires over it (tools/slice_context.tcl),
+# which also bounds what they do to the slice's nets. The check first runs
+# on the slice at the slow corner with the coupling factor at 4, where it
+# must fail on setup with coupling alone.
+XTALK_DIR = $(BUILD)/crosstalk
+XTALK_MODES = func mbist shift
+XTALK_COUPLING = 2
+XTALK_FAULT_COUPLING = 4
+XTALK_CONTEXT_SLICES = u_slice1 u_slice5
+xtalk_libs = $(if $(filter fbc_slice,$(1)),$(call flat_libs,$(2)),$(if $(filter slow,$(2)),$(SLOW_LIB_FILES) $(BUILD)/fbc_slice/fbc_slice.SS.lib,$(FAST_LIB_FILES) $(BUILD)/fbc_slice/fbc_slice.FF.lib))
+
+# $(call xtalk_run,LEVEL,MODE,CORNER,COUPLING,OUT)
+xtalk_run = XT_LEVEL=$(1) XT_MODE=$(2) XT_CORNER=$(3) XT_COUPLING=$(4) XT_REPORTS=$(5) \
+  XT_DB=$(BUILD)/$(1)/final.odb XT_SDC=constraints/$(1).$(2).sdc RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  XT_OVER_SLICE=$(if $(filter fbc_top,$(1)),$(XTALK_DIR)/over_slice_nets.txt) \
+  XT_OVER_SLICE_PER_UM="$$(cat $(XTALK_DIR)/context_per_um.txt)" \
+  LIB_FILES="$(call xtalk_libs,$(1),$(3))" $(call try_pnr,tools/crosstalk.tcl,$(5)/$(1).$(2).$(3).log)
+
+XTALK_INPUTS = $(BUILD)/fbc_slice/final.odb $(BUILD)/fbc_top/final.odb $(BUILD)/fbc_slice/final.def \
+  $(BUILD)/fbc_top/final.def $(LEVEL_LIBS)
+$(BUILD)/fbc_slice/final.odb $(BUILD)/fbc_top/final.odb $(BUILD)/fbc_slice/final.def $(BUILD)/fbc_top/final.def: layouts ;
+
+.PHONY: crosstalk crosstalk-fault crosstalk-context
+
+crosstalk-context: $(XTALK_INPUTS) flow/over_slice.py tools/slice_context.tcl
+	@mkdir -p $(XTALK_DIR)
+	python3 flow/over_slice.py count $(BUILD)/fbc_top/final.def --report $(XTALK_DIR)/over_slice.txt \
+	  --nets $(XTALK_DIR)/over_slice_nets.txt
+	@rm -f $(XTALK_DIR)/context.txt
+	@$(foreach slice,$(XTALK_CONTEXT_SLICES),\
+	  python3 flow/over_slice.py context $(BUILD)/fbc_top/final.def $(BUILD)/fbc_slice/final.def $(slice) \
+	    --out $(XTALK_DIR)/$(slice).context.def && \
+	  XT_CONTEXT_DEF=$(XTALK_DIR)/$(slice).context.def XT_SLICE=$(slice) XT_CORNER=slow XT_COUPLING=$(XTALK_COUPLING) \
+	    XT_SDC=constraints/fbc_slice.func.sdc RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    ADDITIONAL_LEFS="$(MEMORY_LEFS)" LIB_FILES="$(call flat_libs,slow)" \
+	    $(call run_pnr,tools/slice_context.tcl,$(XTALK_DIR)/$(slice).context.log) && \
+	  grep -h '^CONTEXT' $(XTALK_DIR)/$(slice).context.log | grep -v VICTIM >> $(XTALK_DIR)/context.txt &&) true
+	@cat $(XTALK_DIR)/context.txt
+	@sed -n 's/.*most a micron \([0-9.]*\) fF\/um.*/\1/p' $(XTALK_DIR)/context.txt | sort -g | tail -n 1 > $(XTALK_DIR)/context_per_um.txt
+	@test -s $(XTALK_DIR)/context_per_um.txt || { echo "no coupling a micron from the context extractions"; false; }
+
+crosstalk-fault: crosstalk-context
+	@mkdir -p $(XTALK_DIR)/fault
+	@$(call xtalk_run,fbc_slice,func,slow,$(XTALK_FAULT_COUPLING),$(XTALK_DIR)/fault) || true
+	@line=$$(grep -h '^XTALK RESULT' $(XTALK_DIR)/fault/fbc_slice.func.slow.log); echo "$$line"; \
+	  case "$$line" in \
+	    "XTALK RESULT FAIL fbc_slice func slow setup "[0-9]*" -> -"*) \
+	      echo "the crosstalk check refuses the slice with the coupling factor at $(XTALK_FAULT_COUPLING)";; \
+	    *) echo "the crosstalk check did not fail on setup with coupling at factor $(XTALK_FAULT_COUPLING)"; false;; \
+	  esac
+
+crosstalk: crosstalk-fault crosstalk-context $(XTALK_INPUTS) tools/crosstalk.tcl
+	@rm -f $(XTALK_DIR)/summary.txt
+	@$(foreach level,fbc_slice fbc_top,$(foreach mode,$(XTALK_MODES),$(foreach corner,slow fast,\
+	  $(call xtalk_run,$(level),$(mode),$(corner),$(XTALK_COUPLING),$(XTALK_DIR)) > /dev/null; \
+	  grep -h '^XTALK RESULT' $(XTALK_DIR)/$(level).$(mode).$(corner).log >> $(XTALK_DIR)/summary.txt \
+	    || echo "XTALK RESULT FAIL $(level) $(mode) $(corner) no result" >> $(XTALK_DIR)/summary.txt;)))
+	@grep -h '^CONTEXT RESULT' $(XTALK_DIR)/context.txt >> $(XTALK_DIR)/summary.txt
+	@cat $(XTALK_DIR)/summary.txt
+	@test $$(grep -c '^XTALK RESULT PASS' $(XTALK_DIR)/summary.txt) -eq 12 \
+	  && test $$(grep -c '^CONTEXT RESULT PASS' $(XTALK_DIR)/summary.txt) -eq $(words $(XTALK_CONTEXT_SLICES))
 
 # FOUR-STATE RESET
 # The top from X in every flop, all four resets held for their minimum of
@@ -378,7 +448,7 @@ define content_sum
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-COMMON_VARS = DESIGN_NAME LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS PLATFORM_DIR SET_RC_TCL NUM_CORES
+COMMON_VARS = DESIGN_NAME LIB_FILES TECH_LEF SC_LEF ADDITIONAL_LEFS PLATFORM_DIR SET_RC_TCL NUM_CORES TIMING_MODEL AREA_PER_PERIOD WIDE_LATE_NETS SPACED_NET_LENGTH SPACED_CLOCK_NETS
 
 # SYNTHESIS
 $(RESULTS_DIR)/1_synth.sum: $(VERILOG_FILES) $(SDC_INPUTS) $(SYNTH_SCRIPT) $(LIB_FILES) FORCE
@@ -392,7 +462,7 @@ $(RESULTS_DIR)/1_synth.v: $(RESULTS_DIR)/1_synth.sum
 # Each stage saves a database and a DEF of the same name.
 # $(call stage,NAME,INPUTS,SCRIPT,VARIABLES)
 define stage
-$(RESULTS_DIR)/$(1).sum: $(2) $(3) $(FLOW)/setup.tcl $(SDC_INPUTS) $(LIB_FILES) $(ADDITIONAL_LEFS) $(LEVEL_INPUTS) FORCE
+$(RESULTS_DIR)/$(1).sum: $(2) $(3) $(FLOW)/setup.tcl $(TIMING_MODEL_TCL) $(SDC_INPUTS) $(LIB_FILES) $(ADDITIONAL_LEFS) $(LEVEL_INPUTS) FORCE
 	$$(call content_sum,$(COMMON_VARS) $(4))
 
 $(RESULTS_DIR)/$(1).odb: $(RESULTS_DIR)/$(1).sum
@@ -412,7 +482,7 @@ $(eval $(call stage,8_placed,$(RESULTS_DIR)/7_global.odb,$(FLOW)/detail_place.tc
 # REPORTS
 # Cell counts, utilization, slack at the slow corner and a congestion
 # estimate, in reports/summary.txt.
-$(RESULTS_DIR)/9_reports.sum: $(RESULTS_DIR)/8_placed.odb $(FLOW)/reports.tcl $(FLOW)/setup.tcl $(SDC_INPUTS) FORCE
+$(RESULTS_DIR)/9_reports.sum: $(RESULTS_DIR)/8_placed.odb $(FLOW)/reports.tcl $(FLOW)/setup.tcl $(TIMING_MODEL_TCL) $(SDC_INPUTS) FORCE
 	$(call content_sum,$(COMMON_VARS) REPORT_CLOCKS MIN_ROUTING_LAYER MAX_ROUTING_LAYER)
 
 $(REPORTS_DIR)/summary.txt: $(RESULTS_DIR)/9_reports.sum
@@ -451,7 +521,7 @@ include $(FLOW)/backend.mk
 # CI CHECKS
 # The flow through global placement, held to its constraints, macros and
 # supplies, and its netlist proved equal to the RTL.
-$(RESULTS_DIR)/checks.sum: $(RESULTS_DIR)/7_global.odb $(FLOW)/checks.tcl tools/strict_checks.tcl $(FLOW)/setup.tcl $(SDC_INPUTS) FORCE
+$(RESULTS_DIR)/checks.sum: $(RESULTS_DIR)/7_global.odb $(FLOW)/checks.tcl tools/strict_checks.tcl $(FLOW)/setup.tcl $(TIMING_MODEL_TCL) $(SDC_INPUTS) FORCE
 	$(call content_sum,$(COMMON_VARS))
 
 $(REPORTS_DIR)/checks.txt: $(RESULTS_DIR)/checks.sum
@@ -486,7 +556,7 @@ targets-fault: $(RESULTS_DIR)/$(TARGETS_STAGE).odb $(TARGETS_FAULTS)
 	  tail -n 20 $(LOG_DIR)/targets_fault.log; false; fi
 	@echo "check_targets refuses $(TARGETS_FAULTS): $(TARGETS_FAULT_ITEMS)"
 
-$(RESULTS_DIR)/equiv.sum: $(RESULTS_DIR)/7_global.odb $(FLOW)/netlist.tcl $(VERILOG_FILES) tools/equiv.sh FORCE
+$(RESULTS_DIR)/equiv.sum: $(RESULTS_DIR)/7_global.odb $(FLOW)/netlist.tcl $(FLOW)/setup.tcl $(TIMING_MODEL_TCL) $(VERILOG_FILES) tools/equiv.sh FORCE
 	$(call content_sum,$(COMMON_VARS) EQUIV_CLOCKS)
 
 $(REPORTS_DIR)/equiv.txt: $(RESULTS_DIR)/equiv.sum

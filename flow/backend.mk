@@ -51,7 +51,7 @@ LIB_TT = $(LIB_typical)
 LIB_FF = $(LIB_fast)
 ROUTED_VIEWS = $(RESULTS_DIR)/$(DESIGN_NAME).lef $(foreach corner,$(ROUTED_CORNERS),$(RESULTS_DIR)/$(DESIGN_NAME).$(corner).lib)
 
-$(RESULTS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef $(FLOW)/slice_views.tcl $(SDC_INPUTS)
+$(RESULTS_DIR)/$(DESIGN_NAME).lef: $(RESULTS_DIR)/final.odb $(RESULTS_DIR)/final.spef $(FLOW)/slice_views.tcl $(TIMING_MODEL_TCL) $(SDC_INPUTS)
 	@$(foreach corner,$(ROUTED_CORNERS),\
 	  echo "routed views: $(corner)" && \
 	  VIEW_CORNER=$(corner) LIB_FILES="$(LIB_$(corner))" SDC_FILE=constraints/$(DESIGN_NAME).views.sdc \

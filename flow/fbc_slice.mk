@@ -17,6 +17,19 @@ MACRO_GDS =
 export LIB_FILES = $(SLOW_LIB_FILES) $(MEMORY_LIBS)
 export ADDITIONAL_LEFS = $(MEMORY_LEFS)
 
+# TIMING MODEL AND SPACING
+# The steps time paths as sign-off does. TIMING_MODEL = coupled has them
+# time with the layout tool's crosstalk model (tools/timing_model.tcl), with
+# AREA_PER_PERIOD and WIDE_LATE_NETS for its setup repair; SPACED_NET_LENGTH
+# and SPACED_CLOCK_NETS route long nets and clock nets at twice the spacing
+# (flow/route.tcl). Release 1.1's layout uses none of them; the attempts of
+# runs/crosstalk.rst set them on make's command line.
+export TIMING_MODEL =
+export AREA_PER_PERIOD =
+export WIDE_LATE_NETS =
+export SPACED_NET_LENGTH =
+export SPACED_CLOCK_NETS =
+
 # FLOORPLAN
 # The first synthesis gave 6,983 um2 of cells, 16,102 of them flops. The
 # scan swap adds 0.073 um2 a flop (8,157 um2), placement repair about 4%,

@@ -21,6 +21,19 @@ export SET_RC_TCL = flow/top_rc.tcl
 # Its content counts for every stage.
 LEVEL_INPUTS = $(SET_RC_TCL) $(EXTRACTION_RULES_TCL) $(NOISE_CURES_TCL)
 
+# TIMING MODEL AND SPACING
+# The steps time paths as sign-off does. TIMING_MODEL = coupled has them
+# time with the layout tool's crosstalk model (tools/timing_model.tcl), with
+# AREA_PER_PERIOD and WIDE_LATE_NETS for its setup repair; SPACED_NET_LENGTH
+# and SPACED_CLOCK_NETS route long nets and clock nets at twice the spacing
+# (flow/route.tcl). Release 1.1's layout uses none of them; the attempts of
+# runs/crosstalk.rst set them on make's command line.
+export TIMING_MODEL =
+export AREA_PER_PERIOD =
+export WIDE_LATE_NETS =
+export SPACED_NET_LENGTH =
+export SPACED_CLOCK_NETS =
+
 # FLOORPLAN
 # Four slices of 156.384 um and three 10.8 um channels, with 10 um at the
 # west and east edges, make 677.97 um. Two rows of 147.15 um, the 68.05 um

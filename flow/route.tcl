@@ -25,6 +25,59 @@ set_dont_use $::env(DONT_USE_CELLS)
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) $::env(ROUTING_LAYER_ADJUSTMENT)
 
+# SPACED NETS
+# Signal nets whose pins span SPACED_NET_LENGTH um or more (half-perimeter),
+# where the level sets it, are routed at twice the spacing, so that less of
+# their capacitance couples to switching neighbours. With SPACED_CLOCK_NETS
+# at 1, so is every clock net that the tree builder left without a rule of
+# its own.
+if {([info exists ::env(SPACED_NET_LENGTH)] && $::env(SPACED_NET_LENGTH) ne "")
+    || ([info exists ::env(SPACED_CLOCK_NETS)] && $::env(SPACED_CLOCK_NETS) eq "1")} {
+  create_ndr -name SPACED -spacing *2
+}
+if {[info exists ::env(SPACED_CLOCK_NETS)] && $::env(SPACED_CLOCK_NETS) eq "1"} {
+  set rule [$block findNonDefaultRule SPACED]
+  set spaced 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" && [$net getNonDefaultRule] eq "NULL"} {
+      $net setNonDefaultRule $rule
+      incr spaced
+    }
+  }
+  puts "Spaced clock nets: $spaced"
+}
+if {[info exists ::env(SPACED_NET_LENGTH)] && $::env(SPACED_NET_LENGTH) ne ""} {
+  set rule [$block findNonDefaultRule SPACED]
+  set limit [ord::microns_to_dbu $::env(SPACED_NET_LENGTH)]
+  set spaced 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getNonDefaultRule] ne "NULL"} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [$box xMin] [$box xMax]
+      lappend ys [$box yMin] [$box yMax]
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} {
+      continue
+    }
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span >= $limit} {
+      $net setNonDefaultRule $rule
+      incr spaced
+    }
+  }
+  puts "Spaced nets: $spaced of at least $::env(SPACED_NET_LENGTH) um"
+}
+
 # GLOBAL ROUTE
 # Without -allow_congestion the route stops on any overflow that remains.
 file delete -force $::env(REPORTS_DIR)/10_congestion.rpt

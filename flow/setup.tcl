@@ -2,6 +2,7 @@ foreach lib $::env(LIB_FILES) {
   read_liberty $lib
 }
 set_thread_count $::env(NUM_CORES)
+source $::env(TIMING_MODEL_TCL)
 
 # Loads the synthesized netlist, or the database that a stage saved.
 proc load_design {stage} {
@@ -17,6 +18,11 @@ proc load_design {stage} {
   }
   read_sdc $::env(SDC_FILE)
   source $::env(SET_RC_TCL)
+  # Where the level names a timing model (TIMING_MODEL), the steps time
+  # paths by it; by default they time as sign-off does.
+  if {$::env(TIMING_MODEL) ne ""} {
+    timing_model $::env(TIMING_MODEL)
+  }
 }
 
 proc save_design {stage} {

@@ -1,6 +1,10 @@
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 load_design final
+# Sign-off times the views plainly, each coupling as capacitance to ground.
+if {$::env(TIMING_MODEL) ne ""} {
+  timing_model plain
+}
 read_spef $::env(RESULTS_DIR)/final.spef
 read_sdc $::env(SDC_FILE)
 set_propagated_clock [all_clocks]
