@@ -341,6 +341,16 @@ foreach kind {plain coupled} {
     }
   }
 }
+# The clock nets by the routing rule that each carries.
+set rules {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set rule [$net getNonDefaultRule]
+  dict incr rules [expr {$rule eq "NULL" ? "none" : [$rule getName]}]
+}
+puts "XTALK CLOCK RULES $tag [join [lmap {rule count} $rules {format "%s %d" $rule $count}] {, }]"
 foreach name [dict keys $clocks] {
   lassign [dict get $clocks $name plain] mean low high count
   lassign [dict get $clocks $name coupled] cmean clow chigh
@@ -688,6 +698,59 @@ if {$level eq "fbc_top" && [info exists ::env(XT_OVER_SLICE)] && $::env(XT_OVER_
       lappend over_slice_misses $name
     }
   }
+}
+
+# THE TERM AT REGISTER INPUTS
+# The model leaves the clock network's delays as they are. On the register
+# that ends the worst coupled setup path, its data wire's change from plain
+# to coupled, then the same with the parasitics of every net of its clock
+# path (from the clock port) set aside for a small load (0.5 fF each): the
+# part of the term that the clock path's coupling makes. It comes last,
+# since set_load takes the place of a net's extracted wire.
+model coupled
+set register_pins {}
+foreach pin [all_registers -data_pins] {
+  if {[get_property [get_cells -of_objects $pin] is_sequential]} {
+    lappend register_pins $pin
+  }
+}
+set worst_path [lindex [find_timing_paths -to $register_pins -path_delay max -group_path_count 1 -sort_by_slack] 0]
+set end [get_property $worst_path endpoint]
+set end_cell [get_cells -quiet -of_objects $end]
+set clock_pin [expr {$end_cell eq "" ? "" : [get_pins -quiet -of_objects $end_cell -filter "lib_pin_name == CLK"]}]
+set end_net [get_nets -quiet -of_objects $end]
+set end_driver [expr {$end_net eq "" ? "" : [get_pins -quiet -of_objects $end_net -filter "direction == output"]}]
+if {$clock_pin ne "" && [llength $end_driver] == 1 && ![catch {get_timing_edges -from $end_driver -to $end} end_edges]} {
+  set before [lindex [changes $end_edges {delay_max_rise}] end]
+  set path_nets {}
+  set pin $clock_pin
+  for {set step 0} {$step < 64} {incr step} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      break
+    }
+    lappend path_nets $net
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      break
+    }
+    set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    set next [lindex $inputs 0]
+    foreach input $inputs {
+      if {[get_property $input lib_pin_name] in {A CLK}} {
+        set next $input
+      }
+    }
+    set pin $next
+  }
+  foreach net $path_nets {
+    set_load 0.5 $net
+  }
+  set after [lindex [changes $end_edges {delay_max_rise}] end]
+  puts [format "XTALK REGISTER TERM CLOCK PATH %s %s: %+.1f ps with its clock path's %d nets extracted, %+.1f ps with them set aside" \
+    $tag [get_full_name $end] $before [llength $path_nets] $after]
+} else {
+  fail "$tag the register that ends the worst coupled setup path has no clock pin or data wire to show the term on"
 }
 
 # VERDICT
