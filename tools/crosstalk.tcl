@@ -86,9 +86,20 @@ set slice_pins {
   wr_beat wr_beat_* hdr_in hdr_in_* hdr_out hdr_out_* cfg cfg_* scan scan_* rst rst_*
 }
 if {$level eq "fbc_top"} {
-  set own [get_cells -quiet -filter "is_sequential == true" *]
-  set own_clock_pins [all_registers -clock_pins]
-  set own_data_pins [all_registers -data_pins]
+  # The timer lists the slices among the registers; the top's own are the
+  # sequential cells alone.
+  set own_clock_pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_sequential]} {
+      lappend own_clock_pins $pin
+    }
+  }
+  set own_data_pins {}
+  foreach pin [all_registers -data_pins] {
+    if {[get_property [get_cells -of_objects $pin] is_sequential]} {
+      lappend own_data_pins $pin
+    }
+  }
   class "through bus in" -from [ports vdec_in_*]
   class "through bus out" -to [ports vdec_out_*]
   foreach {name pattern} $top_ports {
