@@ -290,9 +290,10 @@ flat-timing-fault: $(FLAT_FAULT_SDC) $(FLAT_INPUTS)
 # over the slices. That bound takes the capacitance a micron that the
 # top's wires over a slice of each row have to the slice's nets, from an
 # extraction of the slice with those wires over it (tools/slice_context.tcl),
-# which also bounds what they do to the slice's nets. The check first runs
+# which also bounds what they do to the slice's nets, and flat timing of the
+# top with its slices, each level's couplings included. The check first runs
 # on the slice at the slow corner with the coupling factor at 4, where it
-# must fail on setup with coupling alone.
+# must fail on setup with coupling.
 XTALK_DIR = $(BUILD)/crosstalk
 XTALK_MODES = func mbist shift
 XTALK_COUPLING = 2
@@ -311,7 +312,30 @@ XTALK_INPUTS = $(BUILD)/fbc_slice/final.odb $(BUILD)/fbc_top/final.odb $(BUILD)/
   $(BUILD)/fbc_top/final.def $(LEVEL_LIBS)
 $(BUILD)/fbc_slice/final.odb $(BUILD)/fbc_top/final.odb $(BUILD)/fbc_slice/final.def $(BUILD)/fbc_top/final.def: layouts ;
 
-.PHONY: crosstalk crosstalk-fault crosstalk-context
+.PHONY: crosstalk crosstalk-fault crosstalk-context crosstalk-flat
+
+# Flat timing with coupling: each level's extraction with its couplings
+# listed by pairs, and the top with its eight slices timed plainly and with
+# the model in every mode at SS and FF (tools/flat_crosstalk.tcl).
+# $(call xtalk_flat_run,MODE,CORNER)
+xtalk_flat_run = XT_STEP=flat XT_MODE=$(1) XT_CORNER=$(2) XT_COUPLING=$(XTALK_COUPLING) \
+  XT_SDC=constraints/fbc_top.$(1).sdc LIB_FILES="$(call flat_libs,$(2))" \
+  SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
+  SLICE_SPEF=$(XTALK_DIR)/fbc_slice.pairs.spef TOP_SPEF=$(XTALK_DIR)/fbc_top.pairs.spef \
+  $(call try_pnr,tools/flat_crosstalk.tcl,$(XTALK_DIR)/flat.$(1).$(2).log)
+
+crosstalk-flat: $(XTALK_INPUTS) $(SLICE_NETLIST) $(TOP_NETLIST) tools/flat_crosstalk.tcl
+	@mkdir -p $(XTALK_DIR)
+	@$(foreach level,fbc_slice fbc_top,\
+	  XT_STEP=spef XT_DB=$(BUILD)/$(level)/final.odb XT_SPEF=$(XTALK_DIR)/$(level).pairs.spef \
+	    RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	    $(call run_pnr,tools/flat_crosstalk.tcl,$(XTALK_DIR)/$(level).pairs.log) &&) true
+	@rm -f $(XTALK_DIR)/flat_summary.txt
+	@$(foreach mode,$(XTALK_MODES),$(foreach corner,slow fast,\
+	  $(call xtalk_flat_run,$(mode),$(corner)) > /dev/null; \
+	  grep -h '^FLATX RESULT' $(XTALK_DIR)/flat.$(mode).$(corner).log >> $(XTALK_DIR)/flat_summary.txt \
+	    || echo "FLATX RESULT FAIL $(mode) $(corner) no result" >> $(XTALK_DIR)/flat_summary.txt;))
+	@cat $(XTALK_DIR)/flat_summary.txt
 
 crosstalk-context: $(XTALK_INPUTS) flow/over_slice.py tools/slice_context.tcl
 	@mkdir -p $(XTALK_DIR)
@@ -340,16 +364,18 @@ crosstalk-fault: crosstalk-context
 	    *) echo "the crosstalk check did not fail on setup with coupling at factor $(XTALK_FAULT_COUPLING)"; false;; \
 	  esac
 
-crosstalk: crosstalk-fault crosstalk-context $(XTALK_INPUTS) tools/crosstalk.tcl
+crosstalk: crosstalk-fault crosstalk-context crosstalk-flat $(XTALK_INPUTS) tools/crosstalk.tcl
 	@rm -f $(XTALK_DIR)/summary.txt
 	@$(foreach level,fbc_slice fbc_top,$(foreach mode,$(XTALK_MODES),$(foreach corner,slow fast,\
 	  $(call xtalk_run,$(level),$(mode),$(corner),$(XTALK_COUPLING),$(XTALK_DIR)) > /dev/null; \
 	  grep -h '^XTALK RESULT' $(XTALK_DIR)/$(level).$(mode).$(corner).log >> $(XTALK_DIR)/summary.txt \
 	    || echo "XTALK RESULT FAIL $(level) $(mode) $(corner) no result" >> $(XTALK_DIR)/summary.txt;)))
 	@grep -h '^CONTEXT RESULT' $(XTALK_DIR)/context.txt >> $(XTALK_DIR)/summary.txt
+	@cat $(XTALK_DIR)/flat_summary.txt >> $(XTALK_DIR)/summary.txt
 	@cat $(XTALK_DIR)/summary.txt
 	@test $$(grep -c '^XTALK RESULT PASS' $(XTALK_DIR)/summary.txt) -eq 12 \
-	  && test $$(grep -c '^CONTEXT RESULT PASS' $(XTALK_DIR)/summary.txt) -eq $(words $(XTALK_CONTEXT_SLICES))
+	  && test $$(grep -c '^CONTEXT RESULT PASS' $(XTALK_DIR)/summary.txt) -eq $(words $(XTALK_CONTEXT_SLICES)) \
+	  && test $$(grep -c '^FLATX RESULT PASS' $(XTALK_DIR)/summary.txt) -eq 6
 
 # FOUR-STATE RESET
 # The top from X in every flop, all four resets held for their minimum of
