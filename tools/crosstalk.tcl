@@ -595,6 +595,67 @@ foreach {kind names} [list quiet $quiet_nets clock $clock_nets] {
     $tag $kind $judged $untimed $worst_name [expr {100 * $worst_peak}] [expr {100 * $glitch_limit}] $worst_text]
 }
 
+# THE TERM AT REGISTER INPUTS
+# The model leaves the clock network's delays as they are. On the register
+# that ends the worst coupled setup path, its data wire's change from plain
+# to coupled, then the same with the parasitics of every net of its clock
+# path (from the clock port) set aside for a small load (0.5 fF each): the
+# part of the term that the clock path's coupling makes. It comes after
+# the figures above, since set_load takes the place of a net's extracted
+# wire; the bound over the slices below leaves out the nets that it set
+# aside.
+# The constraints again, with the case analysis that the glitch estimate
+# lifted.
+read_sdc $::env(XT_SDC)
+set_propagated_clock [all_clocks]
+set set_aside {}
+model coupled
+set register_pins {}
+foreach pin [all_registers -data_pins] {
+  if {[get_property [get_cells -of_objects $pin] is_sequential]} {
+    lappend register_pins $pin
+  }
+}
+set worst_path [lindex [find_timing_paths -to $register_pins -path_delay max -group_path_count 1 -sort_by_slack] 0]
+set end [get_property $worst_path endpoint]
+set end_cell [get_cells -quiet -of_objects $end]
+set clock_pin [expr {$end_cell eq "" ? "" : [get_pins -quiet -of_objects $end_cell -filter "lib_pin_name == CLK"]}]
+set end_net [get_nets -quiet -of_objects $end]
+set end_driver [expr {$end_net eq "" ? "" : [get_pins -quiet -of_objects $end_net -filter "direction == output"]}]
+if {$clock_pin ne "" && [llength $end_driver] == 1 && ![catch {get_timing_edges -from $end_driver -to $end} end_edges]} {
+  set before [lindex [changes $end_edges {delay_max_rise}] end]
+  set path_nets {}
+  set pin $clock_pin
+  for {set step 0} {$step < 64} {incr step} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} {
+      break
+    }
+    lappend path_nets $net
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {$driver eq ""} {
+      break
+    }
+    set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+    set next [lindex $inputs 0]
+    foreach input $inputs {
+      if {[get_property $input lib_pin_name] in {A CLK}} {
+        set next $input
+      }
+    }
+    set pin $next
+  }
+  foreach net $path_nets {
+    set_load 0.5 $net
+    dict set set_aside [get_full_name $net] 1
+  }
+  set after [lindex [changes $end_edges {delay_max_rise}] end]
+  puts [format "XTALK REGISTER TERM CLOCK PATH %s %s: %+.1f ps with its clock path's %d nets extracted, %+.1f ps with them set aside" \
+    $tag [get_full_name $end] $before [llength $path_nets] $after]
+} else {
+  fail "$tag the register that ends the worst coupled setup path has no clock pin or data wire to show the term on"
+}
+
 # OVER THE SLICES
 # The top sees a slice as its abstract, which blocks M1 to M6, and the
 # slice's extraction stops at M6, so no extraction sees the top's M7 wires
@@ -631,7 +692,7 @@ if {$level eq "fbc_top" && [info exists ::env(XT_OVER_SLICE)] && $::env(XT_OVER_
   set ohm_per_um 6.25
   set worst_late [dict create signal 0.0 signal_net none clock 0.0 clock_net none]
   set worst_early [dict create signal 0.0 signal_net none clock 0.0 clock_net none]
-  set counted [dict create signal 0 clock 0]
+  set counted [dict create signal 0 clock 0 set_aside 0]
   set clock_names {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "CLOCK"} {
@@ -644,6 +705,10 @@ if {$level eq "fbc_top" && [info exists ::env(XT_OVER_SLICE)] && $::env(XT_OVER_
     set net [get_nets -quiet $name]
     if {$net eq ""} {
       fail "$tag over the slices: net $name is not in the design"
+      continue
+    }
+    if {[dict exists $set_aside $name]} {
+      dict incr counted set_aside
       continue
     }
     set kind [expr {[dict exists $clock_names $name] ? "clock" : "signal"}]
@@ -690,6 +755,7 @@ if {$level eq "fbc_top" && [info exists ::env(XT_OVER_SLICE)] && $::env(XT_OVER_
       dict set worst_early ${kind}_net $name
     }
   }
+  puts [format "XTALK OVER SLICE %s %d nets left out, set aside for the register term above" $tag [dict get $counted set_aside]]
   foreach kind {signal clock} {
     puts [format "XTALK OVER SLICE %s %s nets %d: late edges up to %.1f ps later (%s), early edges up to %.1f ps sooner (%s)" \
       $tag $kind [dict get $counted $kind] [dict get $worst_late $kind] [dict get $worst_late ${kind}_net] \
@@ -709,59 +775,6 @@ if {$level eq "fbc_top" && [info exists ::env(XT_OVER_SLICE)] && $::env(XT_OVER_
       lappend over_slice_misses $name
     }
   }
-}
-
-# THE TERM AT REGISTER INPUTS
-# The model leaves the clock network's delays as they are. On the register
-# that ends the worst coupled setup path, its data wire's change from plain
-# to coupled, then the same with the parasitics of every net of its clock
-# path (from the clock port) set aside for a small load (0.5 fF each): the
-# part of the term that the clock path's coupling makes. It comes last,
-# since set_load takes the place of a net's extracted wire.
-model coupled
-set register_pins {}
-foreach pin [all_registers -data_pins] {
-  if {[get_property [get_cells -of_objects $pin] is_sequential]} {
-    lappend register_pins $pin
-  }
-}
-set worst_path [lindex [find_timing_paths -to $register_pins -path_delay max -group_path_count 1 -sort_by_slack] 0]
-set end [get_property $worst_path endpoint]
-set end_cell [get_cells -quiet -of_objects $end]
-set clock_pin [expr {$end_cell eq "" ? "" : [get_pins -quiet -of_objects $end_cell -filter "lib_pin_name == CLK"]}]
-set end_net [get_nets -quiet -of_objects $end]
-set end_driver [expr {$end_net eq "" ? "" : [get_pins -quiet -of_objects $end_net -filter "direction == output"]}]
-if {$clock_pin ne "" && [llength $end_driver] == 1 && ![catch {get_timing_edges -from $end_driver -to $end} end_edges]} {
-  set before [lindex [changes $end_edges {delay_max_rise}] end]
-  set path_nets {}
-  set pin $clock_pin
-  for {set step 0} {$step < 64} {incr step} {
-    set net [get_nets -quiet -of_objects $pin]
-    if {$net eq ""} {
-      break
-    }
-    lappend path_nets $net
-    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
-    if {$driver eq ""} {
-      break
-    }
-    set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
-    set next [lindex $inputs 0]
-    foreach input $inputs {
-      if {[get_property $input lib_pin_name] in {A CLK}} {
-        set next $input
-      }
-    }
-    set pin $next
-  }
-  foreach net $path_nets {
-    set_load 0.5 $net
-  }
-  set after [lindex [changes $end_edges {delay_max_rise}] end]
-  puts [format "XTALK REGISTER TERM CLOCK PATH %s %s: %+.1f ps with its clock path's %d nets extracted, %+.1f ps with them set aside" \
-    $tag [get_full_name $end] $before [llength $path_nets] $after]
-} else {
-  fail "$tag the register that ends the worst coupled setup path has no clock pin or data wire to show the term on"
 }
 
 # VERDICT
