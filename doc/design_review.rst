@@ -319,6 +319,83 @@ top).
        by clock and corner are published as a change of the interface.
      - integration notes, Clocks; flat timing's means
 
+Findings on the plan of release 1.2
+-----------------------------------
+
+Five findings on the plan to measure crosstalk at both levels and cure
+what it shows (release 1.2), each with the run or check that answers it.
+The runs are in the record of the measurement (runs, Crosstalk at both
+levels).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Finding
+     - Severity
+     - Resolution
+     - Check
+   * - R1
+     - The through bus couples to the slices' M6 below, not to itself, and
+       neither level's extraction sees it.
+     - serious
+     - Counted and bounded. Over each slice the top runs 137 to 144 M7
+       nets for the slice's height, with only 16 to 35 pairs of wires
+       within the rules' reach of each other (197 in all). A slice of each
+       row extracted with those wires over it: they couple 824 to 841 fF
+       to 7,400 to 7,506 of the slice's nets, at most 0.0717 fF a micron,
+       and put a load pin of the slice's up to 12.3 ps later quiet (24.6 ps
+       switching). The top's bound with that coupling: late edges up to
+       53.3 ps later, early ones up to 42.0 ps sooner (run 25).
+     - ``make crosstalk``: the pair count, the two context extractions and
+       the top's bound over the slices
+   * - R2
+     - The noise cures are one switch whose cost breaks the cell budget.
+     - serious
+     - They stay off. The victims are named by the check (the ten worst on
+       the worst paths of each session, the glitch estimate's nets over the
+       limit); the cures tried were the steps' timing with crosstalk, the
+       wide rule for long late nets, twice the spacing on long nets and on
+       clock nets (runs 24a to 24d). None met the aim at the top, and each
+       added 24,000 to 33,000 hold buffers there (89,148 to 97,997 cells
+       against 67,610), so release 1.2 keeps release 1.1's layout.
+     - the victims and glitch lines of ``make crosstalk``; the attempts'
+       cell counts (runs, Crosstalk at both levels)
+   * - R3
+     - Turning the coupling factor off changes more than crosstalk.
+     - risk
+     - The check times both models in one session under the tool's aim,
+       with the coupling factor, the data factors and the fitted terms
+       equal, and toggles the crosstalk terms alone; the plain figures
+       equal the timer's without the aim in every session. On the slice's
+       uncoupled nets the wires into gates change by 0.00 ps; at the top
+       by up to 17.8 ps (the model counts more than their neighbours there),
+       and with the fitted terms on by up to 25.4 ps (slice), so those stay
+       off. The model's term at register inputs is the clock path's
+       coupling: +94.1 ps at the top's worst register, +2.3 ps with its
+       clock nets set aside (run 26).
+     - the model, isolation and register-term lines of ``make crosstalk``
+   * - R4
+     - The clock nets may already carry a rule, and a change moves the
+       interface.
+     - risk
+     - Read: the slice's clock nets carry the tree builder's double spacing
+       on 29 of 1,220 nets, the top's on 502 of 1,631; the leaves none.
+       Spacing every clock net without a rule (run 24d) left the register
+       term at 65 to 96 ps, so no rule was changed, and the clock tables of
+       the integration notes stand as release 1.1's.
+     - the check's clock-rules and insertion lines; run 24d
+   * - R5
+     - The layout tool's own commands belong in tools/.
+     - risk
+     - The mending pass, the extraction rules of the estimates, the noise
+       cures, the steps' timing model and the crosstalk measurement are
+       hooks in ``tools/``. A search of ``flow/``, ``constraints/`` and
+       ``doc/`` for the tool's own commands and message numbers finds
+       none.
+     - the search (release 1.2's commits)
+
 Mutant survivors
 ----------------
 

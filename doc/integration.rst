@@ -9,7 +9,10 @@ The ports and registers are in the interface note, and the design is in the
 specification.
 
 Every figure below names the run that gave it. The current release is
-1.1, whose release run is run 23. Release 1.1 rebuilt the top's clock pins,
+1.2, whose release run is run 25. Release 1.2 keeps release 1.1's layout
+byte for byte and adds a measurement of crosstalk at both levels
+(Crosstalk, below); its views, pins, clocks and port timing are release
+1.1's. Release 1.1 (release run: run 23) rebuilt the top's clock pins,
 clock trees, scan order and hold repair (runs, Clock trees and hold repair
 at the top); its slice, RTL and testbench are release 1.0.1's. Run 22g is
 release 1.1's layout, built from the same flow as the release commit, and
@@ -598,6 +601,33 @@ The constraints source each other from ``constraints/`` and the port
 budgets use sign-off's procedure for the mean clock arrival (``sdc.tcl``),
 which must be on the SoC's path too.
 
+Crosstalk
+---------
+
+Sign-off times each extracted coupling as capacitance to ground, and the
+specification sets no crosstalk limit. Release 1.2 measures crosstalk on the
+delivered layout with the layout tool's coupling model, every mode at SS
+and FF (runs, Crosstalk at both levels; run 25). With coupling, the block
+does not meet its timing:
+
+* Setup at SS with coupling: slice -99.8 ps, top -554.4 ps (func and mbist);
+  hold at FF: slice -20.8 ps, top -93.1 ps (func), -110.2 ps (shift).
+  Without coupling the same sessions give the sign-off figures' margins
+  (slice +44.2 ps, top +24.6 ps at SS). Flat, the top with its slices
+  reads -624.5 ps (setup at SS) and -123.0 ps (hold at FF) with coupling,
+  against flat timing's +18.9 and +7.7 ps (run 26).
+* The model charges each clock path's coupling at the registers' data
+  pins, about 95 to 130 ps at the top's registers; the clock insertion
+  delays that the SoC balances against are not moved by it.
+* The through bus runs 137 to 144 nets on M7 over each slice, 1.09 um
+  apart, and couples to the slice's wires below it: at most 0.0717 fF a
+  micron. The SoC's own wires beside the block's pins are not modelled.
+* A glitch estimate puts 29 to 33 of the top's reset, test-control and
+  clock nets over a quarter of the supply, and 4 to 5 of each slice's.
+
+The SoC team should read the block's timing with crosstalk as not signed
+off: the margins quoted in Port timing are without it.
+
 Assumptions to confirm
 ----------------------
 
@@ -619,8 +649,9 @@ Open
 
 * ``clk_cfg``'s registers come 36.1 ps before ``clk_core``'s mean at FF
   while the two meet at SS (Clocks, run 22g); the window holds it.
-* The top's nets among the slices get no noise cures from the layout tool,
-  and no check of the specification or of sign-off judges crosstalk (runs,
-  Clock trees and hold repair at the top).
+* Timing with crosstalk is not met at either level (Crosstalk, run 25);
+  the layout tool's noise cures stay off at the top, and the cures tried in
+  runs 24a to 24d broke the cell, power or sign-off budgets (runs, Crosstalk
+  at both levels).
 * The gate-level runs with delays take the top's inputs as balanced. A run
   with the SoC's own clock tree and drivers has not been made.

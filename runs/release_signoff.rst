@@ -1,10 +1,71 @@
 Release sign-off
 ================
 
-Release 1.1 is commit 6ebfa13, and run 23 is its release run. Release 1.0.1
+Release 1.2 is commit dd8fec4, and run 25 is its release run. Release 1.1
+is commit 6ebfa13, and run 23 is its release run. Release 1.0.1
 is commit b8c5492, and run 21 is its release run. Release 1.0
 is commit 40db91f. Run 19 is its release run, and run 18 the candidate's run
 before it. Run 20 repeated run 19 on a slower host.
+
+Run 25, release 1.2
+-------------------
+
+A clean clone of the release commit dd8fec4 alone, with an empty build
+folder, on eight threads, with one make: ``make -k -j 2 signoff
+SIGNOFF_FLAGS=--release`` (started 10:36). ``make layouts`` rebuilt release
+1.1's layout byte for byte (both levels' DEF, extracted wires, final
+netlists, and the top's abstract and timing views equal run 23's), so the
+figures recorded in ``runs/signoff.csv`` for release 1.1, committed before
+the run, stand unchanged.
+
+The make ran 1 h 59 min (7,161 s) and exited 2, on one error: the crosstalk
+check, which fails on this layout in all twelve sessions and both context
+extractions, after refusing its bad input (the slice with the coupling
+factor at 4). That miss is listed as open (runs, Crosstalk at both levels).
+Both sign-offs pass, and every other own check passes after refusing its
+bad input. ``make handoff`` ran from the same checkout afterwards.
+
+Both levels SIGNOFF PASS with ``--release``::
+
+  SIGNOFF PASS fbc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  slack        63 of 63 items passed, 1721 s
+  PASS  ir           2 of 2 items passed, 1961 s
+  PASS  clocks       42 of 42 items passed, 5315 s
+  PASS  routing      6 of 6 items passed, 5606 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS fbc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lines after the first are the top's. Sign-off's figures equal run 23's:
+top setup +47.0 ps, hold +10.3 ps, power 240.7 mW with the slices, IR 1.50%
+(VDD) and 1.54% (VSS), 67,610 cells; slice setup +39.8 ps, hold +7.8 ps,
+power 25.7 mW.
+
+Own checks: flat timing in every mode at SS and FF (setup +18.9 ps at SS in
+func and mbist, +135.6 ps in shift; hold +26.5 ps at SS, +7.7 ps at FF), the
+targets at both levels, scan shift (438 of 438 chains) and memory BIST with
+and without routed delays, the four-state reset, the decode-latency limit,
+the test shares, the slice's views against flat timing (largest optimism
+2.8 ps for setup and 3.5 ps for hold at SS), the top's models against flat
+timing (168 figures within 1.2 ps), the IR budget over both levels (VDD
+2.56%, VSS 2.60% at 1.25 times peak), and crosstalk, which fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crosstalk, func
+     - Setup at SS, plain / coupled
+     - Hold at FF, plain / coupled
+   * - fbc_slice
+     - +44.2 / -99.8 ps
+     - +7.7 / -20.8 ps
+   * - fbc_top
+     - +24.6 / -554.4 ps
+     - +13.2 / -93.1 ps
+   * - context, ``u_slice1`` and ``u_slice5``
+     - -107.8 ps with coupling; -125.5 and -132.5 ps with the top's wires
+       switching against the slice
+     - -37.8 ps (at SS)
 
 Run 23, release 1.1
 -------------------

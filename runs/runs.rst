@@ -346,6 +346,97 @@ have a typical view only, so every path through them is an estimate.
      - 0
      - 11,767
      - Release sign-off, Run 23
+   * - 24
+     - both
+     - the crosstalk check (``make crosstalk``) on run 23's final
+       databases: plain and coupled figures, every mode at SS and FF
+     - coupled: slice -99.8, top -554.4 (func at SS)
+     - not read
+     - coupled: slice -20.8, top -93.1 (func at FF)
+     - not read
+     - 0
+     - 11,767
+     - Crosstalk at both levels
+   * - 24a
+     - both
+     - both levels rebuilt with every step timed by the layout tool's
+       crosstalk model and setup repair at 20% area a per cent of period,
+       seven threads; the check in func at SS and FF
+     - coupled: slice +10.7, top -224.4; plain: slice +51.6, top -73.3
+     - not read
+     - coupled: slice +2.7, top -37.5 (FF)
+     - not read
+     - 0
+     - not read
+     - Crosstalk at both levels
+   * - 24b
+     - both
+     - 24a with the wide rule for long late nets: no net took it, and the
+       layouts equal 24a's
+     - as 24a
+     - as 24a
+     - as 24a
+     - not read
+     - 0
+     - not read
+     - Crosstalk at both levels
+   * - 24c
+     - fbc_top
+     - 24a's slice; the top's nets that span 20 um or more (27,278) at twice
+       the spacing; stopped in global routing
+     - not reached
+     - not reached
+     - not reached
+     - 4,112 tracks after 25 min
+     - not reached
+     - not read
+     - Crosstalk at both levels
+   * - 24d
+     - both
+     - 24a with every clock net that has no rule at twice the spacing
+     - coupled: slice +6.2, top -191.8; plain: slice +57.5, top -53.4
+     - not read
+     - coupled: slice +7.9, top -83.9 (FF)
+     - not read
+     - 0
+     - not read
+     - Crosstalk at both levels
+   * - 24v
+     - both
+     - the committed flow with every new setting off, eight threads: both
+       levels' final DEF, database and extracted wires equal run 23's byte
+       for byte
+     - as run 23
+     - as run 23
+     - as run 23
+     - as run 23
+     - 0
+     - 11,767
+     - Crosstalk at both levels
+   * - 25
+     - both
+     - release 1.2: a clean checkout of the release commit,
+       ``make -k -j 2 signoff`` with ``--release``, the crosstalk check
+       included
+     - +47.0 (sign-off); flat +18.9; with coupling -554.4 (top, func at SS)
+     - 0; flat 0
+     - +10.3; flat +7.7; with coupling -93.1 (top, func at FF)
+     - not read
+     - 0
+     - 11,767
+     - Release sign-off, Run 25
+   * - 26
+     - both
+     - ``make crosstalk`` of the commits after the release (flat timing with
+       coupling, the top's own register class, the register term first) on
+       run 25's databases
+     - flat with coupling -624.5 (func at SS); top registers -542.1
+     - not read
+     - flat with coupling -123.0 (FF); top registers -74.0
+     - not read
+     - 0
+     - 11,767
+     - Crosstalk at both levels
 
 From run 9 on, overflow counts gcell edges over 75% of their tracks, the
 share that the routing stage gives global routing; no edge is short of its
