@@ -559,3 +559,9 @@ CI
 empty ``HOME``, passed in 10 min 19 s, with the slice now routed for the
 top's early sign-off. The mutant check leaves its pending row open, and
 every other item passes.
+
+``.ci/run`` on a fresh clone of commit 6f4d3f1 (release 1.2 and its
+records), with ``CI=true`` and an empty ``HOME``, passed in 9 min 40 s. A
+run before it on the same commit failed when the disk filled with the
+build folders of runs 24a to 24d; those folders were removed, and they can
+be rebuilt by the commands of the record (runs, Crosstalk at both levels).
