@@ -22,6 +22,8 @@ PNR = laypnr
 export EXTRACTION_RULES_TCL = tools/extraction_rules.tcl
 export NOISE_CURES_TCL = tools/noise_cures.tcl
 export FINISH_ROUTE_TCL = tools/finish_route.tcl
+# The routing layers of the clock trunks (CLOCK_TRUNK_LAYERS).
+export CLOCK_LAYERS_TCL = tools/clock_layers.tcl
 # The timing model of the steps (TIMING_MODEL, set by each level).
 export TIMING_MODEL_TCL = tools/timing_model.tcl
 
