@@ -42,7 +42,8 @@ proc leaf_order_loads {net} {
 
 # Returns the scan input that a net leads to, directly or through the
 # buffers and inverter pairs that placement repair put on the link, and
-# notes those cells in leaf_order_link_buffers.
+# notes those cells in leaf_order_link_buffers. Repair also uses the clock
+# inverters (CKINVDC) there.
 proc leaf_order_next_si {net {inverted 0}} {
   global leaf_order_link_buffers
   if {!$inverted} {
@@ -54,7 +55,7 @@ proc leaf_order_next_si {net {inverted 0}} {
   }
   foreach iterm [$net getITerms] {
     set inst [$iterm getInst]
-    if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] -> kind]} {
+    if {[$iterm isInputSignal] && [regexp {^(?:CK)?(BUF|HB|INV)} [[$inst getMaster] getName] -> kind]} {
       set out [leaf_order_output $inst]
       if {$out eq "NULL"} {
         continue
@@ -73,7 +74,7 @@ proc leaf_order_next_si {net {inverted 0}} {
 # and inverter pairs alone, to the given port.
 proc leaf_order_reaches {iterm port {inverted 0}} {
   set inst [$iterm getInst]
-  if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName] -> kind]} {
+  if {![regexp {^(?:CK)?(BUF|HB|INV)} [[$inst getMaster] getName] -> kind]} {
     return 0
   }
   if {$kind eq "INV"} {
@@ -110,7 +111,7 @@ proc leaf_order_port_feed {port qn} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(BUF|HB|INV)} [[$driver getMaster] getName] -> kind]} {
+    if {$driver eq "" || ![regexp {^(?:CK)?(BUF|HB|INV)} [[$driver getMaster] getName] -> kind]} {
       error "the path to [$port getName] leaves buffers and inverters at [$net getName]"
     }
     if {!$shared && [llength [leaf_order_loads $net]] + [llength [$net getBTerms]] > 1} {

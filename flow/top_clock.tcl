@@ -164,6 +164,14 @@ dict for {clock iterms} $slice_pins {
     if {abs($gap) < 15.0} {
       break
     }
+    # A delay buffer takes about 35 ps, more than twice the tolerance, so a
+    # step can pass the other tree. The loop then stops rather than delay
+    # both trees in turn.
+    set side [expr {$gap > 0 ? "top" : "slices"}]
+    if {$step > 0 && $side ne $first_side} {
+      break
+    }
+    set first_side $side
     # The root's loads other than the slices' tree are the top's.
     set feed_input [input_pin $feed_root]
     set top_loads {}
