@@ -18,7 +18,7 @@ $(eval $(call stage,9_cts,$(RESULTS_DIR)/8_placed.odb $(CTS_STRUCTURE_TCL) $(CTS
 # LEF lacks.
 export ROUTE_RULES_TCL = tools/route_rules.tcl
 export CUT_RULES_LEF = $(FLOW)/asap7_cut_rules.lef
-$(eval $(call stage,10_route,$(RESULTS_DIR)/9_cts.odb $(ROUTE_RULES_TCL) $(FINISH_ROUTE_TCL) $(CUT_RULES_LEF),$(FLOW)/route.tcl,$(BACKEND_VARS) ROUTING_LAYER_ADJUSTMENT))
+$(eval $(call stage,10_route,$(RESULTS_DIR)/9_cts.odb $(ROUTE_RULES_TCL) $(CLOCK_LAYERS_TCL) $(FINISH_ROUTE_TCL) $(CUT_RULES_LEF),$(FLOW)/route.tcl,$(BACKEND_VARS) ROUTING_LAYER_ADJUSTMENT))
 
 # FILL AND EXTRACTION
 # Fill cells only, since decaps placed after routing can break the spacing to

@@ -220,14 +220,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_design
 repair_timing -setup
-# Hold repair alone may use the delay cells that a level names (HOLD_CELLS).
-if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
-  unset_dont_use $::env(HOLD_CELLS)
-}
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
-  set_dont_use $::env(HOLD_CELLS)
-}
+repair_hold
 
 detailed_placement
 check_placement -verbose

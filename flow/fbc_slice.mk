@@ -21,14 +21,22 @@ export ADDITIONAL_LEFS = $(MEMORY_LEFS)
 # The steps time paths as sign-off does. TIMING_MODEL = coupled has them
 # time with the layout tool's crosstalk model (tools/timing_model.tcl), with
 # AREA_PER_PERIOD and WIDE_LATE_NETS for its setup repair; SPACED_NET_LENGTH
-# and SPACED_CLOCK_NETS route long nets and clock nets at twice the spacing
-# (flow/route.tcl). Release 1.1's layout uses none of them; the attempts of
-# runs/crosstalk.rst set them on make's command line.
+# and SPACED_CLOCK_NETS route long nets and clock nets at twice the spacing,
+# CLOCK_TRUNK_RULE and SLICE_CLOCK_TRUNK_LAYERS the clock trees' upper
+# levels with a rule and on layers of their own (flow/route.tcl),
+# HOLD_TIMING_MODEL times hold repair by a model of its own, and
+# REPAIR_DONT_USE bars cells from the repairs (flow/setup.tcl).
+# Release 1.1's layout uses none of them; the attempts of runs/crosstalk.rst
+# set them on make's command line.
 export TIMING_MODEL =
 export AREA_PER_PERIOD =
 export WIDE_LATE_NETS =
 export SPACED_NET_LENGTH =
 export SPACED_CLOCK_NETS =
+export CLOCK_TRUNK_RULE =
+export CLOCK_TRUNK_LAYERS = $(SLICE_CLOCK_TRUNK_LAYERS)
+export HOLD_TIMING_MODEL =
+export REPAIR_DONT_USE =
 
 # FLOORPLAN
 # The first synthesis gave 6,983 um2 of cells, 16,102 of them flops. The

@@ -25,14 +25,22 @@ LEVEL_INPUTS = $(SET_RC_TCL) $(EXTRACTION_RULES_TCL) $(NOISE_CURES_TCL)
 # The steps time paths as sign-off does. TIMING_MODEL = coupled has them
 # time with the layout tool's crosstalk model (tools/timing_model.tcl), with
 # AREA_PER_PERIOD and WIDE_LATE_NETS for its setup repair; SPACED_NET_LENGTH
-# and SPACED_CLOCK_NETS route long nets and clock nets at twice the spacing
-# (flow/route.tcl). Release 1.1's layout uses none of them; the attempts of
-# runs/crosstalk.rst set them on make's command line.
+# and SPACED_CLOCK_NETS route long nets and clock nets at twice the spacing,
+# CLOCK_TRUNK_RULE and TOP_CLOCK_TRUNK_LAYERS the clock trees' upper
+# levels with a rule and on layers of their own (flow/route.tcl),
+# HOLD_TIMING_MODEL times hold repair by a model of its own, and
+# REPAIR_DONT_USE bars cells from the repairs (flow/setup.tcl).
+# Release 1.1's layout uses none of them; the attempts of runs/crosstalk.rst
+# set them on make's command line.
 export TIMING_MODEL =
 export AREA_PER_PERIOD =
 export WIDE_LATE_NETS =
 export SPACED_NET_LENGTH =
 export SPACED_CLOCK_NETS =
+export CLOCK_TRUNK_RULE =
+export CLOCK_TRUNK_LAYERS = $(TOP_CLOCK_TRUNK_LAYERS)
+export HOLD_TIMING_MODEL =
+export REPAIR_DONT_USE =
 
 # FLOORPLAN
 # Four slices of 156.384 um and three 10.8 um channels, with 10 um at the

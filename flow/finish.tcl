@@ -23,6 +23,11 @@ source $::env(ROUTE_RULES_TCL)
 if {$::env(ROUTED_ECO_TCL) ne ""} {
   source $::env(ROUTED_ECO_TCL)
 }
+# The repair on extracted wires mends hold as well, so where the level names
+# a timing model for hold it times by that one.
+if {[info exists ::env(HOLD_TIMING_MODEL)] && $::env(HOLD_TIMING_MODEL) ne ""} {
+  timing_model $::env(HOLD_TIMING_MODEL)
+}
 source $::env(ROUTED_REPAIR_TCL)
 
 # FILL

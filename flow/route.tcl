@@ -78,6 +78,53 @@ if {[info exists ::env(SPACED_NET_LENGTH)] && $::env(SPACED_NET_LENGTH) ne ""} {
   puts "Spaced nets: $spaced of at least $::env(SPACED_NET_LENGTH) um"
 }
 
+# CLOCK TRUNKS
+# With CLOCK_TRUNK_RULE ("WIDTH SPACING", each a multiple of the layer's
+# own), every clock net above the leaves is routed with that rule in place
+# of the tree builder's, and with CLOCK_TRUNK_LAYERS ("LOW-HIGH") on those
+# layers (tools/clock_layers.tcl). A net is a leaf where one of its loads is
+# a register, a clock gate or a memory; nets into the slices' clock pins
+# are trunks. The crosstalk model charges the clock path's coupling at the
+# registers' data pins, and on release 1.2's top most of that term came
+# from the upper levels (runs/crosstalk.rst, Clock trees).
+if {[info exists ::env(CLOCK_TRUNK_RULE)] && $::env(CLOCK_TRUNK_RULE) ne ""} {
+  lassign $::env(CLOCK_TRUNK_RULE) trunk_width trunk_spacing
+  create_ndr -name CLOCK_TRUNK -width *$trunk_width -spacing *$trunk_spacing
+  set rule [$block findNonDefaultRule CLOCK_TRUNK]
+  set trunks {}
+  set leaves 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} {
+      continue
+    }
+    set leaf 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      set name [$master getName]
+      if {[$master getName] eq "fbc_slice" || [string match BUF* $name] || [string match INV* $name]} {
+        continue
+      }
+      set leaf 1
+      break
+    }
+    if {$leaf} {
+      incr leaves
+      continue
+    }
+    $net setNonDefaultRule $rule
+    lappend trunks [$net getName]
+  }
+  puts "Clock trunks: [llength $trunks] nets at width *$trunk_width and spacing *$trunk_spacing, $leaves leaves"
+  if {[info exists ::env(CLOCK_TRUNK_LAYERS)] && $::env(CLOCK_TRUNK_LAYERS) ne "" && [llength $trunks]} {
+    source $::env(CLOCK_LAYERS_TCL)
+    clock_trunk_layers $trunks $::env(CLOCK_TRUNK_LAYERS)
+    puts "Clock trunks on $::env(CLOCK_TRUNK_LAYERS)"
+  }
+}
+
 # GLOBAL ROUTE
 # Without -allow_congestion the route stops on any overflow that remains.
 file delete -force $::env(REPORTS_DIR)/10_congestion.rpt
@@ -90,14 +137,7 @@ estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
 repair_design
 repair_timing -setup
-# Hold repair alone may use the delay cells that a level names (HOLD_CELLS).
-if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
-  unset_dont_use $::env(HOLD_CELLS)
-}
-repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-if {[info exists ::env(HOLD_CELLS)] && $::env(HOLD_CELLS) ne ""} {
-  set_dont_use $::env(HOLD_CELLS)
-}
+repair_hold
 
 global_route -start_incremental
 detailed_placement

@@ -23,6 +23,32 @@ proc load_design {stage} {
   if {$::env(TIMING_MODEL) ne ""} {
     timing_model $::env(TIMING_MODEL)
   }
+  # Cells that the steps may not add or size to (REPAIR_DONT_USE), where
+  # the level names them.
+  if {[info exists ::env(REPAIR_DONT_USE)] && $::env(REPAIR_DONT_USE) ne ""} {
+    set_dont_use $::env(REPAIR_DONT_USE)
+  }
+}
+
+# Hold repair alone may use the delay cells that a level names (HOLD_CELLS).
+# Where the level names a timing model for hold (HOLD_TIMING_MODEL), hold is
+# repaired by it and the steps' own model comes back after.
+proc repair_hold {} {
+  set hold_cells [expr {[info exists ::env(HOLD_CELLS)] ? $::env(HOLD_CELLS) : ""}]
+  set hold_model [expr {[info exists ::env(HOLD_TIMING_MODEL)] ? $::env(HOLD_TIMING_MODEL) : ""}]
+  if {$hold_cells ne ""} {
+    unset_dont_use $hold_cells
+  }
+  if {$hold_model ne ""} {
+    timing_model $hold_model
+  }
+  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  if {$hold_model ne ""} {
+    timing_model [expr {$::env(TIMING_MODEL) eq "" ? "plain" : $::env(TIMING_MODEL)}]
+  }
+  if {$hold_cells ne ""} {
+    set_dont_use $hold_cells
+  }
 }
 
 proc save_design {stage} {
