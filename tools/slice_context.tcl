@@ -4,17 +4,20 @@
 # the kit's rules. The slice's extraction alone stops at M6 and the top sees
 # the slice as a blockage, so only this one sees the top's wires couple to
 # the slice's nets. The added nets have no driver, so the layout tool's
-# crosstalk model takes them as quiet. The slice is timed with that model
-# as tools/crosstalk.tcl sets it, once with them and once with their wires
-# taken out: a neighbour that switches against a slice net at most doubles
-# the delay that its capacitance adds, so the setup bound is the slack
-# without them less twice the most that they put any load pin of the
-# slice's later. For hold, their couplings count as none (the slice's own
-# extraction).
+# crosstalk model takes them as quiet, and input delays on their pins do
+# not change that. One mode and one corner a session.
+#
+# Setup and hold are timed with the crosstalk model as tools/crosstalk.tcl
+# sets it, once with the top's wires and once with them taken out. A
+# neighbour that switches against a slice net moves its edge by at most
+# twice what its capacitance does when quiet: later for setup, sooner for
+# hold. So each bound is the slack without the top's wires less twice the
+# most that they, quiet, move any load pin of the slice's (late arrivals
+# later for setup, early arrivals later for hold).
 #
 # Environment: TECH_LEF, SC_LEF, ADDITIONAL_LEFS, LIB_FILES, XT_CONTEXT_DEF,
-# XT_SDC, XT_SLICE (the instance), XT_CORNER, XT_COUPLING, RCX_RULES,
-# NUM_CORES.
+# XT_SDC, XT_SLICE (the instance), XT_MODE, XT_CORNER, XT_COUPLING,
+# RCX_RULES, NUM_CORES.
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
@@ -28,12 +31,22 @@ read_def $::env(XT_CONTEXT_DEF)
 set ::clock_tree_built 1
 read_sdc $::env(XT_SDC)
 set_propagated_clock [all_clocks]
-set tag "$::env(XT_SLICE) $::env(XT_CORNER)"
+set tag "$::env(XT_SLICE) $::env(XT_MODE) $::env(XT_CORNER)"
+
+# A figure that can't be had: printed, and the verdict fails on it.
 set failures 0
+proc fail {text} {
+  puts "CONTEXT FAIL $::tag $text"
+  incr ::failures
+}
 
 extract_parasitics -for_timing -pairs -ext_model_file $::env(RCX_RULES)
 set_signoff_aim -share 1 -early 1 -stacks 0 -ports 0 -coupling $::env(XT_COUPLING)
-set_signoff_parts -layout 0 -tight_blocks 0 -solid_blocks 0 -timecheck_fences 0 -fitted_terms 0 -crosstalk_terms 1
+set_signoff_parts -layout 0 -tight_blocks 0 -solid_blocks 0 -timecheck_fences 0 -fitted_terms 0
+proc model {kind} {
+  set_signoff_parts -crosstalk_terms [expr {$kind eq "coupled" ? 1 : 0}]
+}
+model coupled
 
 proc couplings {name} {
   sta::redirect_string_begin
@@ -57,7 +70,7 @@ foreach net [$block getNets] {
   }
 }
 if {![llength $context]} {
-  puts "CONTEXT FAIL $tag no net of the top's over the slice"
+  puts "CONTEXT RESULT FAIL $tag no figure: no net of the top's over the slice"
   exit 1
 }
 set victims {}
@@ -92,6 +105,9 @@ puts [format "CONTEXT %s %d of the top's nets over the slice: %.1f fF in all, %.
   $tag [llength $context] $bus_total $bus_to_slice $bus_most $bus_most_name]
 
 set ranked [lsort -stride 2 -index 1 -real -decreasing $victims]
+if {![llength $ranked]} {
+  fail "no net of the slice's couples to the top's wires"
+}
 puts [format "CONTEXT %s %d of the slice's nets couple to them" $tag [expr {[llength $ranked] / 2}]]
 foreach {name value} [lrange $ranked 0 19] {
   lassign [couplings $name] total pairs
@@ -99,23 +115,145 @@ foreach {name value} [lrange $ranked 0 19] {
     [expr {$total > 0 ? 100.0 * $value / $total : 0}]]
 }
 
-# THE SLICE TIMED WITH AND WITHOUT THEM
-proc figures {} {
-  return [list [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-}
-lassign [figures] setup_with hold_with
-# Each slice net that couples to the top's wires, its worst late and early
-# arrival at its loads, with the top's wires.
-set arrivals {}
-foreach {name value} $ranked {
-  set net [get_nets -quiet $name]
-  if {$net eq ""} {
+# CLOCK NETS UNDER THE TOP'S WIRES
+# The model charges the clock path's coupling at the registers' data pins,
+# so the top's wires reach the register term through these nets.
+set clock_sum 0.0
+set clock_count 0
+set clock_worst ""
+set clock_worst_value 0.0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$net getSigType] ne "CLOCK" || ![dict exists $victims $name]} {
     continue
   }
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
-    dict set arrivals $pin [list [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+  set value [dict get $victims $name]
+  set clock_sum [expr {$clock_sum + $value}]
+  incr clock_count
+  if {$value > $clock_worst_value} {
+    lassign [couplings $name] total pairs
+    set clock_worst_value $value
+    set clock_worst [format "%s %.2f of %.2f fF" $name $value $total]
   }
 }
+puts [format "CONTEXT CLOCK %s %d clock nets couple %.2f fF to the top's wires, most %s" \
+  $tag $clock_count $clock_sum [expr {$clock_worst eq "" ? "none" : $clock_worst}]]
+
+# FIGURES
+proc worst {delay} {
+  set slack [sta::worst_slack_cmd $delay]
+  if {![string is double -strict $slack] || abs($slack) > 1e-6} {
+    return ""
+  }
+  return [expr {$slack * 1e12}]
+}
+
+# A pin's four arrivals, "" for those that are not timed.
+proc arrival {pin} {
+  set values {}
+  foreach property {arrival_max_rise arrival_max_fall arrival_min_rise arrival_min_fall} {
+    set value [get_property $pin $property]
+    lappend values [expr {[string is double -strict $value] && abs($value) < 1e9 ? $value : ""}]
+  }
+  return $values
+}
+
+set load_pins {}
+foreach {name value} $ranked {
+  set net [get_nets -quiet $name]
+  if {$net ne ""} {
+    lappend load_pins {*}[get_pins -quiet -of_objects $net -filter "direction == input"]
+  }
+}
+proc arrivals {pins} {
+  set values {}
+  foreach pin $pins {
+    dict set values [get_full_name $pin] [arrival $pin]
+  }
+  return $values
+}
+
+# The register term on one data wire: its late delay, coupled less plain.
+proc edge_late {edges} {
+  set late 0.0
+  foreach edge $edges {
+    foreach property {delay_max_rise delay_max_fall} {
+      set value [get_property $edge $property]
+      if {$value ne ""} {
+        set late [expr {max($late, $value)}]
+      }
+    }
+  }
+  return $late
+}
+proc register_term {edges} {
+  model plain
+  set plain [edge_late $edges]
+  model coupled
+  return [expr {[edge_late $edges] - $plain}]
+}
+
+set quiet_setup [worst max]
+set quiet_hold [worst min]
+set quiet_arrivals [arrivals $load_pins]
+
+# The worst register: the one that ends the worst coupled setup path.
+set register_pins {}
+foreach pin [all_registers -data_pins] {
+  if {[get_property [get_cells -of_objects $pin] is_sequential]} {
+    lappend register_pins $pin
+  }
+}
+set register ""
+set register_edges {}
+set register_bus 0.0
+set clock_path_nets 0
+set clock_path_bus 0.0
+set worst_path [lindex [find_timing_paths -to $register_pins -path_delay max -group_path_count 1 -sort_by_slack] 0]
+if {$worst_path ne ""} {
+  set end [get_property $worst_path endpoint]
+  set end_net [get_nets -quiet -of_objects $end]
+  set end_driver [expr {$end_net eq "" ? "" : [get_pins -quiet -of_objects $end_net -filter "direction == output"]}]
+  if {[llength $end_driver] == 1 && ![catch {get_timing_edges -from $end_driver -to $end} found]} {
+    set register [get_full_name $end]
+    set register_edges $found
+    set end_name [get_full_name $end_net]
+    if {[dict exists $victims $end_name]} {
+      set register_bus [dict get $victims $end_name]
+    }
+    set pin [get_pins -quiet -of_objects [get_cells -of_objects $end] -filter "lib_pin_name == CLK"]
+    for {set step 0} {$pin ne "" && $step < 64} {incr step} {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        break
+      }
+      incr clock_path_nets
+      set name [get_full_name $net]
+      if {[dict exists $victims $name]} {
+        set clock_path_bus [expr {$clock_path_bus + [dict get $victims $name]}]
+      }
+      set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+      if {$driver eq ""} {
+        break
+      }
+      set inputs [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"]
+      set pin [lindex $inputs 0]
+      foreach input $inputs {
+        if {[get_property $input lib_pin_name] in {A CLK}} {
+          set pin $input
+        }
+      }
+    }
+  }
+}
+if {$register eq ""} {
+  fail "the worst register has no data wire to show the term on"
+  set term_with ""
+} else {
+  set term_with [register_term $register_edges]
+}
+
+# THE SLICE WITHOUT THE TOP'S WIRES
 foreach name $context {
   set wire [[$block findNet $name] getWire]
   if {$wire ne "NULL"} {
@@ -123,23 +261,54 @@ foreach name $context {
   }
 }
 extract_parasitics -for_timing -pairs -ext_model_file $::env(RCX_RULES)
-lassign [figures] setup_without hold_without
-set late_most 0.0
-set late_pin ""
-dict for {pin values} $arrivals {
-  lassign $values late early
-  set now [get_property $pin arrival_max_rise]
-  if {[string is double -strict $late] && [string is double -strict $now] && abs($late) < 1e9 && abs($now) < 1e9
-      && $late - $now > $late_most} {
-    set late_most [expr {$late - $now}]
-    set late_pin [get_full_name $pin]
+model coupled
+set own_setup [worst max]
+set own_hold [worst min]
+set own_arrivals [arrivals $load_pins]
+set term_without [expr {$register eq "" ? "" : [register_term $register_edges]}]
+
+foreach {label value} [list "setup with the top's wires" $quiet_setup "hold with the top's wires" $quiet_hold \
+    "setup without them" $own_setup "hold without them" $own_hold] {
+  if {$value eq ""} {
+    fail "no worst slack for $label"
   }
 }
+
+# The most that the top's wires, quiet, move a load pin's late and early
+# arrival later.
+set most {late 0.0 early 0.0}
+set most_pin {late "" early ""}
+set compared 0
+dict for {pin values} $quiet_arrivals {
+  foreach value $values own [dict get $own_arrivals $pin] side {late late early early} {
+    if {$value eq "" || $own eq ""} {
+      continue
+    }
+    incr compared
+    if {$value - $own > [dict get $most $side]} {
+      dict set most $side [expr {$value - $own}]
+      dict set most_pin $side $pin
+    }
+  }
+}
+if {!$compared} {
+  fail "no timed load pin of the slice's nets under the top's wires"
+}
+
+if {$failures} {
+  puts "CONTEXT RESULT FAIL $tag no figure: $failures failures"
+  exit 1
+}
+
+# A bound never reads better than the slack with the top's wires quiet.
+set setup_bound [expr {min($quiet_setup, $own_setup - 2 * [dict get $most late])}]
+set hold_bound [expr {min($quiet_hold, $own_hold - 2 * [dict get $most early])}]
 puts [format "CONTEXT %s slice with coupling: setup %.1f ps without the top's wires, %.1f ps with them quiet; hold %.1f and %.1f ps" \
-  $tag $setup_without $setup_with $hold_without $hold_with]
-puts [format "CONTEXT %s the top's wires, quiet, put a load pin of the slice's up to %.2f ps later (%s); switching against it, at most %.2f ps" \
-  $tag $late_most $late_pin [expr {2 * $late_most}]]
-set setup_bound [expr {$setup_without - 2 * $late_most}]
-set verdict [expr {$setup_bound >= 0 && $hold_without >= 0 ? "PASS" : "FAIL"}]
-puts [format "CONTEXT RESULT %s %s setup %.1f ps with coupling, %.1f ps with the top's wires switching against the slice's nets; hold %.1f ps" \
-  $verdict $tag $setup_without $setup_bound $hold_without]
+  $tag $own_setup $quiet_setup $own_hold $quiet_hold]
+puts [format "CONTEXT %s the top's wires, quiet, put a load pin's late arrival up to %.2f ps later (%s), its early arrival up to %.2f ps later (%s); switching against them, twice that" \
+  $tag [dict get $most late] [dict get $most_pin late] [dict get $most early] [dict get $most_pin early]]
+puts [format "CONTEXT REGISTER TERM %s %s: %+.1f ps with the top's wires, %+.1f ps without them; its clock path's %d nets couple %.2f fF to them, its data net %.2f fF" \
+  $tag $register $term_with $term_without $clock_path_nets $clock_path_bus $register_bus]
+set verdict [expr {$setup_bound >= 0 && $hold_bound >= 0 ? "PASS" : "FAIL"}]
+puts [format "CONTEXT RESULT %s %s setup %.1f quiet, %.1f switching; hold %.1f quiet, %.1f switching (ps)" \
+  $verdict $tag $quiet_setup $setup_bound $quiet_hold $hold_bound]
