@@ -289,11 +289,14 @@ flat-timing-fault: $(FLAT_FAULT_SDC) $(FLAT_INPUTS)
 # nets under the limit, and, at the top, the bound on the top's M7 wires
 # over the slices. That bound takes the capacitance a micron that the
 # top's wires over a slice of each row have to the slice's nets, from an
-# extraction of the slice with those wires over it (tools/slice_context.tcl),
-# which also bounds what they do to the slice's nets, and flat timing of the
-# top with its slices, each level's couplings included. The check first runs
-# on the slice at the slow corner with the coupling factor at 4, where it
-# must fail on setup with coupling.
+# extraction of the slice with those wires over it (tools/slice_context.tcl,
+# the func sessions at SS). The same extraction times the slice in every
+# mode at SS and FF, one session each, and each must meet setup and hold
+# with those wires switching. Flat timing of the top with its slices, each
+# level's couplings included, completes the check. The check first runs on
+# the slice at the slow corner with the coupling factor at 4, where it must
+# fail on setup with coupling, and on the slice's own DEF as its context,
+# where the context session must fail for want of the top's wires.
 XTALK_DIR = $(BUILD)/crosstalk
 XTALK_MODES = func mbist shift
 XTALK_COUPLING = 2
@@ -337,6 +340,14 @@ crosstalk-flat: $(XTALK_INPUTS) $(SLICE_NETLIST) $(TOP_NETLIST) tools/flat_cross
 	    || echo "FLATX RESULT FAIL $(mode) $(corner) no result" >> $(XTALK_DIR)/flat_summary.txt;))
 	@cat $(XTALK_DIR)/flat_summary.txt
 
+# $(call xtalk_context_run,SLICE,MODE,CORNER,DEF,LOG)
+xtalk_context_run = XT_CONTEXT_DEF=$(4) XT_SLICE=$(1) XT_MODE=$(2) XT_CORNER=$(3) XT_COUPLING=$(XTALK_COUPLING) \
+  XT_SDC=constraints/fbc_slice.$(2).sdc RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+  ADDITIONAL_LEFS="$(MEMORY_LEFS)" LIB_FILES="$(call flat_libs,$(3))" \
+  $(call try_pnr,tools/slice_context.tcl,$(5))
+
+XTALK_CONTEXT_RUNS = $(foreach slice,$(XTALK_CONTEXT_SLICES),$(foreach mode,$(XTALK_MODES),$(slice).$(mode).slow $(slice).$(mode).fast))
+
 crosstalk-context: $(XTALK_INPUTS) flow/over_slice.py tools/slice_context.tcl
 	@mkdir -p $(XTALK_DIR)
 	python3 flow/over_slice.py count $(BUILD)/fbc_top/final.def --report $(XTALK_DIR)/over_slice.txt \
@@ -344,15 +355,17 @@ crosstalk-context: $(XTALK_INPUTS) flow/over_slice.py tools/slice_context.tcl
 	@rm -f $(XTALK_DIR)/context.txt
 	@$(foreach slice,$(XTALK_CONTEXT_SLICES),\
 	  python3 flow/over_slice.py context $(BUILD)/fbc_top/final.def $(BUILD)/fbc_slice/final.def $(slice) \
-	    --out $(XTALK_DIR)/$(slice).context.def && \
-	  XT_CONTEXT_DEF=$(XTALK_DIR)/$(slice).context.def XT_SLICE=$(slice) XT_CORNER=slow XT_COUPLING=$(XTALK_COUPLING) \
-	    XT_SDC=constraints/fbc_slice.func.sdc RCX_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
-	    ADDITIONAL_LEFS="$(MEMORY_LEFS)" LIB_FILES="$(call flat_libs,slow)" \
-	    $(call run_pnr,tools/slice_context.tcl,$(XTALK_DIR)/$(slice).context.log) && \
-	  grep -h '^CONTEXT' $(XTALK_DIR)/$(slice).context.log | grep -v VICTIM >> $(XTALK_DIR)/context.txt &&) true
+	    --out $(XTALK_DIR)/$(slice).context.def || exit 1; \
+	  $(foreach mode,$(XTALK_MODES),$(foreach corner,slow fast,\
+	    $(call xtalk_context_run,$(slice),$(mode),$(corner),$(XTALK_DIR)/$(slice).context.def,$(XTALK_DIR)/$(slice).$(mode).$(corner).context.log); \
+	    grep -h '^CONTEXT' $(XTALK_DIR)/$(slice).$(mode).$(corner).context.log | grep -v VICTIM >> $(XTALK_DIR)/context.txt; \
+	    grep -q '^CONTEXT RESULT' $(XTALK_DIR)/$(slice).$(mode).$(corner).context.log \
+	      || echo "CONTEXT RESULT FAIL $(slice) $(mode) $(corner) no result" >> $(XTALK_DIR)/context.txt;)))
 	@cat $(XTALK_DIR)/context.txt
-	@sed -n 's/.*most a micron \([0-9.]*\) fF\/um.*/\1/p' $(XTALK_DIR)/context.txt | sort -g | tail -n 1 > $(XTALK_DIR)/context_per_um.txt
-	@test -s $(XTALK_DIR)/context_per_um.txt || { echo "no coupling a micron from the context extractions"; false; }
+	@sed -n 's/^CONTEXT [^ ]* func slow .*most a micron \([0-9.]*\) fF\/um.*/\1/p' $(XTALK_DIR)/context.txt > $(XTALK_DIR)/context_per_um.all
+	@test $$(grep -c . $(XTALK_DIR)/context_per_um.all) -eq $(words $(XTALK_CONTEXT_SLICES)) \
+	  || { echo "no coupling a micron from every slice's func session at SS"; rm -f $(XTALK_DIR)/context_per_um.txt; false; }
+	@sort -g $(XTALK_DIR)/context_per_um.all | tail -n 1 > $(XTALK_DIR)/context_per_um.txt
 
 crosstalk-fault: crosstalk-context
 	@mkdir -p $(XTALK_DIR)/fault
@@ -362,6 +375,13 @@ crosstalk-fault: crosstalk-context
 	    "XTALK RESULT FAIL fbc_slice func slow setup "[0-9]*" -> -"*) \
 	      echo "the crosstalk check refuses the slice with the coupling factor at $(XTALK_FAULT_COUPLING)";; \
 	    *) echo "the crosstalk check did not fail on setup with coupling at factor $(XTALK_FAULT_COUPLING)"; false;; \
+	  esac
+	@$(call xtalk_context_run,u_slice1,func,slow,$(BUILD)/fbc_slice/final.def,$(XTALK_DIR)/fault/context.log) || true
+	@line=$$(grep -h '^CONTEXT RESULT' $(XTALK_DIR)/fault/context.log); echo "$$line"; \
+	  case "$$line" in \
+	    "CONTEXT RESULT FAIL u_slice1 func slow no figure"*) \
+	      echo "the context check refuses a slice without the top's wires over it";; \
+	    *) echo "the context check did not refuse a slice without the top's wires over it"; false;; \
 	  esac
 
 crosstalk: crosstalk-fault crosstalk-context crosstalk-flat $(XTALK_INPUTS) tools/crosstalk.tcl
@@ -374,7 +394,7 @@ crosstalk: crosstalk-fault crosstalk-context crosstalk-flat $(XTALK_INPUTS) tool
 	@cat $(XTALK_DIR)/flat_summary.txt >> $(XTALK_DIR)/summary.txt
 	@cat $(XTALK_DIR)/summary.txt
 	@test $$(grep -c '^XTALK RESULT PASS' $(XTALK_DIR)/summary.txt) -eq 12 \
-	  && test $$(grep -c '^CONTEXT RESULT PASS' $(XTALK_DIR)/summary.txt) -eq $(words $(XTALK_CONTEXT_SLICES)) \
+	  && test $$(grep -c '^CONTEXT RESULT PASS' $(XTALK_DIR)/summary.txt) -eq $(words $(XTALK_CONTEXT_RUNS)) \
 	  && test $$(grep -c '^FLATX RESULT PASS' $(XTALK_DIR)/summary.txt) -eq 6
 
 # FOUR-STATE RESET
