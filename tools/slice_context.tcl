@@ -3,9 +3,10 @@
 # added as nets of their own (flow/over_slice.py context), extracted with
 # the kit's rules. The slice's extraction alone stops at M6 and the top sees
 # the slice as a blockage, so only this one sees the top's wires couple to
-# the slice's nets. The added nets have no driver, so the layout tool's
-# crosstalk model takes them as quiet, and input delays on their pins do
-# not change that. One mode and one corner a session.
+# the slice's nets. The added nets have no driver. The layout tool's
+# crosstalk model counts their coupling in each slice net's share of wire,
+# late and early, but reads the same with input delays on their pins, so it
+# cannot be told that they switch. One mode and one corner a session.
 #
 # Setup and hold are timed with the crosstalk model as tools/crosstalk.tcl
 # sets it, once with the top's wires and once with them taken out. A
