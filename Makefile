@@ -612,7 +612,37 @@ $(REPORTS_DIR)/equiv.txt: $(RESULTS_DIR)/equiv.sum
 	$(call run_equiv,$(RESULTS_DIR)/netlist/$(DESIGN_NAME)_no_scan_out.v,$(LOG_DIR)/equiv.log)
 	echo "7_global equal to the RTL" > $@
 
-.PHONY: synth floorplan place reports picture targets targets-fault ci-flow
+# HOLD CELLS BY CLASS
+# Every hold cell of a stage's database in one class by the paths that it
+# serves: scan links, ports, the slices' pins, memory inputs, registers, or
+# other. It is a report for the cell budget, outside sign-off. It first runs
+# on the global placement, which has no hold cells yet, and must fail there.
+# The legal placement is no such input, because its setup repair already
+# adds a few (12 at each level in run 25).
+HOLD_CLASSES_STAGE ?= final
+HOLD_CLASSES_SDC = constraints/$(DESIGN_NAME).func.sdc
+
+# $(call hold_classes,DATABASE,REPORT,LOG)
+hold_classes = HOLD_CLASSES_DB=$(1) HOLD_CLASSES_SDC=$(HOLD_CLASSES_SDC) HOLD_CLASSES_REPORT=$(2) \
+  $(call try_pnr,$(FLOW)/hold_classes.tcl,$(3))
+
+$(REPORTS_DIR)/hold_classes.txt: $(RESULTS_DIR)/$(HOLD_CLASSES_STAGE).odb $(FLOW)/hold_classes.tcl FORCE | hold-classes-fault
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	@rm -f $@
+	$(call hold_classes,$<,$@,$(LOG_DIR)/hold_classes.log) || $(call log_tail,$(LOG_DIR)/hold_classes.log)
+	@cat $@
+
+hold-classes-fault: $(RESULTS_DIR)/7_global.odb $(FLOW)/hold_classes.tcl
+	@mkdir -p $(REPORTS_DIR) $(LOG_DIR)
+	@if $(call hold_classes,$<,$(REPORTS_DIR)/hold_classes_fault.txt,$(LOG_DIR)/hold_classes_fault.log); then \
+	  echo "hold classes passed on 7_global, which has no hold cells"; false; fi
+	@grep -q 'no hold cells (hold<N>) in $<' $(LOG_DIR)/hold_classes_fault.log \
+	  || { tail -n 20 $(LOG_DIR)/hold_classes_fault.log; echo "hold classes did not fail on the missing hold cells"; false; }
+	@echo "hold classes refuse 7_global: no hold cells"
+
+hold-classes: $(REPORTS_DIR)/hold_classes.txt
+
+.PHONY: synth floorplan place reports picture targets targets-fault ci-flow hold-classes hold-classes-fault
 synth: $(RESULTS_DIR)/1_synth.v
 floorplan: $(RESULTS_DIR)/5_grid.odb
 place: $(RESULTS_DIR)/8_placed.odb
