@@ -18,25 +18,27 @@ export LIB_FILES = $(SLOW_LIB_FILES) $(MEMORY_LIBS)
 export ADDITIONAL_LEFS = $(MEMORY_LEFS)
 
 # TIMING MODEL AND SPACING
-# The steps time paths as sign-off does. TIMING_MODEL = coupled has them
-# time with the layout tool's crosstalk model (tools/timing_model.tcl), with
-# AREA_PER_PERIOD and WIDE_LATE_NETS for its setup repair; SPACED_NET_LENGTH
-# and SPACED_CLOCK_NETS route long nets and clock nets at twice the spacing,
-# CLOCK_TRUNK_RULE and SLICE_CLOCK_TRUNK_LAYERS the clock trees' upper
-# levels with a rule and on layers of their own (flow/route.tcl),
-# HOLD_TIMING_MODEL times hold repair by a model of its own, and
-# REPAIR_DONT_USE bars cells from the repairs (flow/setup.tcl).
-# Release 1.1's layout uses none of them; the attempts of runs/crosstalk.rst
-# set them on make's command line.
-export TIMING_MODEL =
-export AREA_PER_PERIOD =
+# Setup repair in every step times paths with the layout tool's crosstalk
+# model (tools/timing_model.tcl) and may spend 20% of area for 1% of the
+# period, and the repairs add no x1 or x2 buffer or inverter. The model's
+# push grows with each net's wire, so the long nets of the slice-interface
+# buses and the port paths need stronger, shorter stages. Hold is repaired
+# as sign-off reads it (HOLD_TIMING_MODEL), since hold repair by the model
+# took 8,700 more cells in the slice and 24,000 to 33,000 at the top
+# (runs/crosstalk.rst, attempts 24a and 24d). Run 27b gave these settings.
+# SPACED_NET_LENGTH, SPACED_CLOCK_NETS, CLOCK_TRUNK_RULE and
+# SLICE_CLOCK_TRUNK_LAYERS route long nets, clock nets and the clock trees'
+# upper levels with rules and on layers of their own (flow/route.tcl); no
+# layout uses them (attempts 24c, 24d and 27a).
+export TIMING_MODEL = coupled
+export AREA_PER_PERIOD = 20
 export WIDE_LATE_NETS =
 export SPACED_NET_LENGTH =
 export SPACED_CLOCK_NETS =
 export CLOCK_TRUNK_RULE =
 export CLOCK_TRUNK_LAYERS = $(SLICE_CLOCK_TRUNK_LAYERS)
-export HOLD_TIMING_MODEL =
-export REPAIR_DONT_USE =
+export HOLD_TIMING_MODEL = plain
+export REPAIR_DONT_USE = BUFx2_ASAP7* INVx1_ASAP7* INVx2_ASAP7*
 
 # FLOORPLAN
 # The first synthesis gave 6,983 um2 of cells, 16,102 of them flops. The
@@ -74,9 +76,9 @@ export CTS_MEMORY_MASTERS = fake*
 export CTS_EXTRA_ARGS =
 export CTS_FOLLOW_CLOCKS =
 export CTS_STRUCTURE_TCL =
-# The slice's hold repair keeps the platform's cells; the top's make exports
-# its own list, so the slice sets it empty.
-export HOLD_CELLS =
+# Hold repair may use the kit's delay cells, as at the top, since the
+# repairs add no BUFx2.
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 # Flat timing reads hold inside a slice 4 to 6 ps worse than the slice
 # alone, so the slice repairs hold to 10 ps.
 export HOLD_MARGIN = 10

@@ -22,25 +22,27 @@ export SET_RC_TCL = flow/top_rc.tcl
 LEVEL_INPUTS = $(SET_RC_TCL) $(EXTRACTION_RULES_TCL) $(NOISE_CURES_TCL)
 
 # TIMING MODEL AND SPACING
-# The steps time paths as sign-off does. TIMING_MODEL = coupled has them
-# time with the layout tool's crosstalk model (tools/timing_model.tcl), with
-# AREA_PER_PERIOD and WIDE_LATE_NETS for its setup repair; SPACED_NET_LENGTH
-# and SPACED_CLOCK_NETS route long nets and clock nets at twice the spacing,
-# CLOCK_TRUNK_RULE and TOP_CLOCK_TRUNK_LAYERS the clock trees' upper
-# levels with a rule and on layers of their own (flow/route.tcl),
-# HOLD_TIMING_MODEL times hold repair by a model of its own, and
-# REPAIR_DONT_USE bars cells from the repairs (flow/setup.tcl).
-# Release 1.1's layout uses none of them; the attempts of runs/crosstalk.rst
-# set them on make's command line.
-export TIMING_MODEL =
-export AREA_PER_PERIOD =
+# Setup repair in every step times paths with the layout tool's crosstalk
+# model (tools/timing_model.tcl) and may spend 20% of area for 1% of the
+# period, and the repairs add no x1 or x2 buffer or inverter. The model's
+# push grows with each net's wire, so the long nets of the slice-interface
+# buses and the port paths need stronger, shorter stages. Hold is repaired
+# as sign-off reads it (HOLD_TIMING_MODEL), since hold repair by the model
+# took 8,700 more cells in the slice and 24,000 to 33,000 at the top
+# (runs/crosstalk.rst, attempts 24a and 24d). Run 27b gave these settings.
+# SPACED_NET_LENGTH, SPACED_CLOCK_NETS, CLOCK_TRUNK_RULE and
+# TOP_CLOCK_TRUNK_LAYERS route long nets, clock nets and the clock trees'
+# upper levels with rules and on layers of their own (flow/route.tcl); no
+# layout uses them (attempts 24c, 24d and 27a).
+export TIMING_MODEL = coupled
+export AREA_PER_PERIOD = 20
 export WIDE_LATE_NETS =
 export SPACED_NET_LENGTH =
 export SPACED_CLOCK_NETS =
 export CLOCK_TRUNK_RULE =
 export CLOCK_TRUNK_LAYERS = $(TOP_CLOCK_TRUNK_LAYERS)
-export HOLD_TIMING_MODEL =
-export REPAIR_DONT_USE =
+export HOLD_TIMING_MODEL = plain
+export REPAIR_DONT_USE = BUFx2_ASAP7* INVx1_ASAP7* INVx2_ASAP7*
 
 # FLOORPLAN
 # Four slices of 156.384 um and three 10.8 um channels, with 10 um at the
@@ -79,15 +81,15 @@ export EDGE_STRAP_PITCH = 2.7
 # is delayed at its root until the slices' registers and the top's own
 # arrive at the same mean at the slow corner (flow/top_clock.tcl). The
 # slices' own means behind their clock pins, from the slice's timing on its
-# extracted layout (run 21): clk_core 299.3 ps over its flops less 15.1 ps to
-# its clock port, clk_noc 294.8 less 15.1, at SS. The top's scan chains are
+# extracted layout (run 27b): clk_core 323.6 ps over its flops less 15.1 ps
+# to its clock port, clk_noc 247.4 less 15.1, at SS. The top's scan chains are
 # then stitched along the leaves of the trees (flow/scan_leaf_order.tcl).
 export CTS_MEMORY_MASTERS =
 export CTS_EXTRA_ARGS =
 export CTS_FOLLOW_CLOCKS = clk_cfg:clk_core
 export CTS_STRUCTURE_TCL = $(FLOW)/top_clock.tcl
 CTS_STRUCTURE_INPUTS = $(FLOW)/scan_leaf_order.tcl
-export SLICE_CLOCK_MEANS = clk_core:284 clk_noc:280
+export SLICE_CLOCK_MEANS = clk_core:308 clk_noc:232
 CTS_STRUCTURE_VARS = SLICE_CLOCK_MEANS SCAN_CHAINS SCAN_AVOID_END
 # Hold repair may use the kit's delay cells, which the platform's list of
 # cells to avoid leaves out with the other xp cells. In run 21, 23,785 of the
