@@ -317,6 +317,90 @@ foreach {what edges} [list "wires of uncoupled nets into register, memory and sl
   }
 }
 
+# ISOLATION BOUNDED
+# The uncoupled nets move by the model's own term on a net's wire, which
+# grows with the wire's resistance and not with its couplings. Their wires'
+# moves, and their drivers' arcs' moves, are taken off the worst coupled
+# paths that pass them, at the smaller of the rise and fall moves. The
+# verdict stays on the full figures.
+proc edge_moves {edges} {
+  model plain
+  set plain {}
+  foreach edge $edges {
+    lappend plain [edge_delays [list $edge] {delay_max_rise delay_max_fall delay_min_rise delay_min_fall}]
+  }
+  model coupled
+  set moves {}
+  foreach edge $edges before $plain {
+    lassign $before rise fall early_rise early_fall
+    lassign [edge_delays [list $edge] {delay_max_rise delay_max_fall delay_min_rise delay_min_fall}] \
+      coupled_rise coupled_fall coupled_early_rise coupled_early_fall
+    lappend moves [list [expr {min($coupled_rise - $rise, $coupled_fall - $fall)}] \
+      [expr {min($early_rise - $coupled_early_rise, $early_fall - $coupled_early_fall)}]]
+  }
+  return $moves
+}
+proc edge_key {edge} {
+  return "[get_full_name [get_property $edge from_pin]] [get_full_name [get_property $edge to_pin]]"
+}
+set driver_arcs {}
+foreach edge $gate_wires {
+  set driver [get_property $edge from_pin]
+  foreach input [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction == input"] {
+    if {![catch {get_timing_edges -from $input -to $driver} found]} {
+      lappend driver_arcs {*}$found
+    }
+  }
+}
+set wire_moves {}
+foreach edge $gate_wires move [edge_moves $gate_wires] {
+  dict set wire_moves [edge_key $edge] $move
+}
+set arc_moves {}
+foreach edge $driver_arcs move [edge_moves $driver_arcs] {
+  dict set arc_moves [edge_key $edge] $move
+}
+set isolation_paths 500
+foreach {delay label side} {max setup 0 min hold 1} {
+  set full [dict get $figures coupled $label]
+  set wires_off ""
+  set stages_off ""
+  set largest 0.0
+  set count 0
+  foreach path [find_timing_paths -path_delay $delay -group_path_count $isolation_paths -endpoint_path_count 1 -sort_by_slack] {
+    set slack [get_property $path slack]
+    if {$slack eq "INF"} {
+      continue
+    }
+    set pins {}
+    foreach point [get_property $path points] {
+      lappend pins [get_full_name [get_property $point pin]]
+    }
+    set wire_credit 0.0
+    set arc_credit 0.0
+    foreach from [lrange $pins 0 end-1] to [lrange $pins 1 end] {
+      if {[dict exists $wire_moves "$from $to"]} {
+        set wire_credit [expr {$wire_credit + max(0.0, [lindex [dict get $wire_moves "$from $to"] $side])}]
+      }
+      if {[dict exists $arc_moves "$from $to"]} {
+        set arc_credit [expr {$arc_credit + max(0.0, [lindex [dict get $arc_moves "$from $to"] $side])}]
+      }
+    }
+    set with_wires [expr {$slack + $wire_credit}]
+    set with_stages [expr {$slack + $wire_credit + $arc_credit}]
+    if {$wires_off eq "" || $with_wires < $wires_off} { set wires_off $with_wires }
+    if {$stages_off eq "" || $with_stages < $stages_off} { set stages_off $with_stages }
+    set largest [expr {max($largest, $wire_credit + $arc_credit)}]
+    incr count
+  }
+  if {$wires_off eq ""} {
+    puts "XTALK ISOLATION BOUNDED $tag $label no path"
+    continue
+  }
+  puts [format "XTALK ISOLATION BOUNDED %s %s %s ps in full, %.1f ps without the uncoupled wires' moves, %.1f ps without their drivers' moves too (%d paths, at most %.1f ps taken off one)" \
+    $tag $label $full $wires_off $stages_off $count $largest]
+}
+
 # CLOCK NETS
 # Insertion at the registers' clock pins, mean, earliest and latest, and
 # their spread, by clock, in both models. The slices' clock pins count as
