@@ -131,13 +131,30 @@ proc class_slack {arguments delay} {
   }
   set paths [find_timing_paths {*}$arguments -path_delay $delay -group_path_count 1 -sort_by_slack]
   set slack ""
+  set ::class_worst {}
   foreach path $paths {
     set value [get_property $path slack]
     if {$value ne "INF" && ($slack eq "" || $value < $slack)} {
       set slack $value
+      set ::class_worst $path
     }
   }
   return [expr {$slack eq "" ? "" : [format %.1f $slack]}]
+}
+
+# The endpoint of the path that class_slack found last, and its nets.
+proc class_worst_path {} {
+  if {$::class_worst eq ""} {
+    return {}
+  }
+  set nets {}
+  foreach point [get_property $::class_worst points] {
+    set net [get_nets -quiet -of_objects [get_property $point pin]]
+    if {$net ne ""} {
+      lappend nets [get_full_name $net]
+    }
+  }
+  return [list [get_full_name [get_property $::class_worst endpoint]] [lsort -unique $nets]]
 }
 
 proc delta {a b} {
@@ -154,8 +171,10 @@ foreach kind {plain coupled} {
   dict set figures $kind setup [worst max]
   dict set figures $kind hold [worst min]
   foreach {name arguments} $classes {
-    dict set figures $kind class $name max [class_slack $arguments max]
-    dict set figures $kind class $name min [class_slack $arguments min]
+    foreach delay {max min} {
+      dict set figures $kind class $name $delay [class_slack $arguments $delay]
+      dict set figures $kind class $name $delay-path [class_worst_path]
+    }
   }
   report_checks -path_delay max -group_path_count 5 -fields {capacitance slew} -digits 1 \
     > $stem.$kind.setup.rpt
@@ -693,6 +712,63 @@ foreach {kind names} [list quiet $quiet_nets clock $clock_nets] {
 read_sdc $::env(XT_SDC)
 set_propagated_clock [all_clocks]
 set set_aside {}
+
+# DATA WIRES
+# The last wire into every register, memory and slice data pin, its change
+# from plain to coupled with every clock net extracted. The same change
+# with every clock net set aside, measured last in the session, leaves the
+# wire's own push, and the difference is the register term at that pin.
+proc data_edge {pin} {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    return ""
+  }
+  set drivers [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {![llength $drivers]} {
+    set drivers [get_ports -quiet -of_objects $net -filter "direction == input"]
+  }
+  if {[llength $drivers] != 1 || [catch {get_timing_edges -from $drivers -to $pin} found]} {
+    return ""
+  }
+  return [lindex $found 0]
+}
+# Late: the larger of the rise and fall changes; early: how much sooner.
+proc data_changes {edges} {
+  model plain
+  set plain [lmap edge $edges {edge_delays [list $edge] {delay_max_rise delay_max_fall delay_min_rise delay_min_fall}}]
+  model coupled
+  set changes {}
+  foreach edge $edges before $plain {
+    lassign $before rise fall early_rise early_fall
+    lassign [edge_delays [list $edge] {delay_max_rise delay_max_fall delay_min_rise delay_min_fall}] \
+      coupled_rise coupled_fall coupled_early_rise coupled_early_fall
+    lappend changes [list [expr {max($coupled_rise - $rise, $coupled_fall - $fall)}] \
+      [expr {max($early_rise - $coupled_early_rise, $early_fall - $coupled_early_fall)}]]
+  }
+  return $changes
+}
+set data_pins {}
+set data_edges {}
+set unmeasured {}
+foreach pin [all_registers -data_pins] {
+  set edge [data_edge $pin]
+  if {$edge eq ""} {
+    dict set unmeasured [get_full_name $pin] 1
+  } else {
+    lappend data_pins $pin
+    lappend data_edges $edge
+  }
+}
+set data_extracted [data_changes $data_edges]
+# The clock that captures at each pin, from its worst path.
+model plain
+set capture {}
+foreach path [find_timing_paths -to $data_pins -path_delay max -group_path_count [llength $data_pins] \
+    -endpoint_path_count 1] {
+  set clock [get_property $path endpoint_clock]
+  dict set capture [get_full_name [get_property $path endpoint]] [expr {$clock eq "" ? "untimed" : [get_name $clock]}]
+}
+model coupled
 model coupled
 set register_pins {}
 foreach pin [all_registers -data_pins] {
@@ -858,6 +934,168 @@ if {$level eq "fbc_top" && [info exists ::env(XT_OVER_SLICE)] && $::env(XT_OVER_
     if {$setup - $over_slice_late < 0 || $hold - $over_slice_early < 0} {
       lappend over_slice_misses $name
     }
+  }
+}
+
+# REGISTER TERM BY CLOCK
+# Every clock net set aside for 0.5 fF, then the data wires' changes again.
+# A data wire that the bound over the slices lumped keeps the register term
+# alone, so its term is read across this last step only, and lacks the part
+# of the clock path nets that the step above set aside.
+set over_slice_nets {}
+if {$level eq "fbc_top" && [info exists ::env(XT_OVER_SLICE)] && $::env(XT_OVER_SLICE) ne ""} {
+  set handle [open $::env(XT_OVER_SLICE)]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    dict set over_slice_nets [lindex $line 0] 1
+  }
+  close $handle
+}
+set lumped_index {}
+set index 0
+foreach pin $data_pins {
+  if {[dict exists $over_slice_nets [get_full_name [get_nets -of_objects $pin]]]} {
+    lappend lumped_index $index
+  }
+  incr index
+}
+set lumped_edges [lmap index $lumped_index {lindex $data_edges $index}]
+set lumped_before [data_changes $lumped_edges]
+set clock_net_names {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] eq "CLOCK"} {
+    dict set clock_net_names [$net getName] 1
+    set_load 0.5 [get_nets [$net getName]]
+  }
+}
+set data_aside [data_changes $data_edges]
+set terms {}
+set data_names {}
+foreach pin $data_pins before $data_extracted after $data_aside {
+  set name [get_full_name $pin]
+  lappend data_names $name
+  dict set terms $name [list [expr {[lindex $before 0] - [lindex $after 0]}] [expr {[lindex $before 1] - [lindex $after 1]}]]
+}
+foreach index $lumped_index before $lumped_before {
+  set after [lindex $data_aside $index]
+  dict set terms [lindex $data_names $index] [list [expr {[lindex $before 0] - [lindex $after 0]}] \
+    [expr {[lindex $before 1] - [lindex $after 1]}]]
+}
+proc capture_clock {name} {
+  return [expr {[dict exists $::capture $name] ? [dict get $::capture $name] : "untimed"}]
+}
+set by_clock {}
+dict for {name term} $terms {
+  dict lappend by_clock [capture_clock $name] [list {*}$term $name]
+}
+puts [format "XTALK REGISTER TERM BY CLOCK %s %d data pins, %d with no data wire to measure, %d whose wire the bound over the slices lumped" \
+  $tag [dict size $terms] [dict size $unmeasured] [llength $lumped_index]]
+foreach clock [lsort [dict keys $by_clock]] {
+  set items [dict get $by_clock $clock]
+  set count [llength $items]
+  set late [lsort -real -index 0 -decreasing $items]
+  set early [lsort -real -index 1 -decreasing $items]
+  puts [format "XTALK REGISTER TERM BY CLOCK %s %s %d pins: late up to %+.1f ps (%s), median %+.1f ps; early up to %+.1f ps (%s)" \
+    $tag $clock $count [lindex $late 0 0] [lindex $late 0 2] [lindex $late [expr {$count / 2}] 0] \
+    [lindex $early 0 1] [lindex $early 0 2]]
+}
+if {[info exists end] && $end ne ""} {
+  set index [lsearch -exact $data_names [get_full_name $end]]
+  if {$index >= 0} {
+    puts [format "XTALK REGISTER TERM AT %s %s: %+.1f ps with every clock net extracted, %+.1f ps with every clock net set aside, term %+.1f ps" \
+      $tag [get_full_name $end] [lindex $data_extracted $index 0] [lindex $data_aside $index 0] \
+      [lindex [dict get $terms [get_full_name $end]] 0]]
+  }
+}
+
+# BUDGET
+# A class's coupled budget is its plain slack less the largest register
+# term among its data pins, the bound over the slices where it crosses one
+# (the through bus, or a worst coupled path on a net over a slice), and its
+# victims' push: what its worst coupled path loses besides the register term
+# at its endpoint. The term's aim is 25 ps at the top and 10 ps in the
+# slice, on setup. Classes given by -from take the endpoints of their
+# fanout.
+set term_aim [expr {$level eq "fbc_top" ? 25.0 : 10.0}]
+set port_names {}
+foreach port [get_ports *] {
+  dict set port_names [get_full_name $port] 1
+}
+proc class_ends {arguments} {
+  set ends {}
+  set from {}
+  foreach {option objects} $arguments {
+    if {$option eq "-to"} {
+      return [lmap object $objects {get_full_name $object}]
+    }
+    if {$option eq "-from"} {
+      set from $objects
+    }
+  }
+  if {[llength $from]} {
+    foreach object [get_fanout -from $from -flat -endpoints_only] {
+      lappend ends [get_full_name $object]
+    }
+  }
+  return $ends
+}
+foreach {name arguments} $classes {
+  set class_terms {}
+  foreach pin [class_ends $arguments] {
+    if {![dict exists $terms $pin]} {
+      continue
+    }
+    set clock [capture_clock $pin]
+    lassign [dict get $terms $pin] late early
+    if {[dict exists $class_terms $clock]} {
+      lassign [dict get $class_terms $clock] most_late most_early count
+      dict set class_terms $clock [list [expr {max($most_late, $late)}] [expr {max($most_early, $early)}] [incr count]]
+    } else {
+      dict set class_terms $clock [list $late $early 1]
+    }
+  }
+  foreach clock [lsort [dict keys $class_terms]] {
+    lassign [dict get $class_terms $clock] late early count
+    puts [format "XTALK BUDGET TERM %s '%s' %s %d pins: late up to %.1f ps, early up to %.1f ps" $tag $name $clock $count $late $early]
+  }
+  foreach {delay label side} {max setup 0 min hold 1} {
+    set plain [dict get $figures plain class $name $delay]
+    set coupled [dict get $figures coupled class $name $delay]
+    if {$plain eq "" || $coupled eq ""} {
+      puts "XTALK BUDGET $tag $label '$name' no path"
+      continue
+    }
+    lassign [dict get $figures coupled class $name $delay-path] class_end class_nets
+    if {[dict exists $terms $class_end]} {
+      set end_term [lindex [dict get $terms $class_end] $side]
+    } elseif {[dict exists $port_names $class_end] && ![dict exists $unmeasured $class_end]} {
+      set end_term 0.0
+    } else {
+      puts "XTALK BUDGET $tag $label '$name' no figure: no register term at its endpoint $class_end"
+      continue
+    }
+    set crosses [string match "through bus*" $name]
+    foreach net $class_nets {
+      if {[dict exists $over_slice_nets $net] && ![dict exists $clock_net_names $net]} {
+        set crosses 1
+      }
+    }
+    set bound 0.0
+    if {$crosses && $over_slice_late ne ""} {
+      set bound [expr {$side ? $over_slice_early : $over_slice_late}]
+    }
+    set term 0.0
+    set term_clock none
+    dict for {clock values} $class_terms {
+      if {[lindex $values $side] > $term} {
+        set term [lindex $values $side]
+        set term_clock $clock
+      }
+    }
+    set push [expr {$plain - $coupled - $end_term}]
+    set budget [expr {$plain - $term - $bound - $push}]
+    set at_aim [expr {!$side && [dict size $class_terms] ? $plain - $term_aim - $bound - $push : $budget}]
+    puts [format "XTALK BUDGET %s %s '%s' plain %.1f coupled %.1f term %.1f (%s) bound %.1f push %.1f budget %.1f budget_at_aim %.1f (endpoint term %.1f)" \
+      $tag $label $name $plain $coupled $term $term_clock $bound $push $budget $at_aim $end_term]
   }
 }
 
