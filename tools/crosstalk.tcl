@@ -260,6 +260,7 @@ set late {delay_max_rise delay_max_fall}
 set isolated 0
 set counted 0
 set gate_wires {}
+set least_coupled {}
 set register_wires {}
 set register_arcs {}
 foreach net [get_nets *] {
@@ -277,6 +278,9 @@ foreach net [get_nets *] {
       continue
     }
     if {!$quiet} {
+      if {$total > 0 && ![is_register [get_cells -of_objects $load]]} {
+        lappend least_coupled [list [expr {$coupled / $total}] $found]
+      }
       continue
     }
     if {[is_register [get_cells -of_objects $load]]} {
@@ -294,6 +298,19 @@ foreach net [get_nets *] {
     }
   }
 }
+# A layout whose nets all couple 5% or more (run 27b's slice) shows the
+# isolation on the wires into gates of its 50 least coupled nets instead.
+set isolation_basis "uncoupled nets"
+if {![llength $gate_wires] && [llength $least_coupled]} {
+  set chosen [lrange [lsort -real -index 0 $least_coupled] 0 49]
+  foreach item $chosen {
+    lappend gate_wires {*}[lindex $item 1]
+  }
+  set isolation_basis [format "the %d least coupled wires into gates (%.1f%% to %.1f%% coupled), since no uncoupled net drives a gate" \
+    [llength $chosen] [expr {100 * [lindex $chosen 0 0]}] [expr {100 * [lindex $chosen end 0]}]]
+  puts "XTALK ISOLATION BASIS $tag $isolation_basis"
+}
+set least_coupled {}
 set gate_changes [changes $gate_wires $both]
 set largest 0.0
 set moved 0
