@@ -218,7 +218,7 @@ set_propagated_clock [all_clocks]
 # Hold is repaired to each level's HOLD_MARGIN, whose reason its settings
 # give.
 estimate_parasitics -placement
-repair_design
+repair_design {*}[wire_length_limit]
 repair_timing -setup
 repair_hold
 

@@ -29,7 +29,8 @@ export ADDITIONAL_LEFS = $(MEMORY_LEFS)
 # SPACED_NET_LENGTH, SPACED_CLOCK_NETS, CLOCK_TRUNK_RULE and
 # SLICE_CLOCK_TRUNK_LAYERS route long nets, clock nets and the clock trees'
 # upper levels with rules and on layers of their own (flow/route.tcl); no
-# layout uses them (attempts 24c, 24d and 27a).
+# layout uses them (attempts 24c, 24d and 27a). SLICE_MAX_WIRE_LENGTH bounds
+# the wires that repair_design leaves unbuffered.
 export TIMING_MODEL = coupled
 export AREA_PER_PERIOD = 20
 export WIDE_LATE_NETS =
@@ -39,6 +40,7 @@ export CLOCK_TRUNK_RULE =
 export CLOCK_TRUNK_LAYERS = $(SLICE_CLOCK_TRUNK_LAYERS)
 export HOLD_TIMING_MODEL = plain
 export REPAIR_DONT_USE = BUFx2_ASAP7* INVx1_ASAP7* INVx2_ASAP7*
+export MAX_WIRE_LENGTH = $(SLICE_MAX_WIRE_LENGTH)
 
 # FLOORPLAN
 # The first synthesis gave 6,983 um2 of cells, 16,102 of them flops. The

@@ -33,7 +33,8 @@ LEVEL_INPUTS = $(SET_RC_TCL) $(EXTRACTION_RULES_TCL) $(NOISE_CURES_TCL)
 # SPACED_NET_LENGTH, SPACED_CLOCK_NETS, CLOCK_TRUNK_RULE and
 # TOP_CLOCK_TRUNK_LAYERS route long nets, clock nets and the clock trees'
 # upper levels with rules and on layers of their own (flow/route.tcl); no
-# layout uses them (attempts 24c, 24d and 27a).
+# layout uses them (attempts 24c, 24d and 27a). TOP_MAX_WIRE_LENGTH bounds
+# the wires that repair_design leaves unbuffered.
 export TIMING_MODEL = coupled
 export AREA_PER_PERIOD = 20
 export WIDE_LATE_NETS =
@@ -43,6 +44,7 @@ export CLOCK_TRUNK_RULE =
 export CLOCK_TRUNK_LAYERS = $(TOP_CLOCK_TRUNK_LAYERS)
 export HOLD_TIMING_MODEL = plain
 export REPAIR_DONT_USE = BUFx2_ASAP7* INVx1_ASAP7* INVx2_ASAP7*
+export MAX_WIRE_LENGTH = $(TOP_MAX_WIRE_LENGTH)
 
 # FLOORPLAN
 # Four slices of 156.384 um and three 10.8 um channels, with 10 um at the

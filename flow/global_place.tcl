@@ -19,6 +19,6 @@ global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSIT
 
 # DESIGN REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design {*}[wire_length_limit]
 
 save_design 7_global

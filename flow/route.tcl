@@ -135,7 +135,7 @@ global_route -verbose -congestion_report_file $::env(REPORTS_DIR)/10_congestion.
 # the routes move, so the constraints are read again.
 estimate_parasitics -global_routing
 read_sdc $::env(SDC_FILE)
-repair_design
+repair_design {*}[wire_length_limit]
 repair_timing -setup
 repair_hold
 

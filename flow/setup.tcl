@@ -30,6 +30,15 @@ proc load_design {stage} {
   }
 }
 
+# The longest wire that repair_design leaves without a buffer, where the
+# level sets one (MAX_WIRE_LENGTH, um).
+proc wire_length_limit {} {
+  if {[info exists ::env(MAX_WIRE_LENGTH)] && $::env(MAX_WIRE_LENGTH) ne ""} {
+    return [list -max_wire_length $::env(MAX_WIRE_LENGTH)]
+  }
+  return {}
+}
+
 # Hold repair alone may use the delay cells that a level names (HOLD_CELLS).
 # Where the level names a timing model for hold (HOLD_TIMING_MODEL), hold is
 # repaired by it and the steps' own model comes back after.
