@@ -396,6 +396,72 @@ levels).
        none.
      - the search (release 1.2's commits)
 
+Findings on the plan of release 1.3
+-----------------------------------
+
+Five findings on the plan to rebuild both levels at the causes of the
+crosstalk misses (release 1.3), each with the run or check that answers
+it. The runs are in the record of the rebuild (runs, Crosstalk: both
+levels rebuilt at the causes).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Finding
+     - Severity
+     - Resolution
+     - Check
+   * - R1
+     - The register term was aimed at one register, and the classes'
+       margins are too small for it.
+     - serious
+     - The check measures the term at every data input and prints its
+       maximum by clock, and each class's budget: plain slack less that
+       maximum, the bound over the slices and the victims' push. On run
+       25 the top's classes were short by 250 to 580 ps at SS, and by 150
+       to 500 ps with the term at its aim; the victims' push was the larger
+       part, so drive on the long nets came first (run 27b). The term's
+       maximum by clock in run 27: 96.0 to 133.7 ps at the top, 25.7 and
+       42.4 ps in the slice, over its aim.
+     - the budget and term-by-clock lines of ``make crosstalk``; the
+       budget table of run 25
+   * - R2
+     - Coupling was judged before the wires that cause it exist.
+     - serious
+     - Each attempt (27a to 27c) was detail-routed and extracted, and
+       judged by the check on its final databases; run 27 repeated 27b on
+       eight threads in a clean checkout with the same figures.
+     - the attempts' table of the record
+   * - R3
+     - The slice was judged without the through bus over it.
+     - serious
+     - The context check times a slice of each row under the top's M7 wires
+       in every mode at SS and FF, hold included, and counts the slice's
+       clock nets' coupling to the bus in the term (0.2 to 0.6 ps at the
+       worst register). Run 27 passes 3 of its 12 sessions: setup meets
+       everywhere (at least +2.4 ps switching), hold misses by up to 7.6 ps
+       at FF.
+     - the CONTEXT lines of ``make crosstalk``
+   * - R4
+     - A 5% power allowance breaks the top's locked IR limit.
+     - serious
+     - The budget is release 1.1's power plus 3.5% (249.1 mW), the
+       headroom that the top's VSS drop leaves under its locked 1.6%. No
+       grid change was made. Run 28's power and IR are in the release
+       table of the README.
+     - sign-off's power and IR items; the release table
+   * - R5
+     - Hold was aimed at one corner and blamed on the register term.
+     - risk
+     - The term is late only (0.0 ps early at every input), and hold with
+       coupling is read at SS and FF: run 27 gives +6.4 / -2.1 ps in the
+       slice and -96.3 / -85.1 ps at the top. The hold cells are counted by
+       class against caps set before the attempts (7,575 and 7,212 against
+       8,900 and 9,500).
+     - ``make hold-classes``; the hold lines of ``make crosstalk``
+
 Mutant survivors
 ----------------
 

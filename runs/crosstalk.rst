@@ -16,6 +16,12 @@ class without the slices' pins.
 The check
 ---------
 
+Release 1.3 extends the check (runs, Crosstalk: both levels rebuilt at the
+causes): each class's coupled budget and the register term at every data
+input by clock, the isolation bounded off the worst paths, and the slice's
+context timed in every mode at SS and FF with hold. The figures below are
+release 1.2's.
+
 ``make crosstalk`` (in ``make signoff``) runs ``tools/crosstalk.tcl`` on
 each level's final database in each mode (func, mbist, shift) at SS and
 at FF, one session each. In one session it extracts the layout with the
