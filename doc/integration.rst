@@ -9,10 +9,13 @@ The ports and registers are in the interface note, and the design is in the
 specification.
 
 Every figure below names the run that gave it. The current release is
-1.2, whose release run is run 25. Release 1.2 keeps release 1.1's layout
-byte for byte and adds a measurement of crosstalk at both levels
-(Crosstalk, below); its views, pins, clocks and port timing are release
-1.1's. Release 1.1 (release run: run 23) rebuilt the top's clock pins,
+1.3, whose release run is run 28. Release 1.3 rebuilds both levels with
+timing repair that counts crosstalk (Crosstalk, below); its pins, RTL and
+testbench are release 1.2's, and its views, clock insertion delays, the
+``clk_cfg`` window and port timing are new (Clocks, Port timing). Run 27 is
+release 1.3's layout built from the same flow in a clean checkout, and its
+figures are quoted there. Release 1.2 (run 25) kept release 1.1's layout
+byte for byte. Release 1.1 (release run: run 23) rebuilt the top's clock pins,
 clock trees, scan order and hold repair (runs, Clock trees and hold repair
 at the top); its slice, RTL and testbench are release 1.0.1's. Run 22g is
 release 1.1's layout, built from the same flow as the release commit, and
@@ -99,7 +102,7 @@ every path between the two clocks against it, both ways (``clk_cfg`` to
 MBIST DONE and FAIL bits into the register file). The Liberty models cannot
 check those paths, because they lie inside the block, so the SoC's clock
 tree must keep the two pins within the window. With the pins together,
-flat timing of run 22g leaves these windows, which hold the 100 and 50 ps:
+flat timing of run 27 leaves these windows, which hold the 100 and 50 ps:
 
 .. list-table::
    :header-rows: 1
@@ -107,21 +110,27 @@ flat timing of run 22g leaves these windows, which hold the 100 and 50 ps:
    * - Corner
      - ``clk_cfg`` late by at most (ps)
      - ``clk_cfg`` early by at most (ps)
+     - Release 1.1, late and early (ps)
    * - SS, func and mbist
-     - 147.0
-     - 145.1
+     - 122.7
+     - 201.5
+     - 147.0, 145.1
+   * - SS, shift
+     - 324.5
+     - 201.5
+     - 359.0, 186.7
    * - FF, every mode
-     - 165.6
-     - 85.3
+     - 145.7
+     - 94.2
+     - 165.6, 85.3
 
-Release 1.0.1 allowed 21.6 ps late and 61.0 ps early (run 18). The block
-keeps ``clk_cfg``'s mean register arrival at ``clk_core``'s at SS (512.3 ps
-against 513.1 ps over all of ``clk_core``'s registers, flat timing of run
-22g); at FF ``clk_cfg``'s registers come 36.1 ps earlier (289.9 against
-326.0 ps), because the buffers that delay ``clk_cfg`` at its pin speed up
-more at FF than the slices' trees do. An SoC that balances each pin against
-the models' insertion delays therefore presents ``clk_cfg`` about that much
-late at FF, which the window at FF holds with 65.6 ps to spare.
+In flat timing of run 27, ``clk_cfg``'s mean register arrival lies 24.4 ps
+after ``clk_core``'s over all of its registers at SS (558.8 against
+534.4 ps) and 2.7 ps after it at FF (332.2 against 329.5 ps). Release 1.1
+had the two together at SS and ``clk_cfg`` 36.1 ps early at FF (run 22g).
+An SoC that balances each pin against the models' insertion delays presents
+``clk_cfg`` about that much early at SS, which the window holds with
+151.5 ps to spare.
 
 Paths between ``clk_core`` and ``clk_noc`` end in synchronizers or on held
 words and are bounded to 1.0 ns. ``clk_vdec`` reaches the through bus and its
@@ -129,51 +138,51 @@ reset synchronizer only.
 
 The SoC's tree must balance each clock pin against the insertion delay that
 the Liberty models give as their clock tree paths, so that the SoC's
-registers clock together with the block's. Release 1.1 rebuilt the top's
+registers clock together with the block's. Release 1.3 rebuilt both levels'
 trees and moved every clock's insertion delay: this is a change of the
-interface since release 1.0.1, and an SoC balanced to release 1.0.1 must be
+interface since releases 1.1 and 1.2, and an SoC balanced to them must be
 balanced again. The figures are the models' minimum and maximum at the pin
-with an ideal input slew (run 22g, estimate), with release 1.0.1's (run 18)
-beside them.
+with an ideal input slew (run 27, estimate), with release 1.1's (run 22g,
+also release 1.2's) beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
+     - SS (ps), 1.3
+     - TT (ps), 1.3
+     - FF (ps), 1.3
      - SS (ps), 1.1
      - TT (ps), 1.1
      - FF (ps), 1.1
-     - SS (ps), 1.0.1
-     - TT (ps), 1.0.1
-     - FF (ps), 1.0.1
    * - ``clk_core``
+     - 458 to 544
+     - 346 to 408
+     - 281 to 332
      - 393 to 520
      - 312 to 398
      - 250 to 331
-     - 541 to 688
-     - 413 to 509
-     - 328 to 406
    * - ``clk_cfg``
+     - 507 to 534
+     - 376 to 397
+     - 302 to 321
      - 460 to 485
      - 332 to 354
      - 257 to 278
-     - 695 to 718
-     - 486 to 503
-     - 367 to 382
    * - ``clk_noc``
+     - 391 to 449
+     - 303 to 344
+     - 251 to 289
      - 468 to 518
      - 347 to 389
      - 272 to 320
-     - 628 to 698
-     - 470 to 525
-     - 374 to 422
    * - ``clk_vdec``
+     - 261 to 297
+     - 203 to 245
+     - 168 to 219
      - 371 to 431
      - 278 to 329
      - 223 to 274
-     - 527 to 571
-     - 388 to 434
-     - 307 to 357
 
 Resets
 ------
@@ -267,24 +276,25 @@ belong to all of the block's registers, the slices' included. The top's
 repair and sign-off see only the top's own registers, because the slices
 are timing views there; flat timing sees the slices' registers too. Release
 1.1 balances the slices' clock pins so that the two means meet at SS. In
-flat timing of run 22g the top's mean less that of all registers is -12.2
-ps (``clk_core``) and +1.3 ps (``clk_noc``) at SS, and -31.9 and -10.2 ps at
-FF; ``clk_cfg`` and ``clk_vdec`` clock no slice. The top's own reference
+flat timing of run 27 the top's mean less that of all registers is +7.7
+ps (``clk_core``) and +10.0 ps (``clk_noc``) at SS, and +1.0 and +3.8 ps at
+FF (run 22g: -12.2, +1.3, -31.9 and -10.2 ps); ``clk_cfg`` and ``clk_vdec`` clock no slice. The top's own reference
 register also shares the top's tree with the port registers, so the top
 alone credits that common path, where flat timing's reference, a slice's
 register, shares none. The flow therefore repairs the ports against the
 harder of the two references (``constraints/fbc_top.flow.sdc``), and the
-delivered SDC keeps the budgets of the table. Flat timing of run 22g meets
-them in every mode at SS and FF: worst setup slack +18.9 ps at SS and +210.4
-ps at FF in the func and mbist modes, +135.6 and +504.2 ps in the shift
-mode; worst hold slack +26.5 ps at SS and +7.7 ps at FF. Release 1.0.1's
-flat timing gave +1.2 ps of setup at SS (run 18).
+delivered SDC keeps the budgets of the table. Flat timing of run 27 meets
+them in every mode at SS and FF: worst setup slack +6.9 ps at SS and +193.8
+ps at FF in the func and mbist modes, +223.1 and +582.4 ps in the shift
+mode; worst hold slack +26.5 ps at SS and +9.2 ps at FF. Release 1.1's flat
+timing gave +18.9 ps of setup at SS and +7.7 ps of hold at FF (run 22g).
 
 In the Liberty models the same budgets appear relative to the clock at the
 pin, and the insertion delay moves them. At SS, for example, ``m_axi_awready``
-has a setup figure of -128.3 ps and a hold figure of 369.0 ps, and
-``m_axi_awvalid`` leaves 804.8 ps after the ``clk_noc`` edge at the pin
-(run 22g, estimate; release 1.0.1: -298.7, 558.0 and 1,038.8 ps). An SoC
+has a setup figure of -73.5 ps and a hold figure of 313.8 ps, and
+``m_axi_awvalid`` leaves 628.0 ps after the ``clk_noc`` edge at the pin, at
+the smallest slew and load of the tables (run 27, estimate; release 1.1:
+-128.3, 369.0 and 752.7 ps). An SoC
 whose tree is balanced against the models' clock tree paths, as above, can
 time its ports against these figures directly.
 
@@ -292,9 +302,10 @@ The models' checks already hold the block's 5% OCV, and their delay arcs do
 not, so the SoC's timer must derate the delay arcs as it derates its own
 cells. The models are compared with flat timing of the top with its eight
 slices (``make view-timing``) on 28 ports of all the interfaces, against a
-limit of 5 ps. In run 22g all 168 figures (the setup and hold figures of the
+limit of 5 ps. In run 27 all 168 figures (the setup and hold figures of the
 inputs and the clock-to-output times of the outputs, at SS, TT and FF) agree
-within 1.2 ps; ``m_axi_rvalid`` reads -140.3 ps of setup at SS in both. In
+within 1.1 ps; ``m_axi_rvalid`` reads -68.4 ps of setup at SS in both (run
+22g: within 1.2 ps, and -140.3 ps). In
 release 1.0.1 the model was 5.2 ps optimistic there, on a path through a
 full adder's output-to-output arc (``FAx1``, ``CON`` to ``SN``), which the
 model writer leaves out. From release 1.1 the top uses no full adder, so no
@@ -605,25 +616,29 @@ Crosstalk
 ---------
 
 Sign-off times each extracted coupling as capacitance to ground, and the
-specification sets no crosstalk limit. Release 1.2 measures crosstalk on the
-delivered layout with the layout tool's coupling model, every mode at SS
-and FF (runs, Crosstalk at both levels; run 25). With coupling, the block
-does not meet its timing:
+specification sets no crosstalk limit. We measure crosstalk on the delivered
+layout with the layout tool's coupling model, every mode at SS and FF, and
+release 1.3's layout is repaired with that model for setup (runs,
+Crosstalk: both levels rebuilt at the causes; run 27). With coupling, the
+slice meets setup and the block as a whole does not meet its timing:
 
-* Setup at SS with coupling: slice -99.8 ps, top -554.4 ps (func and mbist);
-  hold at FF: slice -20.8 ps, top -93.1 ps (func), -110.2 ps (shift).
-  Without coupling the same sessions give the sign-off figures' margins
-  (slice +44.2 ps, top +24.6 ps at SS). Flat, the top with its slices
-  reads -624.5 ps (setup at SS) and -123.0 ps (hold at FF) with coupling,
-  against flat timing's +18.9 and +7.7 ps (run 26).
+* Setup at SS with coupling: slice +29.8 ps, top -270.3 ps (func and
+  mbist); hold at FF: slice -2.1 ps, top -85.1 ps (func), -107.5 ps
+  (shift). Without coupling the same sessions give the sign-off figures'
+  margins (slice +62.1 ps, top +22.7 ps at SS). Flat, the top with its
+  slices reads -267.1 ps (setup at SS) and -128.7 ps (hold at SS) with
+  coupling, against flat timing's +6.9 and +26.5 ps. Release 1.2 read
+  -554.4 ps at the top and -624.5 ps flat (runs 25 and 26).
 * The model charges each clock path's coupling at the registers' data
-  pins, about 95 to 130 ps at the top's registers; the clock insertion
-  delays that the SoC balances against are not moved by it.
-* The through bus runs 137 to 144 nets on M7 over each slice, 1.09 um
-  apart, and couples to the slice's wires below it: at most 0.0717 fF a
-  micron. The SoC's own wires beside the block's pins are not modelled.
-* A glitch estimate puts 29 to 33 of the top's reset, test-control and
-  clock nets over a quarter of the supply, and 4 to 5 of each slice's.
+  pins, 96 to 134 ps at most by clock at the top's registers; the clock
+  insertion delays that the SoC balances against are not moved by it.
+* The through bus runs on M7 over each slice and couples to the slice's
+  wires below it: at most 0.0717 fF a micron. With that coupling the
+  through bus reads -36.9 ps (in) and -92.2 ps (out) at SS, and a slice
+  under it meets setup with the bus switching and misses hold at FF by up
+  to 7.6 ps. The SoC's own wires beside the block's pins are not modelled.
+* A glitch estimate puts 20 to 31 of the top's reset, test-control and
+  clock nets over a quarter of the supply, and 6 to 7 of each slice's.
 
 The SoC team should read the block's timing with crosstalk as not signed
 off: the margins quoted in Port timing are without it.
@@ -647,11 +662,10 @@ The SoC team must confirm these, or tell us what to change:
 Open
 ----
 
-* ``clk_cfg``'s registers come 36.1 ps before ``clk_core``'s mean at FF
-  while the two meet at SS (Clocks, run 22g); the window holds it.
-* Timing with crosstalk is not met at either level (Crosstalk, run 25);
-  the layout tool's noise cures stay off at the top, and the cures tried in
-  runs 24a to 24d broke the cell, power or sign-off budgets (runs, Crosstalk
-  at both levels).
+* ``clk_cfg``'s registers come 24.4 ps after ``clk_core``'s mean at SS
+  (Clocks, run 27); the window holds it.
+* Timing with crosstalk is not met at the top, in flat timing, or for hold
+  in the slice (Crosstalk, run 27); three rebuilds of both levels (runs 27a
+  to 27c) left the top at -270.3 ps at best.
 * The gate-level runs with delays take the top's inputs as balanced. A run
   with the SoC's own clock tree and drivers has not been made.
