@@ -446,28 +446,28 @@ Power
 
 The peak workload is both directions at eight pixels a cycle on content that
 codes just under raw size, with the through bus toggling every cycle. The
-power below is from sign-off at TT on that workload: run 23 for release 1.1,
-run 18 for release 1.0.1, whose slice release 1.1 keeps. The figures rest on
-the memories' typical views, so they are estimates.
+power below is from sign-off at TT on that workload: run 27 for release 1.3,
+run 23 for release 1.1 (and 1.2). The figures rest on the memories' typical
+views, so they are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Run 23, power at peak (mW)
-     - Run 18 (mW)
+     - Run 27, power at peak (mW)
+     - Run 23 (mW)
    * - One slice, with its four memories at their Liberty figures
      - 25.7
      - 25.7
    * - The top without its slices
+     - 34.7
      - 35.0
-     - 42.2
    * - of it, the clock network; the hold buffers
+     - 5.82; 0.98
      - 6.65; 0.68
-     - 7.24; 4.29
    * - Whole block (eight slices and the top)
+     - 240.3
      - 240.7
-     - 247.9
 
 Static IR drop must stay within 3% of the supply on each rail at 1.25 times
 peak power. The drops of the two levels add, so each level has its own part
@@ -479,19 +479,19 @@ through the top's grid:
 
    * - Level
      - Share at peak
-     - Run 23, VDD
-     - Run 23, VSS
+     - Run 27, VDD
+     - Run 27, VSS
    * - Slice
      - 0.8%
-     - 0.55%
+     - 0.53%
      - 0.54%
    * - Top
      - 1.6%
-     - 1.50%
+     - 1.49%
      - 1.54%
    * - Both at 1.25 times peak
      - 3.0%
-     - 2.56%
+     - 2.52%
      - 2.60%
 
 The drop assumes ideal supplies at the bump pads, so the SoC's package and

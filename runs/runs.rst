@@ -437,6 +437,54 @@ have a typical view only, so every path through them is an estimate.
      - 0
      - 11,767
      - Crosstalk at both levels
+   * - 27a
+     - both
+     - every clock net above the leaves at twice the width and three times
+       the spacing (slice M4 and M5, top M6 and M7), the leaves at twice
+       the spacing, seven threads; the check in func at SS and FF
+     - coupled: slice -103.7, top -661.9; plain: slice +50.4, top -5.1
+     - not read
+     - coupled: slice -33.0, top -104.6 (FF)
+     - 1,546 tracks at the top's first global route
+     - 0
+     - not read
+     - Crosstalk: both levels rebuilt at the causes
+   * - 27b
+     - both
+     - setup repair timed with the crosstalk model in every step, hold
+       repaired plainly with the kit's delay cells, no x1 or x2 repeaters
+       added, seven threads; the check in every mode
+     - coupled: slice +29.8, top -270.3; plain: slice +62.1, top +22.7
+     - not read
+     - coupled: slice -2.1, top -85.1 (FF)
+     - not read
+     - 0
+     - 9,372 / 11,838
+     - Crosstalk: both levels rebuilt at the causes
+   * - 27c
+     - fbc_top
+     - 27b's settings and slice, the top's unbuffered wires at most 60 um,
+       four threads
+     - coupled: top -324.4; plain: top +2.8
+     - not read
+     - coupled: top -82.3 (FF)
+     - not read
+     - 0
+     - not read
+     - Crosstalk: both levels rebuilt at the causes
+   * - 27
+     - both
+     - 27b's settings as the levels' own, a clean checkout, eight threads:
+       ``make -k -j 2 signoff`` with ``--record``, which wrote
+       ``runs/signoff.csv``
+     - +59.7 slice (sign-off); flat +6.9; with coupling -270.3 (top, func
+       at SS)
+     - 0; flat 0
+     - +8.0 slice; flat +9.2 (FF); with coupling -85.1 (top, func at FF)
+     - not read
+     - 0
+     - 9,372 / 11,838
+     - Crosstalk: both levels rebuilt at the causes
 
 From run 9 on, overflow counts gcell edges over 75% of their tracks, the
 share that the routing stage gives global routing; no edge is short of its
