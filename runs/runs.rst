@@ -613,3 +613,8 @@ records), with ``CI=true`` and an empty ``HOME``, passed in 9 min 40 s. A
 run before it on the same commit failed when the disk filled with the
 build folders of runs 24a to 24d; those folders were removed, and they can
 be rebuilt by the commands of the record (runs, Crosstalk at both levels).
+
+``.ci/run`` on a fresh clone of commit 9c6de3b (release 1.3's flow and
+checks; the release commit adds only the recorded figures), with
+``CI=true`` and an empty ``HOME``, passed in 13 min 6 s, beside run 27's
+sign-off on the same machine.
