@@ -1,11 +1,79 @@
 Release sign-off
 ================
 
-Release 1.2 is commit dd8fec4, and run 25 is its release run. Release 1.1
+Release 1.3 is commit b5bcbb6, and run 28 is its release run; run 27 is
+the same settings' sign-off with ``--record``, which wrote the figures of
+``runs/signoff.csv``. Release 1.2 is commit dd8fec4, and run 25 is its
+release run. Release 1.1
 is commit 6ebfa13, and run 23 is its release run. Release 1.0.1
 is commit b8c5492, and run 21 is its release run. Release 1.0
 is commit 40db91f. Run 19 is its release run, and run 18 the candidate's run
 before it. Run 20 repeated run 19 on a slower host.
+
+Run 28, release 1.3
+-------------------
+
+A clean clone of the release commit b5bcbb6 alone, with an empty build
+folder, on eight threads, with one make: ``make -k -j 2 signoff
+SIGNOFF_FLAGS=--release`` (started 16:20). ``make layouts`` rebuilt run 27's
+layout byte for byte (both levels' final DEF, database and extracted
+wires, and the timing views and abstracts; the GDS files differ only in
+their time stamps), so the figures recorded from run 27 in
+``runs/signoff.csv``, committed before the run, stand.
+
+The make ran 2 h 0 min (7,203 s) and exited 2, on one error: the crosstalk check,
+which fails on this layout after refusing its bad inputs (the slice with
+the coupling factor at 4, and a slice without the top's wires over it as
+its context). That miss is listed as open (runs, Crosstalk: both levels
+rebuilt at the causes). Both sign-offs pass, and every other own check
+passes after refusing its bad input. ``make handoff`` ran from the same
+checkout afterwards.
+
+Both levels SIGNOFF PASS with ``--release``::
+
+  SIGNOFF PASS fbc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  slack        63 of 63 items passed, 1611 s
+  PASS  ir           2 of 2 items passed, 3488 s
+  PASS  clocks       42 of 42 items passed, 4989 s
+  PASS  routing      6 of 6 items passed, 5271 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  record       19 of 19 items passed, 0 s
+  SIGNOFF PASS fbc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The lines after the first are the top's; the slice's record item also
+passed (19 of 19).
+
+Sign-off's figures: top setup +27.5 ps, hold +13.0 ps, power 240.3 mW
+with the slices, IR 1.49% (VDD) and 1.54% (VSS), 65,851 cells; slice setup
++59.7 ps, hold +8.0 ps, power 25.7 mW.
+
+Own checks: flat timing in every mode at SS and FF (setup +6.9 ps at SS in
+func and mbist, +223.1 ps in shift; hold +26.5 ps at SS, +9.2 ps at FF), the
+targets at both levels, scan shift (438 of 438 chains) and memory BIST with
+and without routed delays, the four-state reset, the decode-latency limit,
+the test shares, the slice's views against flat timing (largest optimism
+1.9 ps for setup and 2.5 ps for hold at SS), the top's models against flat
+timing (168 figures within 1.1 ps), the IR budget over both levels (VDD
+2.52%, VSS 2.60% at 1.25 times peak), and crosstalk, which fails:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Crosstalk, func
+     - Setup at SS, plain / coupled
+     - Hold at FF, plain / coupled
+   * - fbc_slice
+     - +62.1 / +29.8 ps
+     - +9.2 / -2.1 ps
+   * - fbc_top
+     - +22.7 / -270.3 ps
+     - +9.6 / -85.1 ps
+   * - flat, the top with its slices
+     - +6.9 / -267.1 ps
+     - +9.2 / -110.4 ps
+   * - context, ``u_slice1`` and ``u_slice5`` (12 sessions, 3 pass)
+     - +2.4 and +7.9 ps with the top's wires switching
+     - -5.5 and -7.6 ps with the top's wires switching
 
 Run 25, release 1.2
 -------------------

@@ -485,6 +485,17 @@ have a typical view only, so every path through them is an estimate.
      - 0
      - 9,372 / 11,838
      - Crosstalk: both levels rebuilt at the causes
+   * - 28
+     - both
+     - release 1.3: a clean checkout of the release commit,
+       ``make -k -j 2 signoff`` with ``--release``; layout equal to run 27's
+     - +27.5 (sign-off); flat +6.9; with coupling -270.3 (top, func at SS)
+     - 0; flat 0
+     - +13.0; flat +9.2; with coupling -85.1 (top, func at FF)
+     - not read
+     - 0
+     - 11,838
+     - Release sign-off, Run 28
 
 From run 9 on, overflow counts gcell edges over 75% of their tracks, the
 share that the routing stage gives global routing; no edge is short of its
