@@ -629,3 +629,6 @@ be rebuilt by the commands of the record (runs, Crosstalk at both levels).
 checks; the release commit adds only the recorded figures), with
 ``CI=true`` and an empty ``HOME``, passed in 13 min 6 s, beside run 27's
 sign-off on the same machine.
+
+``.ci/run`` on a fresh clone of commit 35c7657 (release 1.3 and its run
+records), with ``CI=true`` and an empty ``HOME``, passed in 9 min 48 s.
