@@ -130,7 +130,8 @@ Requests that the master issues:
 
 No burst crosses a 4 KB boundary, because bases are 256-byte aligned. An AW
 is issued only with its data beat ready, and ``wvalid`` follows ``awvalid``
-within a few cycles without waiting for ``awready``. ``bready`` is always 1.
+within a few cycles without waiting for ``awready``. ``bready`` is 1 except
+while ``rst_noc_n`` holds the master in reset.
 ``rready`` can fall when a slice's two-beat read skid is full, but stays high
 at the full-rate workload. An error response (``SLVERR`` or ``DECERR``) sets
 STATUS.BUS_ERROR; read data is used as it arrives, and a write is not retried.
@@ -282,6 +283,8 @@ frame and ``wb_tlast`` the last beat of each line.
 
 * With CTRL.ENC_EN set and no frame running, a beat with ``wb_tuser`` starts a
   frame. Beats before it are accepted and discarded.
+* A frame starts in the cycle that ``wb_`` accepts its ``wb_tuser`` beat, and
+  ENC_EN and the pending set are read in that cycle.
 * A frame takes exactly 8 B beats, counted from the geometry. ``wb_tuser`` on a
   later beat, or ``wb_tlast`` where a line does not end or missing where it
   does, sets STATUS.WB_FRAMING, and the beat is used as pixel data.

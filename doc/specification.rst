@@ -185,15 +185,18 @@ every cycle that their entry is the free write entry, whether or not a word
 comes, and its output is selected by copies of a registered read pointer, one for
 every 16 output bits, which synthesis keeps. A port's valid or ready
 therefore reaches only the buffer's control registers (pointers, full flags,
-open-slot flags, pointer copies, the registered ``in_ready`` and
-``out_valid``, and the load enables of the few control bits) and, at the
+open-slot flags, pointer copies, the registered ready and ``out_valid``, and
+the load enables of the few control bits) and, at the
 collector, the owed-beat count and ``frame_done``. It never reaches a clock
 gate's enable. The control bits (``wlast``, ``tlast``, ``tuser``, the W
 channel's strobes, the read burst length) load only with a word and are
 reset, so that no control output is unknown after reset. The through bus's
 strobes travel as data. A buffer passes one word a cycle, and a word written
 at one edge is at its output after that edge. Free entries load on every
-idle cycle, which adds some idle power but not to the peak.
+idle cycle, which adds some idle power but not to the peak. ``in_ready`` is
+the registered ready gated by the buffer's reset, so that no word is taken at
+an edge at which the buffer is reset; the register slave's ready outputs and
+``m_axi_rready`` are gated the same way.
 
 .. list-table::
    :header-rows: 1
@@ -222,10 +225,14 @@ decode latency below is unchanged.
 Data flow, encode
 ~~~~~~~~~~~~~~~~~
 
-1. The distributor counts beats from the frame start, so it knows block n and
-   its slice, and sends each beat to slice n mod 8 with the block's slot
-   address while that slice has credits. A slice returns a credit for each
-   beat that leaves its input FIFO.
+1. A frame starts in the cycle that the ``wb_`` port buffer accepts its
+   ``wb_tuser`` beat. Each buffer entry holds, beside its beat, the pending
+   set and ENC_EN of the cycle in which the beat was accepted, and the shadow
+   copy and the frame's counters load from the entry when its beat reaches
+   the buffer's head. The distributor counts beats from the frame start, so
+   it knows block n and its slice, and sends each beat to slice n mod 8 with
+   the block's slot address while that slice has credits. A slice returns a
+   credit for each beat that leaves its input FIFO.
 2. The input FIFO drains two pixels a cycle into the block buffer, 32 cycles a
    block. On that write stream the parameter pass forms each channel's
    residuals and adds up the code length for every k, so the choice of k and

@@ -286,7 +286,8 @@ module fbc_collector (
     .out_valid   (so_tvalid),
     .out_ready   (so_tready),
     .out_data    (so_tdata),
-    .out_control ({so_tuser, so_tlast, port_frame_end})
+    .out_control ({so_tuser, so_tlast, port_frame_end}),
+    .held_control ()
   );
 
   always_ff @(posedge clk_core) begin

@@ -13,10 +13,15 @@ module fbc_distributor (
   input  logic                enc_start_enable,
   input  logic                enc_start_ready,
   output logic                enc_start,
-  output logic                enc_in_frame,
+  output logic                enc_running,          // the frame at the head of the buffer is being sent
+  output logic                enc_in_frame,         // a started frame has beats still to send
   input  logic [39:8]         enc_next_base,
+  input  logic [39:8]         enc_next_hdr,
   input  logic [6:0]          enc_next_width,
   input  logic [11:0]         enc_next_lines,
+  output logic [39:8]         enc_head_hdr,         // the set taken with the head beat
+  output logic [6:0]          enc_head_width,
+  output logic [11:0]         enc_head_lines,
   input  logic [6:0]          enc_width,
   output logic                wb_framing,           // one-cycle pulse
   // SLICES
@@ -26,28 +31,40 @@ module fbc_distributor (
   output logic [3:0][31:0]    px_in_slot            // one for each column
 );
 
-  localparam int BEAT_BITS = 258;               // tdata, tlast, tuser
+  localparam int SET_BITS = 83;                 // frame base, header base, width, lines
 
   // INPUT BUFFER
   // wb_tvalid moves only the buffer's pointers, never the wide registers'
-  // enables.
-  logic                 head_valid;
-  logic [BEAT_BITS-1:0] head;
-  logic                 pop;
+  // enables. Each entry also takes the pending set and ENC_EN of the cycle
+  // in which wb_ accepts the beat, so that a frame starts with the set and
+  // the enable that were current when its wb_tuser beat was taken, however
+  // long the beat then waits behind the previous frame.
+  logic                head_valid;
+  logic [255:0]        head_data;
+  logic [SET_BITS-1:0] head_set;
+  logic [39:8]         head_base;
+  logic                head_tlast;
+  logic                head_tuser;
+  logic                head_opens;              // wb_tuser with ENC_EN set when taken
+  logic [2:0]          held_control;
+  logic                pop;
 
-  fbc_port_buffer #(.DATA_BITS(256), .CONTROL_BITS(2)) u_port (
-    .clk         (clk_core),
-    .rst_n       (rst_n),
-    .test_mode   (test_mode),
-    .in_valid    (wb_tvalid),
-    .in_ready    (wb_tready),
-    .in_data     (wb_tdata),
-    .in_control  ({wb_tlast, wb_tuser}),
-    .out_valid   (head_valid),
-    .out_ready   (pop),
-    .out_data    (head[BEAT_BITS-1:2]),
-    .out_control (head[1:0])
+  fbc_port_buffer #(.DATA_BITS(256 + SET_BITS), .CONTROL_BITS(3)) u_port (
+    .clk          (clk_core),
+    .rst_n        (rst_n),
+    .test_mode    (test_mode),
+    .in_valid     (wb_tvalid),
+    .in_ready     (wb_tready),
+    .in_data      ({wb_tdata, enc_next_base, enc_next_hdr, enc_next_width, enc_next_lines}),
+    .in_control   ({wb_tlast, wb_tuser, wb_tuser && enc_start_enable}),
+    .out_valid    (head_valid),
+    .out_ready    (pop),
+    .out_data     ({head_data, head_set}),
+    .out_control  ({head_tlast, head_tuser, head_opens}),
+    .held_control (held_control)
   );
+
+  assign {head_base, enc_head_hdr, enc_head_width, enc_head_lines} = head_set;
 
   // CREDITS
   logic [7:0][3:0] credits;
@@ -81,23 +98,19 @@ module fbc_distributor (
   logic        last_in_line;
   logic [11:0] lines_left;                      // after this line
   logic        last_line;
-  logic        head_tlast;
-  logic        head_tuser;
   logic        start_beat;
   logic        send;
   logic        discard;
   logic        block_end;
   logic        line_end;
 
-  assign head_tlast = head[1];
-  assign head_tuser = head[0];
-
-  assign start_beat   = !in_frame && head_tuser && enc_start_enable;
+  assign start_beat   = !in_frame && head_opens;
   assign send         = head_valid && credit_ok[slice] && (in_frame || (start_beat && enc_start_ready));
   assign discard      = head_valid && !in_frame && !start_beat;
   assign pop          = send || discard;
   assign enc_start    = send && !in_frame;
-  assign enc_in_frame = in_frame;
+  assign enc_running  = in_frame;
+  assign enc_in_frame = in_frame || held_control[0];
   assign block_end    = beat == 3'd7;
   assign line_end     = block_end && last_in_line;
 
@@ -120,14 +133,14 @@ module fbc_distributor (
     end
   end
 
-  // Between frames the counters follow the pending geometry, so they hold its value at the
+  // Between frames the counters follow the head beat's geometry, so they hold its value at the
   // start edge without waiting for the start decision.
   always_ff @(posedge clk_core) begin
     if (!in_frame) begin
-      blocks_left  <= enc_next_width - 7'd1;
-      last_in_line <= enc_next_width == 7'd1;
-      lines_left   <= enc_next_lines - 12'd1;
-      last_line    <= enc_next_lines == 12'd1;
+      blocks_left  <= enc_head_width - 7'd1;
+      last_in_line <= enc_head_width == 7'd1;
+      lines_left   <= enc_head_lines - 12'd1;
+      last_line    <= enc_head_lines == 12'd1;
     end else if (send && block_end) begin
       if (last_in_line) begin
         blocks_left  <= enc_width - 7'd1;
@@ -156,8 +169,8 @@ module fbc_distributor (
   // the long wire from the skid gets a whole cycle. Columns 1 and 2 share one copy between their
   // pins, so that the wires to and from it overlap only in the middle of the spine, where it has
   // room. A beat copy loads only for its own slices. Every slot copy loads alike: it follows the
-  // frame base between frames and takes the next block's slot, formed ahead because blocks start
-  // at least eight beats apart.
+  // head beat's frame base between frames and takes the next block's slot, formed ahead because
+  // blocks start at least eight beats apart.
   localparam int COPIES = 3;                    // column 0, columns 1 and 2, column 3
 
   logic [3:0]               send_column;
@@ -191,12 +204,12 @@ module fbc_distributor (
     );
 
     always_ff @(posedge copy_clk) begin
-      data <= head[BEAT_BITS-1:2];
+      data <= head_data;
     end
 
     always_ff @(posedge clk_core) begin
       if (!in_frame) begin
-        slot <= enc_next_base;
+        slot <= head_base;
       end else if (send && beat == 3'd0) begin
         slot <= slot_next;
       end

@@ -7,7 +7,6 @@ module fbc_frame_ctrl (
   // SETTINGS FROM CLK_CFG
   input  logic        enc_enable,
   input  logic        dec_enable,
-  input  logic [39:8] enc_pend_hdr,
   input  logic [6:0]  enc_pend_width,
   input  logic [11:0] enc_pend_lines,
   input  logic [39:8] dec_pend_base,
@@ -19,9 +18,13 @@ module fbc_frame_ctrl (
   output logic        enc_start_enable,       // a frame may start, else wb_tuser beats are discarded
   output logic        enc_start_ready,        // room for one more encode frame
   input  logic        enc_start,
-  input  logic        enc_in_frame,
-  output logic [6:0]  enc_next_width,         // clamped pending geometry for a frame starting now
+  input  logic        enc_running,            // the distributor is sending a frame's beats
+  input  logic        enc_in_frame,           // a started frame has beats still to send
+  output logic [6:0]  enc_next_width,         // clamped pending geometry, taken with each wb_ beat
   output logic [11:0] enc_next_lines,
+  input  logic [39:8] enc_head_hdr,           // the set taken with the distributor's head beat
+  input  logic [6:0]  enc_head_width,
+  input  logic [11:0] enc_head_lines,
   output logic [6:0]  enc_width,              // shadow width of the running frame
   input  logic        wb_framing,
   // COLLECTOR
@@ -129,15 +132,16 @@ module fbc_frame_ctrl (
   assign enc_next_lines   = clamp_lines(enc_pend_lines);
   assign enc_start_enable = enc_enable && !mbist_busy;
   assign enc_start_ready  = enc_frames != MAX_ENC_FRAMES && !enc_fifo_full && !enc_loaded && !enc_mul_valid && !enc_push;
-  assign enc_busy         = enc_frames != 4'd0;
+  assign enc_busy         = enc_frames != 4'd0 || enc_in_frame;
 
-  // The shadow follows the pending set between frames and holds while one runs, so it keeps
-  // the value of the start edge without a load enable on the distributor's start decision.
+  // The shadow follows the set that the head beat was taken with, and holds while a frame is
+  // sent, so it keeps the value of the start edge without a load enable on the distributor's
+  // start decision.
   always_ff @(posedge clk_core) begin
-    if (!enc_in_frame) begin
-      enc_hdr   <= enc_pend_hdr;
-      enc_width <= enc_next_width;
-      enc_lines <= enc_next_lines;
+    if (!enc_running) begin
+      enc_hdr   <= enc_head_hdr;
+      enc_width <= enc_head_width;
+      enc_lines <= enc_head_lines;
     end
   end
 

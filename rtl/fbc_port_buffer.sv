@@ -14,7 +14,8 @@ module fbc_port_buffer #(
   output logic                    out_valid,
   input  logic                    out_ready,
   output logic [DATA_BITS-1:0]    out_data,
-  output logic [CONTROL_BITS-1:0] out_control
+  output logic [CONTROL_BITS-1:0] out_control,
+  output logic [CONTROL_BITS-1:0] held_control  // OR of the control bits of the entries held
 );
 
   localparam int COPIES = (DATA_BITS + SELECT_GROUP - 1) / SELECT_GROUP;
@@ -29,6 +30,11 @@ module fbc_port_buffer #(
   logic [1:0]        full_next;
   logic              write_next;
   logic              read_next;
+  logic              ready;
+
+  // The reset takes in_ready down at once, so that no word is taken at an edge at which the
+  // buffer is being reset.
+  assign in_ready = ready && rst_n;
 
   assign push = in_valid && in_ready;
   assign pop  = out_valid && out_ready;
@@ -50,7 +56,7 @@ module fbc_port_buffer #(
       read_copy  <= '0;
       full       <= 2'b00;
       open       <= 2'b01;
-      in_ready   <= 1'b0;
+      ready      <= 1'b0;
       out_valid  <= 1'b0;
     end else begin
       write_slot <= write_next;
@@ -58,7 +64,7 @@ module fbc_port_buffer #(
       read_copy  <= {COPIES{read_next}};
       full       <= full_next;
       open       <= {write_next && !full_next[1], !write_next && !full_next[0]};
-      in_ready   <= !full_next[write_next];
+      ready      <= !full_next[write_next];
       out_valid  <= full_next[read_next];
     end
   end
@@ -107,6 +113,7 @@ module fbc_port_buffer #(
                                                                        : slot_data[0][bit_index];
   end
 
-  assign out_control = read_slot ? slot_control[1] : slot_control[0];
+  assign out_control  = read_slot ? slot_control[1] : slot_control[0];
+  assign held_control = (full[0] ? slot_control[0] : '0) | (full[1] ? slot_control[1] : '0);
 
 endmodule

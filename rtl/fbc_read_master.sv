@@ -345,7 +345,8 @@ module fbc_read_master (
     .out_valid   (m_axi_arvalid),
     .out_ready   (m_axi_arready),
     .out_data    (port_araddr),
-    .out_control (port_arlen)
+    .out_control (port_arlen),
+    .held_control ()
   );
 
   assign m_axi_araddr = {port_araddr, 5'b00000};
@@ -419,6 +420,11 @@ module fbc_read_master (
   // RREADY falls when both entries will be full, decoded from the count
   // before RVALID joins, which arrives late from the port.
   logic rready_next;
+  logic rready;
+
+  // The reset takes RREADY down at once, so that no beat is taken at an edge at which the
+  // skid is being reset.
+  assign m_axi_rready = rready && rst_noc_n;
 
   assign rready_next = !((skid_count == 2'd2 && !beat_leave) ||
                          (skid_count == 2'd1 && r_accept && !beat_leave) ||
@@ -429,13 +435,13 @@ module fbc_read_master (
       skid_wr_ptr  <= 1'b0;
       skid_rd_ptr  <= 1'b0;
       skid_count   <= '0;
-      m_axi_rready <= 1'b0;
+      rready       <= 1'b0;
       bus_error    <= 1'b0;
     end else begin
       if (r_accept) skid_wr_ptr <= !skid_wr_ptr;
       if (beat_leave) skid_rd_ptr <= !skid_rd_ptr;
       skid_count   <= skid_count_next;
-      m_axi_rready <= rready_next;
+      rready       <= rready_next;
       bus_error    <= r_accept && (m_axi_rresp == 2'b10 || m_axi_rresp == 2'b11);
     end
   end

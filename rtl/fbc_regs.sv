@@ -84,29 +84,37 @@ module fbc_regs (
   logic [3:0]  w_strb;
   logic        write_now;
 
+  logic        awready;
+  logic        wready;
+
   assign write_now = aw_held && w_held;
+
+  // The reset takes the ready outputs down at once, so that no transfer is taken at an edge at
+  // which the slave is being reset.
+  assign s_axil_awready = awready && rst_n;
+  assign s_axil_wready  = wready && rst_n;
 
   always_ff @(posedge clk_cfg) begin
     if (!rst_n) begin
       aw_held        <= 1'b0;
       w_held         <= 1'b0;
-      s_axil_awready <= 1'b0;
-      s_axil_wready  <= 1'b0;
+      awready        <= 1'b0;
+      wready         <= 1'b0;
       s_axil_bvalid  <= 1'b0;
       s_axil_bresp   <= RESP_OKAY;
     end else begin
       if (s_axil_awvalid && s_axil_awready) begin
-        aw_held        <= 1'b1;
-        s_axil_awready <= 1'b0;
+        aw_held <= 1'b1;
+        awready <= 1'b0;
       end else if (!aw_held && !s_axil_bvalid) begin
-        s_axil_awready <= 1'b1;
+        awready <= 1'b1;
       end
 
       if (s_axil_wvalid && s_axil_wready) begin
-        w_held        <= 1'b1;
-        s_axil_wready <= 1'b0;
+        w_held <= 1'b1;
+        wready <= 1'b0;
       end else if (!w_held && !s_axil_bvalid) begin
-        s_axil_wready <= 1'b1;
+        wready <= 1'b1;
       end
 
       if (write_now) begin
@@ -335,19 +343,22 @@ module fbc_regs (
   // A read waits while a write is being performed, so a write accepted with it is seen first.
   logic       ar_held;
   logic [9:0] ar_word;
+  logic       arready;
+
+  assign s_axil_arready = arready && rst_n;
 
   always_ff @(posedge clk_cfg) begin
     if (!rst_n) begin
       ar_held        <= 1'b0;
-      s_axil_arready <= 1'b0;
+      arready        <= 1'b0;
       s_axil_rvalid  <= 1'b0;
       s_axil_rresp   <= RESP_OKAY;
     end else begin
       if (s_axil_arvalid && s_axil_arready) begin
         ar_held        <= 1'b1;
-        s_axil_arready <= 1'b0;
+        arready        <= 1'b0;
       end else if (!ar_held && !s_axil_rvalid) begin
-        s_axil_arready <= 1'b1;
+        arready        <= 1'b1;
       end
 
       if (ar_held && !write_now) begin

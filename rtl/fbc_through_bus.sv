@@ -37,7 +37,8 @@ module fbc_through_bus (
     .out_valid   (middle_valid),
     .out_ready   (middle_ready),
     .out_data    (middle_data),
-    .out_control (middle_last)
+    .out_control (middle_last),
+    .held_control ()
   );
 
   fbc_port_buffer #(.DATA_BITS(WIDTH), .CONTROL_BITS(1)) u_stage_out (
@@ -51,7 +52,8 @@ module fbc_through_bus (
     .out_valid   (vdec_out_wvalid),
     .out_ready   (vdec_out_wready),
     .out_data    ({vdec_out_wdata, vdec_out_wstrb}),
-    .out_control (vdec_out_wlast)
+    .out_control (vdec_out_wlast),
+    .held_control ()
   );
 
 endmodule

@@ -207,9 +207,13 @@ module fbc_top (
   logic        enc_start_enable;
   logic        enc_start_ready;
   logic        enc_start;
+  logic        enc_running;
   logic        enc_in_frame;
   logic [6:0]  enc_next_width;
   logic [11:0] enc_next_lines;
+  logic [39:8] enc_head_hdr;
+  logic [6:0]  enc_head_width;
+  logic [11:0] enc_head_lines;
   logic [6:0]  enc_width;
   logic        wb_framing;
   logic        dec_frame_push;
@@ -278,7 +282,6 @@ module fbc_top (
     .noc_rst_n         (noc_up),
     .enc_enable        (enc_enable),
     .dec_enable        (dec_enable),
-    .enc_pend_hdr      (enc_pend_hdr),
     .enc_pend_width    (enc_pend_width),
     .enc_pend_lines    (enc_pend_lines),
     .dec_pend_base     (dec_pend_base),
@@ -289,9 +292,13 @@ module fbc_top (
     .enc_start_enable  (enc_start_enable),
     .enc_start_ready   (enc_start_ready),
     .enc_start         (enc_start),
+    .enc_running       (enc_running),
     .enc_in_frame      (enc_in_frame),
     .enc_next_width    (enc_next_width),
     .enc_next_lines    (enc_next_lines),
+    .enc_head_hdr      (enc_head_hdr),
+    .enc_head_width    (enc_head_width),
+    .enc_head_lines    (enc_head_lines),
     .enc_width         (enc_width),
     .wb_framing        (wb_framing),
     .dec_frame_push    (dec_frame_push),
@@ -339,10 +346,15 @@ module fbc_top (
     .enc_start_enable (enc_start_enable),
     .enc_start_ready  (enc_start_ready),
     .enc_start        (enc_start),
+    .enc_running      (enc_running),
     .enc_in_frame     (enc_in_frame),
     .enc_next_base    (enc_pend_base),
+    .enc_next_hdr     (enc_pend_hdr),
     .enc_next_width   (enc_next_width),
     .enc_next_lines   (enc_next_lines),
+    .enc_head_hdr     (enc_head_hdr),
+    .enc_head_width   (enc_head_width),
+    .enc_head_lines   (enc_head_lines),
     .enc_width        (enc_width),
     .wb_framing       (wb_framing),
     .px_in_credit     (px_in_credit),

@@ -373,7 +373,8 @@ module fbc_write_master (
     .out_valid   (m_axi_awvalid),
     .out_ready   (m_axi_awready),
     .out_data    (port_awaddr),
-    .out_control (m_axi_awaddr[5])
+    .out_control (m_axi_awaddr[5]),
+    .held_control ()
   );
 
   assign m_axi_awaddr[39:6] = port_awaddr;
@@ -390,7 +391,8 @@ module fbc_write_master (
     .out_valid   (m_axi_wvalid),
     .out_ready   (m_axi_wready),
     .out_data    (m_axi_wdata),
-    .out_control (m_axi_wstrb)
+    .out_control (m_axi_wstrb),
+    .held_control ()
   );
 
   assign m_axi_awid    = 4'd1;
@@ -402,7 +404,7 @@ module fbc_write_master (
   assign m_axi_awprot  = 3'd0;
   assign m_axi_awqos   = 4'd0;
   assign m_axi_wlast   = 1'b1;
-  assign m_axi_bready  = 1'b1;
+  assign m_axi_bready  = rst_noc_n;             // low only in reset
 
   // WRITE RESPONSES
   always_ff @(posedge clk_noc) begin

@@ -61,11 +61,11 @@ names = [
   "m_axi_awlen", "m_axi_awid", "m_axi_arid", "m_axi_awsize", "m_axi_arsize",
   "m_axi_awburst", "m_axi_arburst", "m_axi_awlock", "m_axi_arlock", "m_axi_awcache",
   "m_axi_arcache", "m_axi_awprot", "m_axi_arprot", "m_axi_awqos", "m_axi_arqos",
-  "m_axi_wlast", "m_axi_bready",
+  "m_axi_wlast",
   "m_axi_awaddr[0]", "m_axi_awaddr[1]", "m_axi_awaddr[2]", "m_axi_awaddr[3]", "m_axi_awaddr[4]",
   "m_axi_araddr[0]", "m_axi_araddr[1]", "m_axi_araddr[2]", "m_axi_araddr[3]", "m_axi_araddr[4]",
 ]
-reason = "fixed by the interface: one ID a direction, INCR bursts of one write beat or at most eight read beats, 32-byte aligned addresses, zero lock, cache, protection and QoS, and bready high. The register slave's OKAY responses come from registers that the synthesis keeps, so they are no constant outputs in the netlist"
+reason = "fixed by the interface: one ID a direction, INCR bursts of one write beat or at most eight read beats, 32-byte aligned addresses, and zero lock, cache, protection and QoS. The register slave's OKAY responses come from registers that the synthesis keeps, so they are no constant outputs in the netlist"
 
 [[allow]]
 what = "unread_input"
