@@ -191,8 +191,11 @@ Each clock has an active-low reset (``rst_core_n``, ``rst_cfg_n``,
 ``rst_noc_n``, ``rst_vdec_n``). The SoC may assert a reset at any time. The
 block releases it through a two-stage synchronizer of its own clock, and all
 logic behind the synchronizers resets synchronously. ``rst_noc_n`` is the
-ARESETn of the AXI link and ``rst_vdec_n`` that of the video decoder's write
-channel, so the NoC port and the decoder's channel must be reset with them.
+ARESETn of the AXI link, ``rst_cfg_n`` that of the AXI4-Lite link and
+``rst_vdec_n`` that of the video decoder's write channel, so the NoC port,
+the register master and the decoder's channel must be reset with them.
+``rst_cfg_n`` also clears both pending sets with the registers, so software
+must write and COMMIT each set again before it enables a frame.
 
 Every reset must be held low for at least 64 ns with all four clocks running.
 The longest chain that a reset must outlast is the handshake that brings the
@@ -654,8 +657,9 @@ The SoC team must confirm these, or tell us what to change:
   against it at the pins.
 * The SoC's tree is balanced against the block's insertion delay, and its
   logic keeps to the port budgets above.
-* Resets are held for 64 ns with all clocks running, and the NoC and the
-  video decoder's channel reset with ``rst_noc_n`` and ``rst_vdec_n``.
+* Resets are held for 64 ns with all clocks running, and the NoC, the
+  register master and the video decoder's channel reset with ``rst_noc_n``,
+  ``rst_cfg_n`` and ``rst_vdec_n``.
 * The SoC's bumps land on the 91 pads, and nothing is routed over the block.
 * ``clk_noc`` runs during memory BIST.
 

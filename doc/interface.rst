@@ -35,7 +35,9 @@ Clocks and resets
      - Active-low resets, one for each clock, asserted asynchronously and
        released inside the block through synchronizers.
 
-Every reset must stay low for at least 64 ns while all four clocks run. That
+The four clocks run continuously at their rated rates while the block works,
+and at the scan rate in scan shift. Every reset must stay low for at least
+64 ns while all four clocks run. That
 covers two synchronizer stages and the handshake between the ``clk_core`` and
 ``clk_noc`` halves described in the specification (Resets). A reset of one
 clock alone has the effect given there; the ports that it touches behave as
@@ -51,9 +53,12 @@ follows.
   outstanding transaction is gone. Both frames are aborted, the pixel ports
   stop as for ``rst_core_n``, and traffic restarts only after both halves have
   come back.
-* ``rst_cfg_n``: the register file returns to its reset values. A running
-  frame completes on its shadow copy. No new frame starts until software sets
-  an enable again.
+* ``rst_cfg_n``: it is the ARESETn of the AXI4-Lite link, so the register
+  master must be reset with it. The slave drops ``bvalid`` and ``rvalid`` in
+  reset. The register file and both pending sets return to their reset
+  values, so a frame enabled after ``rst_cfg_n`` without a COMMIT runs at
+  base 0 with 1 x 1 blocks. A running frame completes on its shadow copy. No
+  new frame starts until software sets an enable again.
 * ``rst_vdec_n``: the through bus is emptied. It is the ARESETn of the video
   decoder's write channel, so both its ends are reset with it.
 
@@ -139,9 +144,13 @@ STATUS.BUS_ERROR; read data is used as it arrives, and a write is not retried.
 The read master grants a slice at most once in eight NoC cycles, and once in
 twelve after the slice's two-beat read, so that the slice's skid has returned
 a credit before its next beat even when few slices have requests. While
-``arready`` stays high, a slot read leaves the port a fixed number of cycles
-after its grant, and two slot reads of one slice are seen at least that far
-apart.
+``arready`` stays high and fewer than 192 reads are outstanding, a slot read
+leaves the port a fixed number of cycles after its grant, and two slot reads
+of one slice are seen at least that far apart.
+
+The master issues no AW while 512 writes lack a response in its own count, so
+at most 513 writes await a response at the port. A NoC that tracks writes
+must hold that many.
 
 Reads and writes to one address are not ordered against each other. A frame
 that is decoded while it is being encoded gives pixels from whichever data
@@ -157,6 +166,8 @@ AXI4-Lite slave (``s_axil_``, ``clk_cfg``)
 ``irq`` beside them.
 
 The slave handles one write and one read at a time, and always answers OKAY.
+A write takes effect at the ``clk_cfg`` edge that raises its ``bvalid``, one
+cycle after both its address and its data have been accepted.
 Only whole-word writes are meant; a write with ``wstrb`` not all ones updates
 only the bytes that it enables. When a read and a write are accepted in the
 same cycle, the write takes effect first and the read returns the new value.
@@ -246,6 +257,8 @@ Register map
      - 0
      - [7:0] DONE for slice 0 to 7, [15:8] FAIL for slice 0 to 7
 
+Bits outside the listed fields read 0 and ignore writes.
+
 Register behaviour:
 
 * A frame uses the shadow copy of its direction's registers, loaded from the
@@ -262,7 +275,13 @@ Register behaviour:
   response. DEC_DONE is set when the last ``so_`` beat of a frame is accepted.
 * ENC_ABORT or DEC_ABORT is set when ``rst_core_n`` or ``rst_noc_n`` stops a
   frame of that direction that had started. A reset with no frame running
-  sets neither.
+  sets neither. A reset within 12 core cycles of a frame's last write
+  response, or within 4 core cycles of its last ``so_`` beat, can set
+  ENC_ABORT or DEC_ABORT with or instead of ENC_DONE or DEC_DONE.
+* ENC_BUSY is set while an encode frame has started and has neither ended
+  nor been aborted, and DEC_BUSY likewise for decode. LINK_UP is set while
+  both the ``clk_core`` and ``clk_noc`` halves are up. MBIST_BUSY is set from
+  START until every DONE bit is set.
 * HDR_ERROR is set when a decoded header entry has a channel length outside
   1 to 64 bytes, a raw channel whose length is not 64, or a Rice channel whose
   64 codewords need more bits than its length holds.
@@ -289,7 +308,11 @@ frame and ``wb_tlast`` the last beat of each line.
   later beat, or ``wb_tlast`` where a line does not end or missing where it
   does, sets STATUS.WB_FRAMING, and the beat is used as pixel data.
 * Beats after the frame's last are discarded until the next ``wb_tuser``.
-* The stream sustains one beat a cycle. ``wb_tready`` is low during reset.
+* Clearing ENC_EN lets the running frame finish.
+* The stream sustains one beat a cycle within a frame. Block n of every frame
+  goes to slice n mod 8, so when the previous frame's B is not a multiple of
+  eight, up to 44 cycles are lost at the start of the next. ``wb_tready`` is
+  low during reset.
 
 Scanout-out stream (``so_``, ``clk_core``)
 ------------------------------------------
@@ -325,8 +348,9 @@ for that slice, and the slice returns one credit pulse for each entry that it
 frees. Credits start at zero, and the slice returns its whole capacity, one
 pulse a cycle, once it is out of reset. Streams from a slice to the top are
 pulled: the slice pulses ``_avail`` for each item it can deliver, the top
-pulses ``_credit`` to take the next item, and the item appears, with its
-``_valid``, exactly two cycles after the credit is sampled. The top never
+pulses ``_credit`` to take the next item. The slice samples ``_credit`` at
+one edge and drives the item and ``_valid`` from the next, so the top samples
+them at the second edge after the one that sampled the credit. The top never
 takes more items than were announced, so a pulled stream never stalls inside
 the slice and beats from different slices never meet on a merge chain.
 

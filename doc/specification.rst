@@ -83,7 +83,9 @@ per channel, so a damaged header or slot gives wrong pixels and never a stall.
 A raw channel gives its first clamped-length bytes and then zeros. The
 conditions that set STATUS.HDR_ERROR are in the interface note.
 
-Every block decodes on its own, with no state carried between blocks.
+A codeword whose m exceeds 255, which only a damaged slot gives, counts
+modulo 256. Every block decodes on its own, with no state carried between
+blocks.
 
 Streams and frames
 ~~~~~~~~~~~~~~~~~~
@@ -371,22 +373,18 @@ synchronized handshake, and is bounded by ``set_max_delay`` of 1.0 ns.
 Clock trees
 ~~~~~~~~~~~
 
-Each clock enters at its port on the west edge. Each level builds its trees
-with the stock builder, buffers only, within 30 ps of skew and 60 ps of slew,
-on M4 and above. At the top the slices' clock pins are sinks whose insertion
-delay the builder reads from the slices' timing views (179 to 348 ps on
-clk_core and 230 to 330 ps on clk_noc at SS). clk_cfg is delayed at its port
-to the mean register arrival of clk_core, so that their paths meet as if on
-one tree.
-
-We also tried a structure at the top: a trunk of BUFx12f along the middle of
-the spine, split twice into a tap for each slice column, each tap driving
-that column's slice clock pins and the top registers beside them. It took
-the hold buffers on the slices' edges to none at the clock tree, but left as
-many hold buffers at global route, because most of them sit on the ports and
-on the top's own scan paths, which share no clock path with their other end
-(run 16). The stock tree is therefore kept, and the script stays in the flow
-for that comparison.
+The four clock pins lie on M7 in the middle of the south edge (integration
+notes, Pin map). The slice builds its clk_core and clk_noc trees with the
+stock builder, buffers only, within 30 ps of skew and 60 ps of slew, on M4
+and above. The top builds two trees for each clock from its pin: one for the
+top's own registers, within the same skew, and one for the eight slices'
+clock pins that ignores the slices' insertion delay. The earlier of the two
+gets delay buffers at its root until the top's mean register arrival and
+the slices' (pin arrival plus the slice's own mean, 308 ps for clk_core and
+232 ps for clk_noc at SS) lie within 15 ps. clk_cfg's tree is delayed at its
+pin in the same way until its mean register arrival lies within 15 ps of
+clk_core's, so that their paths meet as if on one tree. The insertion delays
+at the pins are given in the integration notes (Clocks).
 
 Hold is repaired to 10 ps at both levels. Flat timing reads hold inside a
 slice 4 to 6 ps worse than the slice alone, and the top's own paths 5 to
@@ -463,7 +461,9 @@ Decode latency
 From a block's last read beat at the ``m_axi_`` port to its last pixel written
 into the line buffer is at most 80 core cycles, for a block that its slice's
 decoder is waiting for, that is, a block whose slice has finished the block
-before it when the block's first beat arrives.
+before it when the block's first beat arrives. No port shows the line-buffer
+write, so the bound is checked inside the slice: the testbench times each
+block from its last read beat at the port to its last line-buffer write.
 
 The limit is read this way because no design that fetches ahead can meet it
 for every block at eight pixels a cycle over a NoC whose latency varies.
@@ -499,8 +499,8 @@ Throughput
 * The output prefetch holds 40 pixels because eight beats leave in eight
   cycles while the line buffer gives four pixels a cycle one cycle after the
   read: 40 + 4 x 7 >= 64.
-* Up to three blocks a slice are in flight on the read side, which hides about
-  200 ns of NoC latency at full rate.
+* Up to three blocks a slice are in flight on the read side, which hides up to
+  150 ns of NoC read latency at full rate.
 
 RTL freeze
 ----------
