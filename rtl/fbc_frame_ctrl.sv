@@ -83,10 +83,20 @@ module fbc_frame_ctrl (
 
   // MEMORY BIST
   // mbist_start lasts two core cycles, and the core copy turns it into one bist_start pulse.
-  logic       mbist_start_seen;
-  logic       mbist_start_now;
-  logic [7:0] bist_done_prev;
-  logic [7:0] bist_done_rise;
+  // The pulse waits until no frame that started before it can send a slice another block, because a
+  // slice that is idle between two blocks of a running frame would start its test. The frames must
+  // then stay quiet for QUIET_CYCLES cycles, so that a last encode beat that reaches its slice up to
+  // that many cycles after enc_in_frame falls still clears the slice's idle flag before its BIST
+  // looks at the flag.
+  localparam int QUIET_CYCLES = 3;
+
+  logic                    mbist_start_seen;
+  logic                    mbist_start_now;
+  logic                    mbist_waiting;       // START taken, bist_start not yet sent
+  logic [QUIET_CYCLES-1:0] frames_quiet;        // no frame running, one bit a cycle
+  logic [7:0]              bist_done_prev;
+  logic [7:0]              bist_done_rise;
+  logic                    dec_running;
 
   always_ff @(posedge clk_core) begin
     mbist_start_seen <= mbist_start;
@@ -98,20 +108,26 @@ module fbc_frame_ctrl (
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
-      bist_start <= 1'b0;
-      mbist_busy <= 1'b0;
-      mbist_done <= '0;
-      mbist_fail <= '0;
+      bist_start    <= 1'b0;
+      mbist_waiting <= 1'b0;
+      frames_quiet  <= '0;
+      mbist_busy    <= 1'b0;
+      mbist_done    <= '0;
+      mbist_fail    <= '0;
     end else if (mbist_start_now) begin
-      bist_start <= 1'b1;
-      mbist_busy <= 1'b1;
-      mbist_done <= '0;
-      mbist_fail <= '0;
+      bist_start    <= 1'b0;
+      mbist_waiting <= 1'b1;
+      frames_quiet  <= '0;
+      mbist_busy    <= 1'b1;
+      mbist_done    <= '0;
+      mbist_fail    <= '0;
     end else begin
-      bist_start <= 1'b0;
-      mbist_busy <= mbist_busy && !(&mbist_done);
-      mbist_done <= mbist_done | bist_done_rise;
-      mbist_fail <= mbist_fail | (bist_done_rise & bist_fail);
+      bist_start    <= mbist_waiting && &frames_quiet;
+      mbist_waiting <= mbist_waiting && !(&frames_quiet);
+      frames_quiet  <= {frames_quiet[QUIET_CYCLES-2:0], !enc_in_frame && !dec_running};
+      mbist_busy    <= mbist_busy && !(&mbist_done);
+      mbist_done    <= mbist_done | bist_done_rise;
+      mbist_fail    <= mbist_fail | (bist_done_rise & bist_fail);
     end
   end
 
@@ -192,7 +208,6 @@ module fbc_frame_ctrl (
   // One decode frame runs at a time, so that clearing DEC_EN stops after the running frame and
   // the command FIFO is never full.
   logic        unused_dec_fifo_full;
-  logic        dec_running;
   logic        dec_start;
   logic        dec_loaded;
   logic        dec_mul_valid;
