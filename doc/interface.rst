@@ -285,12 +285,13 @@ Register behaviour:
 * HDR_ERROR is set when a decoded header entry has a channel length outside
   1 to 64 bytes, a raw channel whose length is not 64, or a Rice channel whose
   64 codewords need more bits than its length holds.
-* MBIST_CTRL.START clears MBIST_STATUS. Each slice waits until it is idle,
-  tests its four memories and sets its DONE bit, with FAIL if any read
-  mismatched. No frame starts while MBIST runs. A block whose first beat
-  reaches an idle slice three or more core cycles after the START write is
-  overwritten by the test, so software must not present new ``wb_`` data
-  from the START write until every DONE bit is set.
+* MBIST_CTRL.START clears MBIST_STATUS. A frame that is already running
+  when START arrives runs to its end. The test waits until an encode frame's
+  last ``wb_`` beat and a decode frame's last ``so_`` beat have been
+  accepted, so an encode frame still short of beats holds it back. Each
+  slice then waits until it is idle, tests its four memories and sets its
+  DONE bit, with FAIL if any read mismatched. No frame starts from START
+  until every DONE bit is set.
 
 Writeback-in stream (``wb_``, ``clk_core``)
 -------------------------------------------
