@@ -86,7 +86,7 @@ reason = "Gray counts of staging words written on clk_noc and of staging slots f
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mbist.bist_sel_q*", "u_mbist.strobe_q*", "u_mbist.u_agent.ack*"]
-reason = "BIST select and the write strobe toward the clk_noc agent, and the agent's acknowledge back, each a level that toggles once"
+reason = "BIST select and write strobe toward the clk_noc agent, and the agent's acknowledge back. The strobe toggles once for each staging write, with address and data held, and toggles again only after the acknowledge has toggled back. Select and strobe share one synchronizer, which is safe because the select rises before the first strobe and falls only after the last acknowledge has returned, so the two never change together"
 
 [[crossing]]
 scheme = "qualified"
