@@ -23,8 +23,7 @@ its figures are quoted in Clocks and Port timing. The interface changes
 since release 1.0.1 are the clock pins' place (Pin map), the clock
 insertion delays and the ``clk_cfg`` window (Clocks). Release 1.0.1 is
 commit b8c5492 (run 21), which rebuilt release 1.0's layout (runs 18 and 19)
-byte for byte. Software must present no ``wb_`` data from an MBIST START
-write until MBIST is done (interface note, Register map). The sections
+byte for byte. The sections
 Through bus, Test and Bumps and keep-out give run 18's figures (the
 release 1.0 layout) except where a figure names run 22g or run 23; the
 slice's figures there are unchanged. The memories have typical views only,
