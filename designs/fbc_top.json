@@ -115,7 +115,8 @@
       "+test=reset_noc",
       "+test=reset_cfg",
       "+test=reset_vdec",
-      "+test=resets"
+      "+test=resets",
+      "+test=scanout_rate"
     ]
   },
   "spec": "doc/specification.rst",
