@@ -116,7 +116,8 @@
       "+test=reset_cfg",
       "+test=reset_vdec",
       "+test=resets",
-      "+test=scanout_rate"
+      "+test=scanout_rate",
+      "+test=mbist_frames"
     ]
   },
   "spec": "doc/specification.rst",
