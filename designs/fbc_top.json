@@ -117,7 +117,8 @@
       "+test=reset_vdec",
       "+test=resets",
       "+test=scanout_rate",
-      "+test=mbist_frames"
+      "+test=mbist_frames",
+      "+test=frame_start"
     ]
   },
   "spec": "doc/specification.rst",
