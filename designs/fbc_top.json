@@ -118,7 +118,9 @@
       "+test=resets",
       "+test=scanout_rate",
       "+test=mbist_frames",
-      "+test=frame_start"
+      "+test=frame_start",
+      "+test=frame_start",
+      "+test=reset_ports"
     ]
   },
   "spec": "doc/specification.rst",
