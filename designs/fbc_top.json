@@ -105,22 +105,17 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=widths",
+      "+test=widths,scanout_rate",
       "+test=content",
       "+test=damaged",
-      "+test=registers",
+      "+test=registers,frame_start",
       "+test=axi",
-      "+test=mbist",
+      "+test=mbist,mbist_frames",
       "+test=reset_core",
       "+test=reset_noc",
       "+test=reset_cfg",
       "+test=reset_vdec",
-      "+test=resets",
-      "+test=scanout_rate",
-      "+test=mbist_frames",
-      "+test=frame_start",
-      "+test=frame_start",
-      "+test=reset_ports"
+      "+test=resets,reset_ports"
     ]
   },
   "spec": "doc/specification.rst",

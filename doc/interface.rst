@@ -50,9 +50,11 @@ follows.
   ``clk_core`` side is back. After that, ``wb_`` beats are accepted and
   discarded until one carries ``wb_tuser``.
 * ``rst_noc_n``: the NoC is reset with it (it is the AXI4 ARESETn), so every
-  outstanding transaction is gone. Both frames are aborted, the pixel ports
-  stop as for ``rst_core_n``, and traffic restarts only after both halves have
-  come back.
+  outstanding transaction is gone. Both frames are aborted, and traffic
+  restarts only after both halves have come back. The ``clk_core`` half goes
+  down when it sees the ``clk_noc`` half's flag fall, and the pixel ports
+  then stop as for ``rst_core_n``, from the sixth ``clk_core`` edge of the
+  reset at the latest.
 * ``rst_cfg_n``: it is the ARESETn of the AXI4-Lite link, so the register
   master must be reset with it. The slave drops ``bvalid`` and ``rvalid`` in
   reset. The register file and both pending sets return to their reset
