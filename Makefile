@@ -222,7 +222,7 @@ ir-budget-fault: $(IR_FAULT) signoff-slice-run signoff-top-run
 	  || { cat $(SIGNOFF_OUT)/ir_fault.log; echo "the IR budget did not fail on the slice's VDD alone"; false; }
 	@echo "the IR budget refuses $(IR_FAULT)"
 
-signoff: signoff-slice signoff-top final-targets flat-timing ir-budget \
+signoff: signoff-slice signoff-top final-targets flat-timing gray-skew ir-budget \
   scan-shift-slice scan-shift-top mbist-slice mbist-top fourstate latency-fault crosstalk
 
 # HAND-OFF VIEWS
@@ -279,6 +279,44 @@ flat-timing-fault: $(FLAT_FAULT_SDC) $(FLAT_INPUTS)
 	  case "$$line" in \
 	    "FLAT FAIL func slow setup -"*" hold "[0-9]*) echo "flat timing refuses $(FLAT_FAULT_SDC) on setup";; \
 	    *) echo "flat timing on $(FLAT_FAULT_SDC) did not fail on setup alone"; false;; \
+	  esac
+
+# GRAY-CODED BUSES
+# Every Gray-coded crossing bus of the top and of each of its eight slices,
+# flat as above, in func mode at the slow and the fast corner, one session
+# each. Each bit's path from its launch clock pin to its first synchronizer
+# flop must keep to the constraints' bound, and each bus's skew, with the
+# launch and capture clock arrivals, must stay under one period of its
+# source clock. The check first runs with every period taken as 100 ps,
+# and must fail there on skew alone.
+GRAY_DIR = $(BUILD)/gray_skew
+GRAY_FAULT_PERIOD = 100
+
+# $(call gray_run,CORNER,PERIOD,LOG)
+gray_run = GRAY_CORNER=$(1) GRAY_PERIOD=$(2) GRAY_SDC=constraints/fbc_top.func.sdc GRAY_REPORTS=$(GRAY_DIR) \
+  LIB_FILES="$(call flat_libs,$(1))" SLICE_NETLIST=$(SLICE_NETLIST) TOP_NETLIST=$(TOP_NETLIST) \
+  TOP_SPEF=$(BUILD)/fbc_top/final.spef SLICE_SPEF=$(BUILD)/fbc_slice/final.spef \
+  $(call try_pnr,$(FLOW)/gray_skew.tcl,$(3))
+
+.PHONY: gray-skew gray-skew-fault
+
+gray-skew: gray-skew-fault $(FLAT_INPUTS)
+	@rm -f $(GRAY_DIR)/summary.txt
+	@$(foreach corner,slow fast,\
+	  $(call gray_run,$(corner),,$(GRAY_DIR)/$(corner).log); \
+	  grep -h '^GRAY ' $(GRAY_DIR)/$(corner).log >> $(GRAY_DIR)/summary.txt \
+	    || echo "GRAY FAIL func $(corner) no result" >> $(GRAY_DIR)/summary.txt;)
+	@cat $(GRAY_DIR)/summary.txt
+	@test $$(grep -c '^GRAY PASS' $(GRAY_DIR)/summary.txt) -eq 2
+
+gray-skew-fault: $(FLAT_INPUTS)
+	@mkdir -p $(GRAY_DIR)
+	@$(call gray_run,slow,$(GRAY_FAULT_PERIOD),$(GRAY_DIR)/fault.log) || true
+	@line=$$(grep -h '^GRAY [A-Z]* func' $(GRAY_DIR)/fault.log); echo "$$line"; \
+	  case "$$line" in \
+	    "GRAY FAIL func slow "*" buses: "[1-9]*" at or over the period, 0 over the "*) \
+	      echo "the Gray bus check refuses a $(GRAY_FAULT_PERIOD) ps period on skew";; \
+	    *) echo "the Gray bus check with a $(GRAY_FAULT_PERIOD) ps period did not fail on skew alone"; false;; \
 	  esac
 
 # CROSSTALK
