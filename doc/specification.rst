@@ -197,8 +197,10 @@ strobes travel as data. A buffer passes one word a cycle, and a word written
 at one edge is at its output after that edge. Free entries load on every
 idle cycle, which adds some idle power but not to the peak. ``in_ready`` is
 the registered ready gated by the buffer's reset, so that no word is taken at
-an edge at which the buffer is reset; the register slave's ready outputs and
-``m_axi_rready`` are gated the same way.
+an edge at which the buffer is reset. The register slave's ready outputs and
+``m_axi_rready`` are gated the same way, and ``m_axi_bready`` is the
+clk_noc reset itself. In test mode the gates stay open, because the tester
+holds every reset high while shifting.
 
 .. list-table::
    :header-rows: 1

@@ -33,8 +33,9 @@ module fbc_port_buffer #(
   logic              ready;
 
   // The reset takes in_ready down at once, so that no word is taken at an edge at which the
-  // buffer is being reset.
-  assign in_ready = ready && rst_n;
+  // buffer is being reset. In test mode the tester holds the resets high while shifting, and the
+  // gate stays open, so that no reset reaches a port in scan shift.
+  assign in_ready = ready && (rst_n || test_mode);
 
   assign push = in_valid && in_ready;
   assign pop  = out_valid && out_ready;

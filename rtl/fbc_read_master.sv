@@ -423,8 +423,8 @@ module fbc_read_master (
   logic rready;
 
   // The reset takes RREADY down at once, so that no beat is taken at an edge at which the
-  // skid is being reset.
-  assign m_axi_rready = rready && rst_noc_n;
+  // skid is being reset. The gate stays open in test mode, as at the port buffers.
+  assign m_axi_rready = rready && (rst_noc_n || test_mode);
 
   assign rready_next = !((skid_count == 2'd2 && !beat_leave) ||
                          (skid_count == 2'd1 && r_accept && !beat_leave) ||

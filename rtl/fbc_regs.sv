@@ -90,9 +90,9 @@ module fbc_regs (
   assign write_now = aw_held && w_held;
 
   // The reset takes the ready outputs down at once, so that no transfer is taken at an edge at
-  // which the slave is being reset.
-  assign s_axil_awready = awready && rst_n;
-  assign s_axil_wready  = wready && rst_n;
+  // which the slave is being reset. The gate stays open in test mode, as at the port buffers.
+  assign s_axil_awready = awready && (rst_n || test_mode);
+  assign s_axil_wready  = wready && (rst_n || test_mode);
 
   always_ff @(posedge clk_cfg) begin
     if (!rst_n) begin
@@ -345,7 +345,7 @@ module fbc_regs (
   logic [9:0] ar_word;
   logic       arready;
 
-  assign s_axil_arready = arready && rst_n;
+  assign s_axil_arready = arready && (rst_n || test_mode);
 
   always_ff @(posedge clk_cfg) begin
     if (!rst_n) begin

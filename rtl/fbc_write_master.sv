@@ -404,7 +404,7 @@ module fbc_write_master (
   assign m_axi_awprot  = 3'd0;
   assign m_axi_awqos   = 4'd0;
   assign m_axi_wlast   = 1'b1;
-  assign m_axi_bready  = rst_noc_n;             // low only in reset
+  assign m_axi_bready  = rst_noc_n || test_mode; // low only in reset
 
   // WRITE RESPONSES
   always_ff @(posedge clk_noc) begin
