@@ -37,6 +37,8 @@ module fbc_linebuf (
   logic       rd_issue;
   logic       rd_last_word;
   logic       rd_finish;                        // last word of the half's line is read
+  logic       block_in_q;                       // next word's block is whole in the macro
+  logic       block_in_next;
 
   // LINE STATE
   logic [1:0] line_ready_q;                     // half holds a whole line not yet read out
@@ -97,8 +99,11 @@ module fbc_linebuf (
   // WRITE QUEUE
   // Reads win a half, because the prefetch must keep up with one beat a
   // cycle. Four words cover the longest run of reads, 16, at one decoder
-  // word every four cycles, and the run that follows for the same slice
-  // comes at least 56 cycles later, after the other slices' blocks.
+  // word every four cycles. The read takes at most the 16 words that a
+  // block's eight beats free in the prefetch before the slice's next block
+  // is pulled, at least 56 cycles later, after the other slices' blocks. A
+  // read that stops at a block still being written goes on only after the
+  // drain has written that block's last word.
   logic [128:0] queue_entry [QUEUE_WORDS];      // line end and word
   logic [1:0]   queue_wr_q;
   logic [1:0]   queue_rd_q;
@@ -222,27 +227,51 @@ module fbc_linebuf (
   end
 
   // READ SIDE
-  // The read moves to the other half with its last word, and starts on the
-  // first block of a line as soon as that block is in the macro, so the FIFO
-  // fills while this line's last beats are still owed. Only ten of its words
-  // fit before the block is announced, and that waits for the whole line.
-  // The half's last block is known only then, so rd_finish ignores early reads.
-  logic first_block_in;
+  // The read enters a block only once the block's last word is in the macro,
+  // with its line handed over or with the drain past it. While the read half's
+  // line is not handed over, the drain is writing that same line there, so
+  // their block numbers compare. block_in_q sees the drain a cycle late, which
+  // can only hold a read back. A line's last block is whole only at the
+  // handover, which also gives the half's last block, so rd_finish needs
+  // line_ready_q.
+  assign rd_issue     = (line_ready_q[rd_half_q] || block_in_q) && (prefetch_free_q != 4'd0 || credit_q);
+  assign rd_last_word = rd_addr_q == {last_block_q[rd_half_q], 4'hf};
+  assign rd_finish    = rd_issue && line_ready_q[rd_half_q] && rd_last_word;
 
-  assign first_block_in = drain_half_q == rd_half_q && drain_addr_q[7:4] != 4'd0 && rd_addr_q[7:4] == 4'd0;
-  assign rd_issue       = (line_ready_q[rd_half_q] || first_block_in) && (prefetch_free_q != 4'd0 || credit_q);
-  assign rd_last_word   = rd_addr_q == {last_block_q[rd_half_q], 4'hf};
-  assign rd_finish      = rd_issue && line_ready_q[rd_half_q] && rd_last_word;
+  // NEXT BLOCK FLAG
+  // The three cases are compared from registers and the read only selects
+  // one, which keeps the flag's path short.
+  logic same_half;
+  logic this_block_in;
+  logic next_block_in;
+  logic other_half_in;
+
+  assign same_half     = drain_half_q == rd_half_q;
+  assign this_block_in = same_half && drain_addr_q[7:4] > rd_addr_q[7:4];
+  assign next_block_in = same_half && {1'b0, drain_addr_q[7:4]} > {1'b0, rd_addr_q[7:4]} + 5'd1;
+  assign other_half_in = !same_half && drain_addr_q[7:4] != 4'd0;
+
+  always_comb begin
+    if (rd_finish) begin
+      block_in_next = other_half_in;
+    end else if (rd_issue && rd_addr_q[3:0] == 4'hf) begin
+      block_in_next = next_block_in;
+    end else begin
+      block_in_next = this_block_in;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       credit_q        <= 1'b0;
       rd_half_q       <= 1'b0;
       rd_addr_q       <= 8'd0;
+      block_in_q      <= 1'b0;
       rd_landing_q    <= 1'b0;
       prefetch_free_q <= 4'(PREFETCH_WORDS);
     end else begin
       credit_q        <= px_out_credit;
+      block_in_q      <= block_in_next;
       rd_landing_q    <= rd_issue;
       prefetch_free_q <= prefetch_free_q + {2'b00, credit_q, 1'b0} - {3'b000, rd_issue};
       if (rd_finish) begin
@@ -309,14 +338,15 @@ module fbc_linebuf (
   // A block is announced once the FIFO is full of its words, because ten words
   // and one word a cycle from the macro cover eight beats in eight cycles.
   // The previous block's last beat empties the FIFO of that block's words,
-  // and a full FIFO stops the read inside the block, so the read half is the
-  // block's half. Its line must be handed over.
+  // and a full FIFO stops the read inside the block. The read entered the
+  // block only when all of it was in the macro, so its other six words never
+  // wait for the decoder.
   logic       announced_q;
   logic [2:0] beat_q;
   logic       announce;
   logic       last_beat;
 
-  assign announce  = !announced_q && prefetch_free_q == 4'd0 && !rd_landing_q && line_ready_q[rd_half_q];
+  assign announce  = !announced_q && prefetch_free_q == 4'd0 && !rd_landing_q;
   assign last_beat = credit_q && beat_q == 3'd7;
 
   always_ff @(posedge clk) begin
