@@ -286,16 +286,18 @@ Data flow, decode
    words fill all three slots with bits that its 64 symbols never reach.
 6. Inverse prediction rebuilds each channel byte and writes four pixels at a
    time into the line buffer of the current line. When the slice's last block
-   of a line is complete, that buffer passes to the output side and the
-   decoder moves to the other buffer. The decoder may write block j of a new
-   line into a buffer as soon as block j of the older line there has been
-   read out, because a slice with four blocks in a line of 30 needs 256 cycles
-   where the collector gives it 240. Reads win the single port, and writes
-   wait in a queue of four words: a read run is at most 16 words, during which
-   the decoder delivers at most four.
-7. The output side reads the finished line at four pixels a cycle into the
-   prefetch FIFO and announces each block once the FIFO holds 40 of its pixels.
-   The collector pulls the blocks in frame order at one beat a cycle.
+   of a line is complete, the decoder moves to the other buffer. The decoder
+   may write block j of a new line into a buffer as soon as block j of the
+   older line there has been read out, because a slice with four blocks in a
+   line of 30 needs 256 cycles where the collector gives it 240. Reads win the
+   single port, and writes wait in a queue of four words: a read run is at
+   most 16 words, during which the decoder delivers at most four.
+7. The output side reads a block at four pixels a cycle into the prefetch FIFO
+   once the block's last word is in the buffer, whether or not the rest of
+   its line is, and announces the block once the FIFO holds 40 of its pixels.
+   A line's first block therefore never waits for the slice's later blocks of
+   that line. The collector pulls the blocks in frame order at one beat a
+   cycle.
 
 Memories
 --------
@@ -539,6 +541,14 @@ Changes after the freeze:
      - the targets check of run 17a found the top's clk_core chains at 416
        flops and clk_noc's at 422, over the limit of 400, once the port
        buffers had brought the top to 19,621 flops
+   * - Line-buffer blocks read and announced once each block is written,
+       not once its whole line is
+     - a decode of 24 lines of flat content with reads answered after 20 ns
+       gave ``so_`` 7.42 pixels a cycle after the first line at 10 blocks a
+       line, and 7.41 and 7.49 at 9 and 11, below the target of 7.95. A
+       line's first block waited until its slice had also decoded the line's
+       block eight places on, which at these widths the slice could not do in
+       time
 
 The outline follows from the frozen RTL's slice:
 
