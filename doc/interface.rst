@@ -329,7 +329,7 @@ Scanout-out stream (``so_``, ``clk_core``)
 * ``so_tuser`` is set on the first beat of each frame and ``so_tlast`` on the
   last beat of each line. Pixels are the decoded blocks in frame order.
 * The stream sustains one beat a cycle after the first line of a frame has
-  been decoded, because slices hand over their line buffers line by line.
+  been decoded.
 
 Through bus (``vdec_in_``, ``vdec_out_``, ``clk_vdec``)
 -------------------------------------------------------
