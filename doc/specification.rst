@@ -541,14 +541,6 @@ Changes after the freeze:
      - the targets check of run 17a found the top's clk_core chains at 416
        flops and clk_noc's at 422, over the limit of 400, once the port
        buffers had brought the top to 19,621 flops
-   * - Line-buffer blocks read and announced once each block is written,
-       not once its whole line is
-     - a decode of 24 lines of flat content with reads answered after 20 ns
-       gave ``so_`` 7.42 pixels a cycle after the first line at 10 blocks a
-       line, and 7.41 and 7.49 at 9 and 11, below the target of 7.95. A
-       line's first block waited until its slice had also decoded the line's
-       block eight places on, which at these widths the slice could not do in
-       time
 
 The outline follows from the frozen RTL's slice:
 
