@@ -103,7 +103,9 @@ module fbc_frame_ctrl (
     bist_done_prev   <= bist_done;
   end
 
-  assign mbist_start_now = mbist_start && !mbist_start_seen;
+  // A START while the test runs is ignored. Taken, it would clear DONE while a slice that had just
+  // finished takes the second pulse, so MBIST_BUSY would fall with that slice still testing.
+  assign mbist_start_now = mbist_start && !mbist_start_seen && !mbist_busy;
   assign bist_done_rise  = bist_done & ~bist_done_prev;
 
   always_ff @(posedge clk_core) begin
@@ -142,13 +144,22 @@ module fbc_frame_ctrl (
   logic [15:0] enc_mul_low;
   logic [14:0] enc_mul_high;
   logic        enc_push;
+  logic        enc_in_frame_last;
   logic [18:0] enc_blocks;
 
   assign enc_next_width   = clamp_width(enc_pend_width);
   assign enc_next_lines   = clamp_lines(enc_pend_lines);
-  assign enc_start_enable = enc_enable && !mbist_busy;
+  // mbist_start stops a start in the cycle before mbist_busy rises.
+  assign enc_start_enable = enc_enable && !mbist_busy && !mbist_start;
   assign enc_start_ready  = enc_frames != MAX_ENC_FRAMES && !enc_fifo_full && !enc_loaded && !enc_mul_valid && !enc_push;
-  assign enc_busy         = enc_frames != 4'd0 || enc_in_frame;
+  assign enc_busy         = enc_frames != 4'd0 || enc_in_frame || enc_in_frame_last;
+
+  // A reset right after wb_ took a frame's wb_tuser beat leaves enc_in_frame high for one core cycle,
+  // which the clk_cfg sample of ENC_BUSY can miss, and then the lost frame would set no ENC_ABORT.
+  // This copy holds ENC_BUSY a cycle longer. It has no reset, so that the reset cannot cut that cycle.
+  always_ff @(posedge clk_core) begin
+    enc_in_frame_last <= enc_in_frame;
+  end
 
   // The shadow follows the set that the head beat was taken with, and holds while a frame is
   // sent, so it keeps the value of the start edge without a load enable on the distributor's
@@ -217,7 +228,7 @@ module fbc_frame_ctrl (
   logic [15:0] dec_mul_low;
   logic [14:0] dec_mul_high;
 
-  assign dec_start = dec_enable && !mbist_busy && !dec_running;
+  assign dec_start = dec_enable && !mbist_busy && !mbist_start && !dec_running;
   assign dec_busy  = dec_running;
 
   always_ff @(posedge clk_core) begin
