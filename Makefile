@@ -439,14 +439,14 @@ crosstalk: crosstalk-fault crosstalk-context crosstalk-flat $(XTALK_INPUTS) tool
 # The top from X in every flop, all four resets held for their minimum of
 # 64 ns, and then no valid, ready, last, user, irq or AXI handshake output X
 # or Z. The fault run releases the resets with no clock edge during them and
-# must fail on exactly the outputs that flops drive, every one but the fixed
-# m_axi_wlast and m_axi_bready.
+# must fail on exactly the outputs that flops or the reset synchronizers
+# drive, every one but the fixed m_axi_wlast.
 FOURSTATE_DIR = $(BUILD)/fourstate
 FOURSTATE_TOP = fbc_fourstate_tb
 FOURSTATE_LIBRARIES = $(wildcard $(foreach group,SEQ AO INVBUF,$(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_$(group)_RVT_*.v))
 FOURSTATE_SOURCES = $(wildcard tb/models/*.v) $(RTL_FILES) tb/fbc_fourstate_tb.sv
 FOURSTATE_FAULT = tests/cases/unclocked_reset.f
-FOURSTATE_FAULT_ITEMS = m_axi_awvalid m_axi_wvalid m_axi_arvalid m_axi_rready s_axil_awready s_axil_wready \
+FOURSTATE_FAULT_ITEMS = m_axi_awvalid m_axi_wvalid m_axi_arvalid m_axi_rready m_axi_bready s_axil_awready s_axil_wready \
   s_axil_bvalid s_axil_arready s_axil_rvalid irq wb_tready so_tvalid so_tlast so_tuser vdec_in_wready \
   vdec_out_wvalid vdec_out_wlast
 
