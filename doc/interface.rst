@@ -58,9 +58,11 @@ follows.
 * ``rst_cfg_n``: it is the ARESETn of the AXI4-Lite link, so the register
   master must be reset with it. The slave drops ``bvalid`` and ``rvalid`` in
   reset. The register file and both pending sets return to their reset
-  values, so a frame enabled after ``rst_cfg_n`` without a COMMIT runs at
-  base 0 with 1 x 1 blocks. A running frame completes on its shadow copy. No
-  new frame starts until software sets an enable again.
+  values at the first ``clk_cfg`` edge of the reset, so a frame enabled after
+  ``rst_cfg_n`` without a COMMIT runs at base 0 with 1 x 1 blocks. A frame
+  that has started, including one whose ``wb_tuser`` beat was accepted
+  before that edge, completes on its shadow copy. No new frame starts until
+  software sets an enable again.
 * ``rst_vdec_n``: the through bus is emptied. It is the ARESETn of the video
   decoder's write channel, so both its ends are reset with it.
 
@@ -294,6 +296,9 @@ Register behaviour:
   slice then waits until it is idle, tests its four memories and sets its
   DONE bit, with FAIL if any read mismatched. No frame starts from START
   until every DONE bit is set.
+* A START while MBIST_BUSY is set is ignored, and a reset during the test
+  leaves MBIST_STATUS undefined. A START with MBIST_BUSY clear runs the whole
+  test.
 
 Writeback-in stream (``wb_``, ``clk_core``)
 -------------------------------------------
