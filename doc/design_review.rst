@@ -465,9 +465,14 @@ levels rebuilt at the causes).
 Mutant survivors
 ----------------
 
-Sign-off's mutant draws were read against the bench of release 1.0.1. Each
-survivor below was traced in the bench runs, and none of them changes a
-port of ``fbc_top`` in any run. Where the argument covers every input, the
+Sign-off's mutant draws were read against the bench of release 1.0.1, and
+the default draws again against release 1.4's bench, whose RTL changes
+renumbered two of the slice's survivors and drew two new ones (slice 93,
+top 106). Release 1.4's default draws catch 27 of 30 mutants over all
+modules and 16 of 20 in control logic in the slice, and 30 of 30 and 18 of
+20 at the top (``make ci`` on this machine). Each survivor below was traced
+in the bench runs or argued from the RTL, and none of them changes a port
+of ``fbc_top``. Where the argument covers every input, the
 last column says so. The slice's mutants sit in slice 0, the top's where
 they are drawn.
 
@@ -505,7 +510,7 @@ they are drawn.
        Slice 0's staging pins and line-buffer writes were identical in all
        11 runs that were traced (all but mbist).
      - survivor
-   * - slice, default, 109
+   * - slice, default, 108 (109 before release 1.4)
      - ``fbc_dec_fetch``: bit 1 of ``rotate`` stuck at 0
      - Only the tie-break order of staging reads changes. The line-buffer
        writes were identical, cycle for cycle, in the traced runs.
@@ -519,7 +524,16 @@ they are drawn.
        more), or after the running frame ends, so only the slice's own
        ``px_out_avail`` timing differs.
      - survivor
-   * - slice, default, 105
+   * - slice, default, 93 (from release 1.4)
+     - ``fbc_slice``: ``cfg_dec_idle`` resets to 1
+     - The flag feeds only the slice's own BIST, whose state machine is held
+       in reset with it. At the first edge after the release the flag takes
+       ``dec_idle && lb_empty``, which is 1 after reset, so the two differ
+       only in reset and in the first cycle after it, when no START can have
+       reached the slice. The top leaves the output unread. No input changes
+       a port.
+     - survivor
+   * - slice, default, 104 (105 before release 1.4)
      - ``fbc_mbist``: bit 6 of ``addr_q`` stuck at 0 after the last staging
        element
      - ``addr_q`` holds 63 instead of 127 through the drain and idle states,
@@ -539,6 +553,16 @@ they are drawn.
        pointer and words left) occurs in no run. A case that makes it needs
        its own frame.
      - survivor, not proved unobservable
+   * - top, default, 106 (from release 1.4)
+     - ``fbc_linebuf`` (slice 0): ``beat_q`` resets to 4
+     - As for the slice's mutant 91, the beat count still repeats every
+       eight beats, so a block's announcement clears on its fourth beat and
+       the slice may announce its next block up to four beats early. Blocks
+       of one frame reach slice n mod 8, so the collector takes seven other
+       slices' blocks (56 cycles or more) between two of one slice's, and a
+       decode frame starts only after the last ``so_`` beat of the one
+       before. Only the slice's own ``px_out_avail`` timing differs.
+     - survivor
    * - top, default, 95
      - ``fbc_write_master``: ``merge_stage[1]`` loads during link reset
      - ``merge_stage[1]`` is read only while the link is up. At the last
