@@ -234,7 +234,17 @@ module fbc_linebuf (
   // can only hold a read back. A line's last block is whole only at the
   // handover, which also gives the half's last block, so rd_finish needs
   // line_ready_q.
-  assign rd_issue     = (line_ready_q[rd_half_q] || block_in_q) && (prefetch_free_q != 4'd0 || credit_q);
+  //
+  // Once the announced block's last six words are read, the read only fills
+  // the FIFO ahead, and it gives its half to a queued write. Otherwise, with
+  // so_ stalled, a decoder writing the line that is being read out waits
+  // behind the read and misses the decode-latency bound.
+  logic [2:0] owed_q;                           // reads the announced block still needs
+  logic       yield_write;
+
+  assign yield_write  = owed_q == 3'd0 && !queue_empty && rd_half_q == drain_half_q;
+  assign rd_issue     = (line_ready_q[rd_half_q] || block_in_q) && (prefetch_free_q != 4'd0 || credit_q)
+                        && !yield_write;
   assign rd_last_word = rd_addr_q == {last_block_q[rd_half_q], 4'hf};
   assign rd_finish    = rd_issue && line_ready_q[rd_half_q] && rd_last_word;
 
@@ -352,6 +362,7 @@ module fbc_linebuf (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       announced_q  <= 1'b0;
+      owed_q       <= 3'd0;
       beat_q       <= 3'd0;
       px_out_avail <= 1'b0;
       px_out_valid <= 1'b0;
@@ -362,6 +373,11 @@ module fbc_linebuf (
         announced_q <= 1'b1;
       end else if (last_beat) begin
         announced_q <= 1'b0;
+      end
+      if (announce) begin
+        owed_q <= 3'd6;
+      end else if (rd_issue && owed_q != 3'd0) begin
+        owed_q <= owed_q - 3'd1;
       end
       if (credit_q) begin
         beat_q <= beat_q + 3'd1;
