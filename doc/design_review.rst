@@ -462,6 +462,100 @@ levels rebuilt at the causes).
        8,900 and 9,500).
      - ``make hold-classes``; the hold lines of ``make crosstalk``
 
+Findings on the changes of release 1.4
+--------------------------------------
+
+Release 1.4 changes three units' structure: the distributor starts an
+encode frame where ``wb_`` accepts its ``wb_tuser`` beat and carries the
+pending set with each buffered beat, frame control holds MBIST START until
+running frames are done, and the line buffer reads and announces each
+block once it is written rather than once its line is. Each change was
+reviewed against the requirements and the interface note by working
+concrete cases through it in simulation. The runs are in the record of the
+release (runs, Release 1.4: frame start, scanout rate, MBIST and resets at
+the ports).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - ID
+     - Finding
+     - Severity
+     - Resolution
+     - Check
+   * - S1
+     - A reset right after ``wb_`` took a frame's ``wb_tuser`` beat, at a
+       ``clk_core`` edge that is also a ``clk_cfg`` edge, lost the frame
+       and set neither ENC_DONE nor ENC_ABORT, because ENC_BUSY was high
+       for one core cycle only.
+     - serious
+     - A copy of the held-frame flag without reset keeps ENC_BUSY high one
+       core cycle longer, so the ``clk_cfg`` sample always sees it.
+     - the reset_ports run, resets just after the accepting edge at both
+       ``clk_cfg`` phases
+   * - S2
+     - A second START while MBIST_BUSY, a few cycles before the first
+       test's DONE bits, cleared DONE while slices that had just finished
+       took the new pulse. MBIST_BUSY fell with slices still testing, and
+       an encode frame started then was written with zeros.
+     - serious
+     - A START while MBIST_BUSY is set is ignored (interface note,
+       Register behaviour).
+     - the mbist_frames run, a second START before DONE and a checked
+       frame after it
+   * - S3
+     - A ``wb_tuser`` beat taken in the core cycle after START, before
+       MBIST_BUSY rose, still started a frame.
+     - minor
+     - START's own pulse also stops encode and decode starts.
+     - the mbist_frames run, START at offsets -1 to +2 cycles from the
+       acceptance
+   * - S4
+     - A frame whose ``wb_tuser`` beat is taken before the first
+       ``clk_cfg`` edge of ``rst_cfg_n`` runs on the set and enable from
+       before the reset.
+     - minor
+     - None in the RTL. The interface note says that the registers reset
+       at that edge and that such a frame completes.
+     - none needed
+   * - S5
+     - With ``so_tready`` ready 50 to 70% of cycles and reads answered
+       after 300 ns, blocks that their decoder waited for took up to 88.6
+       core cycles from the last read beat to the last line-buffer write,
+       over the bound of 80 (release 1.3 reached 82.8 once in the same
+       runs). The read and the decoder's writes now share the half of the
+       line being read out, and the read held queued writes back for up
+       to 16 cycles.
+     - serious
+     - A read that only fills the FIFO ahead, once the announced block's
+       last six words are read, gives the half to a queued write. The same
+       runs then give at most 78.6 cycles, and ``so_`` still gives 8.000
+       pixels a cycle after the first line at every width.
+     - the latency_backpressure test
+   * - S6
+     - No bench run reached the line buffer's next-block case: a mutant
+       that compares the read's own block there passed every run, while it
+       reads unwritten words.
+     - risk
+     - None in the RTL.
+     - the starved_decode test (9 blocks a line, reads after 400 ns)
+   * - S7
+     - The 15 encode frames in flight that frame control allows are never
+       reached, because the header unit takes a frame command only when
+       the frame before it is done, so the four-entry command FIFO limits
+       frames in flight to five.
+     - minor
+     - None. The limit acts before the done count can wrap.
+     - none
+
+The review found no read of a line-buffer block before it was whole and
+no overwrite of an older line's word before it was read, at every width
+from 1 to 120, with ``so_`` stalled, frames back to back of mixed widths
+and content, and resets mid-frame. It found no frame written with the wrong
+set when COMMIT, ENC_EN or MBIST START met the ``wb_tuser`` acceptance
+within two cycles, or with 40 frames of one block back to back.
+
 Mutant survivors
 ----------------
 
@@ -588,4 +682,5 @@ is overwritten. The RTL is not changed for release 1.0.1. The interface
 note now says that software must present no new ``wb_`` data from the START
 write until MBIST is done. The mbist run keeps to that, except for one
 block's first beat one core cycle after the START write, which the slice
-still takes ahead of the test.
+still takes ahead of the test. From release 1.4 the RTL holds the test until
+running frames are done, and the interface note's rule is gone.
