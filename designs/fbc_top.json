@@ -105,7 +105,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=widths,scanout_rate,latency_backpressure",
+      "+test=widths,scanout_rate,latency_backpressure,starved_decode",
       "+test=content",
       "+test=damaged",
       "+test=registers,frame_start",
