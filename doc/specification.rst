@@ -384,8 +384,8 @@ and above. The top builds two trees for each clock from its pin: one for the
 top's own registers, within the same skew, and one for the eight slices'
 clock pins that ignores the slices' insertion delay. The earlier of the two
 gets delay buffers at its root until the top's mean register arrival and
-the slices' (pin arrival plus the slice's own mean, 308 ps for clk_core and
-232 ps for clk_noc at SS) lie within 15 ps. clk_cfg's tree is delayed at its
+the slices' (pin arrival plus the slice's own mean, 263 ps for clk_core and
+271 ps for clk_noc at SS) lie within 15 ps. clk_cfg's tree is delayed at its
 pin in the same way until its mean register arrival lies within 15 ps of
 clk_core's, so that their paths meet as if on one tree. The insertion delays
 at the pins are given in the integration notes (Clocks).
