@@ -496,6 +496,53 @@ have a typical view only, so every path through them is an estimate.
      - 0
      - 11,838
      - Release sign-off, Run 28
+   * - 29
+     - both
+     - release 1.4's frame start, ready gating and Gray bounds (commit
+       7869ccc): layouts, then sign-off's slack group at both levels
+     - +52.7 slice; top: seven outputs miss in shift mode by up to
+       3,439.6 (``rst_core_n`` to ``wb_tready``)
+     - not read
+     - +11.0 slice (FF)
+     - not read
+     - not read
+     - not read
+     - Release 1.4: frame start, scanout rate, MBIST and resets at the ports
+   * - 30
+     - both
+     - commit 19d72b0 (every mend but the review's), ``make -k -j 2
+       signoff``, stopped during the own checks
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - as run 29; the four-state fault run failed on ``m_axi_bready`` too
+   * - 31
+     - both
+     - commit 34c4fa0 (the review's frame-control mends), ``make -k -j 2
+       signoff``, stopped after the slice's sign-off
+     - sign-off's slack group passes in the slice; flat +7.5 (plain, func
+       at SS)
+     - not read
+     - not read
+     - not read
+     - 0 (slice)
+     - not read
+     - as run 29
+   * - 32
+     - both
+     - commit 39f9d01 (the line buffer's write priority), ``make -k -j 2
+       signoff``, stopped after flat timing and the slice's sign-off
+     - flat -4.4 (func at SS, ``m_axi_wready``); slice sign-off's slack
+       group passes
+     - flat -45.7
+     - flat +31.1 (SS), +11.1 (FF)
+     - not read
+     - 0 (slice)
+     - not read
+     - as run 29; the slices' clock means measured here
 
 From run 9 on, overflow counts gcell edges over 75% of their tracks, the
 share that the routing stage gives global routing; no edge is short of its
