@@ -1,21 +1,21 @@
 name,figure,value
 fbc_slice,bench_decode_latency_bounded_max,72.8
-fbc_slice,bench_decode_latency_worst,185.1
+fbc_slice,bench_decode_latency_worst,175.5
 fbc_slice,bench_so_px_per_cycle,8
 fbc_slice,bench_wb_px_per_cycle,8
-fbc_slice,cell_area_um2,9371.67
+fbc_slice,cell_area_um2,9277.22
 fbc_slice,core_area_um2,22360.9
 fbc_slice,die_area_um2,23011.9
-fbc_slice,excepted_endpoints,3778
-fbc_slice,exceptions,11
-fbc_slice,hold_slack_ns,0.00802
-fbc_slice,max_delays_ns,1
+fbc_slice,excepted_endpoints,3913
+fbc_slice,exceptions,13
+fbc_slice,hold_slack_ns,0.010643
+fbc_slice,max_delays_ns,1.6
 fbc_slice,period_ns,1.176
-fbc_slice,power_mw,25.7009
-fbc_slice,setup_slack_ns,0.059734
-fbc_slice,synth_cells,38231
-fbc_slice,timed_endpoints,98446
-fbc_slice,wire_length_um,403160
+fbc_slice,power_mw,26.6791
+fbc_slice,setup_slack_ns,0.049903
+fbc_slice,synth_cells,38227
+fbc_slice,timed_endpoints,98470
+fbc_slice,wire_length_um,408591
 fbc_top,bench_decode_latency_bounded_max,72.8
 fbc_top,bench_decode_latency_worst,185.1
 fbc_top,bench_so_px_per_cycle,8
