@@ -561,12 +561,15 @@ Mutant survivors
 
 Sign-off's mutant draws were read against the bench of release 1.0.1, and
 the default draws again against release 1.4's bench, whose RTL changes
-renumbered two of the slice's survivors and drew two new ones (slice 93,
-top 106). Release 1.4's default draws catch 27 of 30 mutants over all
-modules and 16 of 20 in control logic in the slice, and 30 of 30 and 18 of
-20 at the top (``make ci`` on this machine). Each survivor below was traced
-in the bench runs or argued from the RTL, and none of them changes a port
-of ``fbc_top``. Where the argument covers every input, the
+renumbered two of the slice's survivors and drew a new one (93). Release
+1.4's default draws catch 28 of 30 mutants over all modules, with mutant 12
+proved equivalent, and 16 of 20 in control logic in the slice, and 30 of 30
+and 19 of 20 at the top (``make ci`` on commit 8d24095). The top's draw
+also took a mutant of slice 0's line-buffer beat count (106), which the
+release 1.4 bench without the starved_decode and latency_backpressure tests
+missed and the release bench catches. Each survivor below was traced in
+the bench runs or argued from the RTL, and none of them changes a port of
+``fbc_top``. Where the argument covers every input, the
 last column says so. The slice's mutants sit in slice 0, the top's where
 they are drawn.
 
@@ -647,16 +650,6 @@ they are drawn.
        pointer and words left) occurs in no run. A case that makes it needs
        its own frame.
      - survivor, not proved unobservable
-   * - top, default, 106 (from release 1.4)
-     - ``fbc_linebuf`` (slice 0): ``beat_q`` resets to 4
-     - As for the slice's mutant 91, the beat count still repeats every
-       eight beats, so a block's announcement clears on its fourth beat and
-       the slice may announce its next block up to four beats early. Blocks
-       of one frame reach slice n mod 8, so the collector takes seven other
-       slices' blocks (56 cycles or more) between two of one slice's, and a
-       decode frame starts only after the last ``so_`` beat of the one
-       before. Only the slice's own ``px_out_avail`` timing differs.
-     - survivor
    * - top, default, 95
      - ``fbc_write_master``: ``merge_stage[1]`` loads during link reset
      - ``merge_stage[1]`` is read only while the link is up. At the last
