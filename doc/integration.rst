@@ -8,8 +8,17 @@ through bumps over the block, and it receives the views listed at the end.
 The ports and registers are in the interface note, and the design is in the
 specification.
 
-Every figure below names the run that gave it. The current release is
-1.3, whose release run is run 28. Release 1.3 rebuilds both levels with
+Every figure below names the run that gave it. The signed-off release is
+1.3, whose release run is run 28. Release 1.4 mends the frame start at
+``wb_``, the scanout rate at 9 to 11 blocks a line, MBIST START with frames
+in flight and the ready outputs at reset entry, and rebuilds both levels.
+It is not signed off yet: its layout, run 33, misses the slice's IR limit
+(README, Release 1.4). Its pins are release 1.3's, and its behaviour at the
+ports (interface note), views, clock insertion delays, ``clk_cfg`` window
+and flat timing are new; Clocks and Port timing give them for run 33's
+layout, next to release 1.3's. Figures in the other sections are release
+1.3's (run 27) or older where they name those runs. Release 1.3 rebuilt
+both levels with
 timing repair that counts crosstalk (Crosstalk, below); its pins, RTL and
 testbench are release 1.2's, and its views, clock insertion delays, the
 ``clk_cfg`` window and port timing are new (Clocks, Port timing). Run 27 is
@@ -101,7 +110,7 @@ every path between the two clocks against it, both ways (``clk_cfg`` to
 MBIST DONE and FAIL bits into the register file). The Liberty models cannot
 check those paths, because they lie inside the block, so the SoC's clock
 tree must keep the two pins within the window. With the pins together,
-flat timing of run 27 leaves these windows, which hold the 100 and 50 ps:
+flat timing of run 33 leaves these windows, which hold the 100 and 50 ps:
 
 .. list-table::
    :header-rows: 1
@@ -109,79 +118,82 @@ flat timing of run 27 leaves these windows, which hold the 100 and 50 ps:
    * - Corner
      - ``clk_cfg`` late by at most (ps)
      - ``clk_cfg`` early by at most (ps)
-     - Release 1.1, late and early (ps)
+     - Release 1.3, late and early (ps)
    * - SS, func and mbist
-     - 122.7
-     - 201.5
-     - 147.0, 145.1
+     - 116.0
+     - 242.1
+     - 122.7, 201.5
    * - SS, shift
-     - 324.5
-     - 201.5
-     - 359.0, 186.7
+     - 316.3
+     - 242.1
+     - 324.5, 201.5
    * - FF, every mode
-     - 145.7
-     - 94.2
-     - 165.6, 85.3
+     - 153.4
+     - 90.1
+     - 145.7, 94.2
 
-In flat timing of run 27, ``clk_cfg``'s mean register arrival lies 24.4 ps
-after ``clk_core``'s over all of its registers at SS (558.8 against
-534.4 ps) and 2.7 ps after it at FF (332.2 against 329.5 ps). Release 1.1
-had the two together at SS and ``clk_cfg`` 36.1 ps early at FF (run 22g).
+In flat timing of run 33, ``clk_cfg``'s mean register arrival lies 4.3 ps
+before ``clk_core``'s over all of its registers at SS (487.3 against
+491.6 ps) and 10.7 ps before it at FF (299.0 against 309.7 ps). Release
+1.3 had ``clk_cfg`` 24.4 ps late at SS and 2.7 ps late at FF (run 27).
 An SoC that balances each pin against the models' insertion delays presents
-``clk_cfg`` about that much early at SS, which the window holds with
-151.5 ps to spare.
+``clk_cfg`` about that much late at SS, which the window holds with
+111.7 ps to spare.
 
 Paths between ``clk_core`` and ``clk_noc`` end in synchronizers or on held
-words and are bounded to 1.0 ns. ``clk_vdec`` reaches the through bus and its
-reset synchronizer only.
+words and are bounded to 1.0 ns, and the bits of each Gray-coded count to
+600 ps, so that a count's bits reach their synchronizer less than one
+source period apart with the clock skew (runs, Release 1.4: frame start,
+scanout rate, MBIST and resets at the ports). ``clk_vdec`` reaches the
+through bus and its reset synchronizer only.
 
 The SoC's tree must balance each clock pin against the insertion delay that
 the Liberty models give as their clock tree paths, so that the SoC's
-registers clock together with the block's. Release 1.3 rebuilt both levels'
-trees and moved every clock's insertion delay: this is a change of the
-interface since releases 1.1 and 1.2, and an SoC balanced to them must be
-balanced again. The figures are the models' minimum and maximum at the pin
-with an ideal input slew (run 27, estimate), with release 1.1's (run 22g,
-also release 1.2's) beside them.
+registers clock together with the block's. Release 1.4 rebuilt both levels
+and moved every clock's insertion delay, ``clk_vdec``'s by the least: this
+is a change of the interface since release 1.3, and an SoC balanced to it must
+be balanced again. The figures are the models' minimum and maximum at the
+pin with an ideal input slew (run 33, estimate), with release 1.3's (run
+27) beside them.
 
 .. list-table::
    :header-rows: 1
 
    * - Clock
+     - SS (ps), 1.4
+     - TT (ps), 1.4
+     - FF (ps), 1.4
      - SS (ps), 1.3
      - TT (ps), 1.3
      - FF (ps), 1.3
-     - SS (ps), 1.1
-     - TT (ps), 1.1
-     - FF (ps), 1.1
    * - ``clk_core``
+     - 346 to 519
+     - 270 to 388
+     - 227 to 315
      - 458 to 544
      - 346 to 408
      - 281 to 332
-     - 393 to 520
-     - 312 to 398
-     - 250 to 331
    * - ``clk_cfg``
+     - 445 to 464
+     - 334 to 359
+     - 272 to 301
      - 507 to 534
      - 376 to 397
      - 302 to 321
-     - 460 to 485
-     - 332 to 354
-     - 257 to 278
    * - ``clk_noc``
+     - 448 to 489
+     - 340 to 375
+     - 277 to 316
      - 391 to 449
      - 303 to 344
      - 251 to 289
-     - 468 to 518
-     - 347 to 389
-     - 272 to 320
    * - ``clk_vdec``
+     - 263 to 299
+     - 216 to 248
+     - 188 to 223
      - 261 to 297
      - 203 to 245
      - 168 to 219
-     - 371 to 431
-     - 278 to 329
-     - 223 to 274
 
 Resets
 ------
@@ -278,25 +290,27 @@ belong to all of the block's registers, the slices' included. The top's
 repair and sign-off see only the top's own registers, because the slices
 are timing views there; flat timing sees the slices' registers too. Release
 1.1 balances the slices' clock pins so that the two means meet at SS. In
-flat timing of run 27 the top's mean less that of all registers is +7.7
-ps (``clk_core``) and +10.0 ps (``clk_noc``) at SS, and +1.0 and +3.8 ps at
-FF (run 22g: -12.2, +1.3, -31.9 and -10.2 ps); ``clk_cfg`` and ``clk_vdec`` clock no slice. The top's own reference
+flat timing of run 33 the top's mean less that of all registers is -7.9
+ps (``clk_core``) and -2.8 ps (``clk_noc``) at SS, and +2.6 and +1.0 ps at
+FF (run 27: +7.7, +10.0, +1.0 and +3.8 ps); ``clk_cfg`` and ``clk_vdec``
+clock no slice. The top's own reference
 register also shares the top's tree with the port registers, so the top
 alone credits that common path, where flat timing's reference, a slice's
 register, shares none. The flow therefore repairs the ports against the
 harder of the two references (``constraints/fbc_top.flow.sdc``), and the
-delivered SDC keeps the budgets of the table. Flat timing of run 27 meets
-them in every mode at SS and FF: worst setup slack +6.9 ps at SS and +193.8
-ps at FF in the func and mbist modes, +223.1 and +582.4 ps in the shift
-mode; worst hold slack +26.5 ps at SS and +9.2 ps at FF. Release 1.1's flat
-timing gave +18.9 ps of setup at SS and +7.7 ps of hold at FF (run 22g).
+delivered SDC keeps the budgets of the table. Flat timing of run 33 meets
+them in every mode at SS and FF: worst setup slack +14.4 ps at SS and
++180.2 ps at FF in the func and mbist modes, +212.5 and +482.8 ps in the
+shift mode; worst hold slack +31.1 ps at SS and +11.1 ps at FF. Release
+1.3's flat timing gave +6.9 ps of setup at SS and +9.2 ps of hold at FF
+(run 27).
 
 In the Liberty models the same budgets appear relative to the clock at the
 pin, and the insertion delay moves them. At SS, for example, ``m_axi_awready``
-has a setup figure of -73.5 ps and a hold figure of 313.8 ps, and
-``m_axi_awvalid`` leaves 628.0 ps after the ``clk_noc`` edge at the pin, at
-the smallest slew and load of the tables (run 27, estimate; release 1.1:
--128.3, 369.0 and 752.7 ps). An SoC
+has a setup figure of -76.0 ps and a hold figure of 319.8 ps (the larger of
+rise and fall), and ``m_axi_awvalid`` leaves 616.9 to 646.2 ps after the
+``clk_noc`` edge at the pin, at the smallest slew and load of the tables
+(run 33, estimate; release 1.3: -73.5, 313.8 and 628.0 ps). An SoC
 whose tree is balanced against the models' clock tree paths, as above, can
 time its ports against these figures directly.
 

@@ -102,3 +102,91 @@ several tests, which follow each other after one reset.
        high; ENC_ABORT for resets right after a ``wb_tuser`` acceptance
      - ``wb_tready high at clk_core edge 1 of rst_core_n, and wb_ took a
        beat``
+   * - latency_backpressure, starved_decode (widths,scanout_rate, ...)
+     - decode latency of a waiting block with ``so_`` stalled at random;
+       a 9 x 4 frame with reads after 400 ns, which reaches the line
+       buffer's next-block case
+     - not run on release 1.3's RTL; the first fails on the RTL before the
+       write priority (88.8 cycles, commit 19d72b0) and the second on a
+       mutant of the next-block compare
+
+The review's added checks (ENC_ABORT right after an acceptance, a START
+while MBIST_BUSY, START in the acceptance's cycle) sit in the reset_ports
+and mbist_frames tests and fail on commit 19d72b0's frame control.
+
+Runs
+----
+
+Runs 29 to 32 built the layout on the way to the final RTL and constraints,
+each on eight threads; each found something that the next commit mends.
+
+* Run 29 (commit 7869ccc, layouts and sign-off's slack group): seven ready
+  outputs missed setup in shift mode by up to 3,439.6 ps, from the reset
+  ports through the synchronizers' bypass. The gates now stay open in test
+  mode.
+* Run 30 (commit 19d72b0, ``make -k -j 2 signoff``, stopped): the
+  four-state fault run failed on ``m_axi_bready`` as well, which now
+  follows the reset synchronizer; the Makefile lists it.
+* Run 31 (commit 34c4fa0, stopped after the slice's sign-off): the review's
+  line-buffer finding came in while it ran, and the write priority changed
+  the slice.
+* Run 32 (commit 39f9d01, stopped after flat timing): flat timing missed
+  setup by 4.4 ps at SS, from ``m_axi_wready`` into the W buffer. The top's
+  registers came 20.8 ps after all registers' mean on clk_core and 28.6 ps
+  before it on clk_noc, because the top's trees still aimed at release
+  1.3's slice means (308 and 232 ps). The rebuilt slice's means, measured
+  on run 32's slice, are 263 and 271 ps.
+
+Run 33 (commit 8d24095) is release 1.4's layout: ``make layouts``, flat
+timing, and sign-off with ``--record`` on the groups that give the
+recorded figures (bench, size, placement, routing, slack, sdc, constrained,
+exceptions, power) at both levels. The slice's record was committed
+(8e74312); the top's had not finished. Run 34 ran ``make -k -j 2 signoff
+SIGNOFF_FLAGS=--release`` in run 33's checkout and build at commit
+8e74312::
+
+  FAIL  ir           0 of 2 items passed, 1028 s
+  SIGNOFF FAIL fbc_slice (not signed off): 27 passed; failed: ir; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+  FAIL views: vdec_out_wready hold at SS: model 208.7 ps, flat 203.5 ps, +5.2 ps
+  FLAT PASS func slow setup 14.4 ps tns 0.0 ps hold 31.1 ps
+  FLAT PASS func fast setup 180.2 ps tns 0.0 ps hold 11.1 ps
+  GRAY PASS func slow 94 buses: 0 at or over the period, 0 over the 600 ps bound
+  GRAY PASS func fast 94 buses: 0 at or over the period, 0 over the 600 ps bound
+
+The slice's drop is local: of its 371,060 supply terminals only eleven
+lie below 0.8% of VDD, all at the ends of rows 264 and 265 beside the
+line-buffer memory ``u_line0`` (x 59.2 um, y 72.6 um), two of them hold
+buffers (``hold21505``, ``hold21530``). Release 1.3's slice had 0.54%. The
+rebuild must keep cells off those row ends, or give them a grid connection,
+and then run sign-off again at both levels.
+
+Sign-off's figures of run 33 at SS and FF: slice setup +49.9 ps and hold
++10.6 ps, top +26.1 ps and +12.6 ps (release 1.3: +59.7 / +8.0 and +27.5 /
++13.0 ps). Flat timing passes in every mode at SS and FF (+14.4 ps of setup
+at SS, +11.1 ps of hold at FF). The slice's power at peak is 26.7 mW
+(25.7 mW).
+
+Gray-coded buses
+----------------
+
+The worst of each bus, for a slice bus the worst of the eight slices, from
+``make gray-skew`` on run 33's layout (run 34). Skew is the largest late
+arrival less clock latency at the synchronizer less the smallest early one,
+so each bit's own late-to-early spread counts in full and the figure is
+pessimistic.
+
+.. include:: gray_buses_run34.rst
+
+Not checked or open
+-------------------
+
+* Release 1.4 is not signed off (slice IR, above); the top's sign-off of
+  run 34 had not finished when this record was written, and its IR, clock
+  and routing checks were not read.
+* The models' comparison with flat timing misses its own limit by 0.2 ps.
+* The crosstalk check fails as in release 1.3, and the slice's hold with
+  coupling in the context check is worse (-27.7 ps quiet, against -7.6 ps).
+* The bench's NoC model checks the slot-read spacing at any number of
+  outstanding reads, where the interface note promises it only below 192,
+  so near-raw frames with 300 ns reads fail it on release 1.3's RTL and
+  this one alike; the latency test uses opaque frames.

@@ -543,6 +543,30 @@ have a typical view only, so every path through them is an estimate.
      - 0 (slice)
      - not read
      - as run 29; the slices' clock means measured here
+   * - 33
+     - both
+     - release 1.4's layout (commit 8d24095, the top aimed at the rebuilt
+       slice's clock means): ``make layouts``, flat timing, and sign-off
+       with ``--record`` on the recorded groups
+     - +49.9 slice, +26.1 top (sign-off); flat +14.4 (func at SS)
+     - 0; flat 0
+     - +10.6 slice, +12.6 top; flat +11.1 (FF)
+     - not read
+     - 0
+     - 9,277 (slice)
+     - Release 1.4: frame start, scanout rate, MBIST and resets at the ports
+   * - 34
+     - both
+     - ``make -k -j 2 signoff`` with ``--release`` on run 33's build, at
+       commit 8e74312
+     - as run 33
+     - as run 33
+     - as run 33
+     - not read
+     - 0 (slice)
+     - as run 33
+     - as run 33; the slice's IR failed (1.19%), and the models' comparison
+       (5.2 ps)
 
 From run 9 on, overflow counts gcell edges over 75% of their tracks, the
 share that the routing stage gives global routing; no edge is short of its
