@@ -157,7 +157,13 @@ The slice's drop is local: of its 371,060 supply terminals only eleven
 lie below 0.8% of VDD, all at the ends of rows 264 and 265 beside the
 line-buffer memory ``u_line0`` (x 59.2 um, y 72.6 um), two of them hold
 buffers (``hold21505``, ``hold21530``). Release 1.3's slice had 0.54%. The
-rebuild must keep cells off those row ends, or give them a grid connection,
+voltage falls along the M1 rails from x 55.4 um to the row end at 59.4 um:
+the core grid's M5 stripes there stand at x 55.38 um (VDD) and 55.57 um
+(VSS), and the next pair, at 60.78 and 60.97 um, starts only above the
+memory (y 87.5 um), so the rails' last 4 um beside ``u_line0`` hang from a
+single via. In release 1.4 line-buffer queue flops and hold buffers sit on
+that stretch and draw 8.3 mV over it. The rebuild must cut those rows back
+to the last stripe or add a stripe pair in the channel beside the memory,
 and then run sign-off again at both levels.
 
 Sign-off's figures of run 33 at SS and FF: slice setup +49.9 ps and hold
