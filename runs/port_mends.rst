@@ -189,6 +189,15 @@ Not checked or open
 * Release 1.4 is not signed off (slice IR, above); the top's sign-off of
   run 34 had not finished when this record was written, and its IR, clock
   and routing checks were not read.
+* Run 33's top record, with ``--only``, wrote the top's own power
+  (41.1 mW, against 34.7 mW in release 1.3) where a whole run records it
+  with the slices (240.3 mW in release 1.3), so its rows were not
+  committed: a record run must be a whole run. With the slices' 26.7 mW
+  each, the block's power at peak comes to about 254.6 mW, over the
+  249.1 mW that the top's IR limit left in release 1.3 (design review,
+  R4), so the top's IR must be read in the next whole run. The top's cell
+  area grew from 11,838 to 12,608 um2, the ``wb_`` buffer's pending set
+  among the causes.
 * The models' comparison with flat timing misses its own limit by 0.2 ps.
 * The crosstalk check fails as in release 1.3, and the slice's hold with
   coupling in the context check is worse (-27.7 ps quiet, against -7.6 ps).
