@@ -201,6 +201,9 @@ Not checked or open
 * The models' comparison with flat timing misses its own limit by 0.2 ps.
 * The crosstalk check fails as in release 1.3, and the slice's hold with
   coupling in the context check is worse (-27.7 ps quiet, against -7.6 ps).
+* The bench's twelve runs take about 33 s in Verilator on a quiet machine
+  and took 48 s under load, where sign-off notes that over 40 s slows its
+  gate-level and mutant checks.
 * The bench's NoC model checks the slot-read spacing at any number of
   outstanding reads, where the interface note promises it only below 192,
   so near-raw frames with 300 ns reads fail it on release 1.3's RTL and
