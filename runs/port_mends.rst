@@ -186,9 +186,12 @@ pessimistic.
 Not checked or open
 -------------------
 
-* Release 1.4 is not signed off (slice IR, above); the top's sign-off of
-  run 34 had not finished when this record was written, and its IR, clock
-  and routing checks were not read.
+* Release 1.4 is not signed off (slice IR, above). The top's sign-off of
+  run 34 also failed IR on VSS, 1.6041% against 1.6% (``fail drop/VSS:
+  1.6041 % (at most 1.6), 11.2 mV at u_slice1 (255.312, 76.918)``); VDD
+  passed, and its slack, electrical, corners, DRC and power checks passed.
+  Its clock and routing checks had not finished when this record was
+  written and were not read.
 * Run 33's top record, with ``--only``, wrote the top's own power
   (41.1 mW, against 34.7 mW in release 1.3) where a whole run records it
   with the slices (240.3 mW in release 1.3), so its rows were not
