@@ -13,7 +13,7 @@ Every figure below names the run that gave it. The signed-off release is
 ``wb_``, the scanout rate at 9 to 11 blocks a line, MBIST START with frames
 in flight and the ready outputs at reset entry, and rebuilds both levels.
 It is not signed off yet: its layout, run 33, misses the slice's IR limit
-(README, Release 1.4). Its pins are release 1.3's, and its behaviour at the
+and the top's on VSS (README, Release 1.4). Its pins are release 1.3's, and its behaviour at the
 ports (interface note), views, clock insertion delays, ``clk_cfg`` window
 and flat timing are new; Clocks and Port timing give them for run 33's
 layout, next to release 1.3's. Figures in the other sections are release
