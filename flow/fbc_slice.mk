@@ -70,6 +70,11 @@ export PIN_GROUPS = rd_beat_* / rd_req_* / hdr_in_* / hdr_out_* / wr_req_* wr_be
 # GRID
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
+# No cell sits on an M1 rail farther than this from the rail's last M5
+# stripe (um); the memory grid's halo leaves longer rail ends beside the
+# memories.
+export RAIL_END_REACH = 2.0
+GRID_VARS = RAIL_END_REACH
 
 # CLOCK TREE
 # The memories' clock pins leave the tree while it is built and are hung on
