@@ -10,6 +10,7 @@ FLOW = flow
 BUILD ?= build
 RTL_FILES ?= $(wildcard rtl/*.sv)
 OPENROAD ?= openroad
+STA ?= sta
 
 .PHONY: all slice top ci ci-flow clean FORCE
 .DELETE_ON_ERROR:
@@ -280,6 +281,14 @@ flat-timing-fault: $(FLAT_FAULT_SDC) $(FLAT_INPUTS)
 	    "FLAT FAIL func slow setup -"*" hold "[0-9]*) echo "flat timing refuses $(FLAT_FAULT_SDC) on setup";; \
 	    *) echo "flat timing on $(FLAT_FAULT_SDC) did not fail on setup alone"; false;; \
 	  esac
+
+# SLICE CLOCK MEANS
+# The slice's mean register arrival behind each clock port at the slow
+# corner, which the top's tree aims at (SLICE_CLOCK_MEANS).
+.PHONY: slice-means
+slice-means: $(SLICE_NETLIST) $(BUILD)/fbc_slice/final.spef
+	LIB_FILES="$(call flat_libs,slow)" SLICE_NETLIST=$(SLICE_NETLIST) SLICE_SPEF=$(BUILD)/fbc_slice/final.spef \
+	  $(STA) -no_splash -exit $(FLOW)/slice_means.tcl | grep '^MEAN '
 
 # GRAY-CODED BUSES
 # Every Gray-coded crossing bus of the top and of each of its eight slices,

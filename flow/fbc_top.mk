@@ -83,8 +83,9 @@ export EDGE_STRAP_PITCH = 2.7
 # is delayed at its root until the slices' registers and the top's own
 # arrive at the same mean at the slow corner (flow/top_clock.tcl). The
 # slices' own means behind their clock pins, from the slice's timing on its
-# extracted layout (run 32): clk_core 283.0 ps over its flops less 20.1 ps
-# at the first buffer behind its clock port, clk_noc 292.3 less 21.2, at SS.
+# extracted layout (make slice-means, run 35a): clk_core 277.6 ps over its
+# flops less 16.0 ps at the first buffer behind its clock port, clk_noc
+# 252.0 less 27.4, at SS.
 # The top's scan chains are then stitched along the leaves of the trees
 # (flow/scan_leaf_order.tcl).
 export CTS_MEMORY_MASTERS =
@@ -92,7 +93,7 @@ export CTS_EXTRA_ARGS =
 export CTS_FOLLOW_CLOCKS = clk_cfg:clk_core
 export CTS_STRUCTURE_TCL = $(FLOW)/top_clock.tcl
 CTS_STRUCTURE_INPUTS = $(FLOW)/scan_leaf_order.tcl
-export SLICE_CLOCK_MEANS = clk_core:263 clk_noc:271
+export SLICE_CLOCK_MEANS = clk_core:262 clk_noc:225
 CTS_STRUCTURE_VARS = SLICE_CLOCK_MEANS SCAN_CHAINS SCAN_AVOID_END
 # Hold repair may use the kit's delay cells, which the platform's list of
 # cells to avoid leaves out with the other xp cells. In run 21, 23,785 of the
