@@ -33,26 +33,35 @@ source constraints/test_controls.sdc
 # timing, whose reference is a slice's register, gets none: run 22e's
 # clk_noc output m_axi_awaddr[33] met by 39.7 ps alone (55.4 ps of credit)
 # and missed by 21.6 ps flat. Outputs therefore keep 65 ps for setup: the
-# credit, and 10 ps of gap. The scan outputs, which the slices' last flops
-# drive and which flat timing met in run 22d with 10 ps, keep 10 ps: a
-# slice's register gets no credit alone either. The specification's budgets
-# and zero minimum delays stand in the sign-off constraints.
-proc ports_but_scan {ports} {
+# credit, and 10 ps of gap. The same credit counts for the paths from an
+# input to the top's registers, so inputs keep 65 ps too: flat timing of
+# run 35c missed scan_in[428] in func mode by 9.3 ps with 10 ps kept. The
+# slices' scan ports (chains 0 to 383), which the slices' flops serve and
+# which flat timing met in run 22d with 10 ps, keep 10 ps: a slice's
+# register gets no credit alone either. The top's own chains (384 to 437)
+# start and end on the top's registers and get the credit as the other
+# ports do: flat timing of run 35b missed scan_out[428] in func mode by
+# 16.3 ps with 10 ps kept. The specification's budgets and zero minimum
+# delays stand in the sign-off constraints.
+proc ports_but_slice_scan {ports} {
   set kept {}
   foreach port $ports {
-    if {![string match scan_out* [get_full_name $port]]} {
+    set name [get_full_name $port]
+    if {![regexp {^scan_(in|out)\[([0-9]+)\]$} $name -> kind chain] || $chain >= 384} {
       lappend kept $port
     }
   }
   return $kept
 }
 set_output_delay {*}$core_outside -max [expr {$core_budget + 10.0}] $core_outputs
-set_output_delay {*}$core_outside -max [expr {$core_budget + 65.0}] [ports_but_scan $core_outputs]
+set_output_delay {*}$core_outside -max [expr {$core_budget + 65.0}] [ports_but_slice_scan $core_outputs]
 set_output_delay {*}$core_outside -min -35.0 $core_outputs
 set_input_delay {*}$core_outside -max [expr {$core_budget + 10.0}] $core_inputs
+set_input_delay {*}$core_outside -max [expr {$core_budget + 65.0}] [ports_but_slice_scan $core_inputs]
 set_input_delay {*}$core_outside -min -10.0 $core_inputs
 set_output_delay {*}$noc_outside -max [expr {$noc_budget + 10.0}] $noc_outputs
-set_output_delay {*}$noc_outside -max [expr {$noc_budget + 65.0}] [ports_but_scan $noc_outputs]
+set_output_delay {*}$noc_outside -max [expr {$noc_budget + 65.0}] [ports_but_slice_scan $noc_outputs]
 set_output_delay {*}$noc_outside -min -25.0 $noc_outputs
 set_input_delay {*}$noc_outside -max [expr {$noc_budget + 10.0}] $noc_inputs
+set_input_delay {*}$noc_outside -max [expr {$noc_budget + 65.0}] [ports_but_slice_scan $noc_inputs]
 set_input_delay {*}$noc_outside -min -10.0 $noc_inputs

@@ -140,6 +140,35 @@ proc leaf_order_input {inst} {
   return NULL
 }
 
+# Returns the place {x y} of a port or of a pin's cell.
+proc leaf_order_term_place {term} {
+  if {[string match *dbBTerm* $term]} {
+    set box [$term getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+  return [[$term getInst] getLocation]
+}
+
+# Returns the place of what drives a net: its port or its driving cell.
+proc leaf_order_driver_place {net} {
+  foreach bterm [$net getBTerms] {
+    return [leaf_order_term_place $bterm]
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [leaf_order_term_place $iterm]
+    }
+  }
+  error "[$net getName] has no driver"
+}
+
+# Returns the Manhattan distance from a place to a cell.
+proc leaf_order_distance {place inst} {
+  lassign $place x y
+  lassign [$inst getLocation] ix iy
+  return [expr {abs($x - $ix) + abs($y - $iy)}]
+}
+
 # Returns {first_net members end} for chain n: the net that drives the
 # first flop's SI, the flops in order, and the pin or port that the last
 # flop's QN drives (a buffer's input or the port itself).
@@ -279,12 +308,24 @@ foreach entry $::env(SCAN_CHAINS) {
   set position 0
   set crossings 0
   set end_inverters 0
+  set reversed 0
   for {set index $first} {$index <= $last} {incr index} {
     lassign [dict get $chains $index] first_net members end_feed
     lassign $end_feed end inverted
     set length [llength $members]
     set new [lrange $order $position [expr {$position + $length - 1}]]
     incr position $length
+    # The chain runs in the direction that puts its first flop nearer its
+    # start and its last nearer its end: a chain's ends can otherwise lie a
+    # die's width from its ports.
+    set start_place [leaf_order_driver_place $first_net]
+    set end_place [leaf_order_term_place $end]
+    set forward [expr {[leaf_order_distance $start_place [lindex $new 0]] + [leaf_order_distance $end_place [lindex $new end]]}]
+    set backward [expr {[leaf_order_distance $start_place [lindex $new end]] + [leaf_order_distance $end_place [lindex $new 0]]}]
+    if {$backward < $forward} {
+      set new [lreverse $new]
+      incr reversed
+    }
     # A synchronizer's first stage must not end the chain: the nearest flop
     # before it that is none moves to the end.
     for {set tail [expr {$length - 1}]} {$tail >= 0} {incr tail -1} {
@@ -326,7 +367,7 @@ foreach entry $::env(SCAN_CHAINS) {
     $end disconnect
     $end connect $previous
   }
-  set line "$clock chains $first-$last: [llength $order] flops, links between leaves $old_crossings before, $crossings after, $end_inverters end inverters"
+  set line "$clock chains $first-$last: [llength $order] flops, links between leaves $old_crossings before, $crossings after, $end_inverters end inverters, $reversed chains reversed"
   puts $leaf_order_report $line
   puts "Scan chains along the tree: $line"
 }
