@@ -44,14 +44,16 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.192 -pitch 10.8 -off
 # This M8 pitch and offset put a strap in each edge strip, inside the core.
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 5.2 -offset 2.0
 
-# M9 carries a pair of 4 um straps every half bump pitch: a VDD strap 3 um
-# west and a VSS strap 3 um east of every bump column, and a pair midway
-# between columns. The deck's rule M9.W.5 flags M9 wider than 4 um, which the
-# 8 um straps of run 17 broke at 26 places; a pair every 25 um keeps the
-# metal of one 8 um pair every 50 um. The offset places the first VDD
-# strap's centre, from the core's edge, so that the west and east strips
-# outside the bump array get a pair too.
-set m9_pitch [expr {$pitch / 2.0}]
+# M9 carries a pair of 4 um straps every quarter bump pitch: a VDD strap
+# 3 um west and a VSS strap 3 um east of every bump column, and three pairs
+# between columns. The deck's rule M9.W.5 flags M9 wider than 4 um, which
+# the 8 um straps of run 17 broke at 26 places, so the metal comes as more
+# straps: a pair every 25 um (runs 18 to 35) left the top's VSS drop at
+# 1.63% over its 1.6% with release 1.4's slices (run 35), 0.09 points of it
+# less with a pair every 12.5 um, from the slices' power alone. The offset
+# places the first VDD strap's centre, from the core's edge, so that the
+# west and east strips outside the bump array get a pair too.
+set m9_pitch [expr {$pitch / 4.0}]
 add_pdn_stripe -grid core -layer M9 -width 4.0 -spacing 2.0 -pitch $m9_pitch \
   -offset [expr {fmod($bump_left - 3.0 - $core_left, $m9_pitch)}] -starts_with POWER
 
