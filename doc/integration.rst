@@ -12,12 +12,13 @@ Every figure below names the run that gave it. The signed-off release is
 1.3, whose release run is run 28. Release 1.4 mends the frame start at
 ``wb_``, the scanout rate at 9 to 11 blocks a line, MBIST START with frames
 in flight and the ready outputs at reset entry, and rebuilds both levels.
-It is not signed off yet: its layout, run 33, misses the slice's IR limit
-and the top's on VSS (README, Release 1.4). Its pins are release 1.3's, and its behaviour at the
-ports (interface note), views, clock insertion delays, ``clk_cfg`` window
-and flat timing are new; Clocks and Port timing give them for run 33's
-layout, next to release 1.3's. Figures in the other sections are release
-1.3's (run 27) or older where they name those runs. Release 1.3 rebuilt
+Its layout is run 36, whose release run has not been made yet (README,
+Release 1.4). Its pins and bumps are release 1.3's, and its
+behaviour at the ports (interface note), views, clock insertion delays,
+``clk_cfg`` window, flat timing, power and M9 mesh are new; Clocks, Port
+timing, Power and Bumps and keep-out give them for run 36's layout, next
+to release 1.3's. Figures in the other sections are release 1.3's (run 27)
+or older where they name those runs. Release 1.3 rebuilt
 both levels with
 timing repair that counts crosstalk (Crosstalk, below); its pins, RTL and
 testbench are release 1.2's, and its views, clock insertion delays, the
@@ -110,7 +111,7 @@ every path between the two clocks against it, both ways (``clk_cfg`` to
 MBIST DONE and FAIL bits into the register file). The Liberty models cannot
 check those paths, because they lie inside the block, so the SoC's clock
 tree must keep the two pins within the window. With the pins together,
-flat timing of run 33 leaves these windows, which hold the 100 and 50 ps:
+flat timing of run 36 leaves these windows, which hold the 100 and 50 ps:
 
 .. list-table::
    :header-rows: 1
@@ -120,25 +121,24 @@ flat timing of run 33 leaves these windows, which hold the 100 and 50 ps:
      - ``clk_cfg`` early by at most (ps)
      - Release 1.3, late and early (ps)
    * - SS, func and mbist
-     - 116.0
-     - 242.1
+     - 175.6
+     - 246.2
      - 122.7, 201.5
    * - SS, shift
-     - 316.3
-     - 242.1
+     - 300.3
+     - 246.2
      - 324.5, 201.5
    * - FF, every mode
-     - 153.4
-     - 90.1
+     - 150.4
+     - 95.0
      - 145.7, 94.2
 
-In flat timing of run 33, ``clk_cfg``'s mean register arrival lies 4.3 ps
-before ``clk_core``'s over all of its registers at SS (487.3 against
-491.6 ps) and 10.7 ps before it at FF (299.0 against 309.7 ps). Release
+In flat timing of run 36, ``clk_cfg``'s mean register arrival lies 4.5 ps
+before ``clk_core``'s over all of its registers at SS (495.1 against
+499.6 ps) and 25.2 ps before it at FF (290.8 against 316.0 ps). Release
 1.3 had ``clk_cfg`` 24.4 ps late at SS and 2.7 ps late at FF (run 27).
-An SoC that balances each pin against the models' insertion delays presents
-``clk_cfg`` about that much late at SS, which the window holds with
-111.7 ps to spare.
+The windows above are read with both pins together, so they already take
+in these offsets.
 
 Paths between ``clk_core`` and ``clk_noc`` end in synchronizers or on held
 words and are bounded to 1.0 ns, and the bits of each Gray-coded count to
@@ -153,7 +153,7 @@ registers clock together with the block's. Release 1.4 rebuilt both levels
 and moved every clock's insertion delay, ``clk_vdec``'s by the least: this
 is a change of the interface since release 1.3, and an SoC balanced to it must
 be balanced again. The figures are the models' minimum and maximum at the
-pin with an ideal input slew (run 33, estimate), with release 1.3's (run
+pin with an ideal input slew (run 36, estimate), with release 1.3's (run
 27) beside them.
 
 .. list-table::
@@ -167,30 +167,30 @@ pin with an ideal input slew (run 33, estimate), with release 1.3's (run
      - TT (ps), 1.3
      - FF (ps), 1.3
    * - ``clk_core``
-     - 346 to 519
-     - 270 to 388
-     - 227 to 315
+     - 428 to 561
+     - 326 to 428
+     - 270 to 353
      - 458 to 544
      - 346 to 408
      - 281 to 332
    * - ``clk_cfg``
-     - 445 to 464
-     - 334 to 359
-     - 272 to 301
+     - 451 to 540
+     - 332 to 381
+     - 265 to 297
      - 507 to 534
      - 376 to 397
      - 302 to 321
    * - ``clk_noc``
-     - 448 to 489
-     - 340 to 375
-     - 277 to 316
+     - 407 to 490
+     - 312 to 373
+     - 256 to 313
      - 391 to 449
      - 303 to 344
      - 251 to 289
    * - ``clk_vdec``
-     - 263 to 299
-     - 216 to 248
-     - 188 to 223
+     - 255 to 300
+     - 200 to 243
+     - 170 to 215
      - 261 to 297
      - 203 to 245
      - 168 to 219
@@ -290,27 +290,27 @@ belong to all of the block's registers, the slices' included. The top's
 repair and sign-off see only the top's own registers, because the slices
 are timing views there; flat timing sees the slices' registers too. Release
 1.1 balances the slices' clock pins so that the two means meet at SS. In
-flat timing of run 33 the top's mean less that of all registers is -7.9
-ps (``clk_core``) and -2.8 ps (``clk_noc``) at SS, and +2.6 and +1.0 ps at
+flat timing of run 36 the top's mean less that of all registers is -1.8
+ps (``clk_core``) and +1.5 ps (``clk_noc``) at SS, and -2.2 and +1.0 ps at
 FF (run 27: +7.7, +10.0, +1.0 and +3.8 ps); ``clk_cfg`` and ``clk_vdec``
 clock no slice. The top's own reference
 register also shares the top's tree with the port registers, so the top
 alone credits that common path, where flat timing's reference, a slice's
 register, shares none. The flow therefore repairs the ports against the
 harder of the two references (``constraints/fbc_top.flow.sdc``), and the
-delivered SDC keeps the budgets of the table. Flat timing of run 33 meets
-them in every mode at SS and FF: worst setup slack +14.4 ps at SS and
-+180.2 ps at FF in the func and mbist modes, +212.5 and +482.8 ps in the
-shift mode; worst hold slack +31.1 ps at SS and +11.1 ps at FF. Release
+delivered SDC keeps the budgets of the table. Flat timing of run 36 meets
+them in every mode at SS and FF: worst setup slack +36.3 ps at SS and
++197.3 ps at FF in the func and mbist modes, +266.7 and +484.3 ps in the
+shift mode; worst hold slack +30.2 ps at SS and +11.1 ps at FF. Release
 1.3's flat timing gave +6.9 ps of setup at SS and +9.2 ps of hold at FF
 (run 27).
 
 In the Liberty models the same budgets appear relative to the clock at the
 pin, and the insertion delay moves them. At SS, for example, ``m_axi_awready``
-has a setup figure of -76.0 ps and a hold figure of 319.8 ps (the larger of
-rise and fall), and ``m_axi_awvalid`` leaves 616.9 to 646.2 ps after the
+has a setup figure of -103.2 ps and a hold figure of 295.1 ps (the larger of
+rise and fall), and ``m_axi_awvalid`` leaves 597.1 to 629.9 ps after the
 ``clk_noc`` edge at the pin, at the smallest slew and load of the tables
-(run 33, estimate; release 1.3: -73.5, 313.8 and 628.0 ps). An SoC
+(run 36, estimate; release 1.3: -73.5, 313.8 and 628.0 ps). An SoC
 whose tree is balanced against the models' clock tree paths, as above, can
 time its ports against these figures directly.
 
@@ -318,10 +318,10 @@ The models' checks already hold the block's 5% OCV, and their delay arcs do
 not, so the SoC's timer must derate the delay arcs as it derates its own
 cells. The models are compared with flat timing of the top with its eight
 slices (``make view-timing``) on 28 ports of all the interfaces, against a
-limit of 5 ps. In run 27 all 168 figures (the setup and hold figures of the
+limit of 5 ps. In run 36 all 168 figures (the setup and hold figures of the
 inputs and the clock-to-output times of the outputs, at SS, TT and FF) agree
-within 1.1 ps; ``m_axi_rvalid`` reads -68.4 ps of setup at SS in both (run
-22g: within 1.2 ps, and -140.3 ps). In
+within 3.3 ps, the largest on ``m_axi_awready``'s hold at SS (run 27:
+within 1.1 ps; run 22g: within 1.2 ps). In
 release 1.0.1 the model was 5.2 ps optimistic there, on a path through a
 full adder's output-to-output arc (``FAx1``, ``CON`` to ``SN``), which the
 model writer leaves out. From release 1.1 the top uses no full adder, so no
@@ -462,26 +462,32 @@ Power
 
 The peak workload is both directions at eight pixels a cycle on content that
 codes just under raw size, with the through bus toggling every cycle. The
-power below is from sign-off at TT on that workload: run 27 for release 1.3,
-run 23 for release 1.1 (and 1.2). The figures rest on the memories' typical
-views, so they are estimates.
+power below is from sign-off at TT on that workload: run 36 for release 1.4,
+run 27 for release 1.3, run 23 for release 1.1 (and 1.2), split by
+``flow/power_split.py``. The figures rest on the memories' typical views, so
+they are estimates.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
-     - Run 27, power at peak (mW)
+     - Run 36, power at peak (mW)
+     - Run 27 (mW)
      - Run 23 (mW)
    * - One slice, with its four memories at their Liberty figures
+     - 27.3
      - 25.7
      - 25.7
    * - The top without its slices
+     - 38.8
      - 34.7
      - 35.0
    * - of it, the clock network; the hold buffers
+     - 6.17; 2.09
      - 5.82; 0.98
      - 6.65; 0.68
    * - Whole block (eight slices and the top)
+     - 257.2
      - 240.3
      - 240.7
 
@@ -495,20 +501,33 @@ through the top's grid:
 
    * - Level
      - Share at peak
+     - Run 36, VDD
+     - Run 36, VSS
      - Run 27, VDD
      - Run 27, VSS
    * - Slice
      - 0.8%
+     - 0.61%
+     - 0.58%
      - 0.53%
      - 0.54%
    * - Top
      - 1.6%
      - 1.49%
+     - 1.55%
+     - 1.49%
      - 1.54%
    * - Both at 1.25 times peak
      - 3.0%
+     - 2.62%
+     - 2.67%
      - 2.52%
      - 2.60%
+
+Sign-off draws each slice's whole current at one node at the slice's
+centre, so the top's figure is that node's drop through the top's M7, M8
+and M9 straps; the worst lies at ``u_slice1`` (VSS) and ``u_slice5``
+(VDD) in run 36.
 
 The drop assumes ideal supplies at the bump pads, so the SoC's package and
 bump resistance come on top of it.
@@ -528,8 +547,8 @@ layer, box and middle, and the SoC's bumps must land on these pads.
 
 The abstract blocks M1 to M9 over the whole outline. The SoC must route no
 signal and place no supply over the block on any of these layers, and it
-must not cut the block's M8 and M9 mesh. The grid of run 18, from the
-hand-off's strap files:
+must not cut the block's M8 and M9 mesh. The grid of run 36, as the
+flow's grid stages draw it:
 
 .. list-table::
    :header-rows: 1
@@ -578,7 +597,7 @@ hand-off's strap files:
      - M9
      - vertical
      - 4.000
-     - 25.0
+     - 12.5
 
 The edge rows are the top's rows within about 2 um of the south and north
 edges. The strap files also list short M3 pieces of 0.034 um on the rail

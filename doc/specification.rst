@@ -384,8 +384,9 @@ and above. The top builds two trees for each clock from its pin: one for the
 top's own registers, within the same skew, and one for the eight slices'
 clock pins that ignores the slices' insertion delay. The earlier of the two
 gets delay buffers at its root until the top's mean register arrival and
-the slices' (pin arrival plus the slice's own mean, 263 ps for clk_core and
-271 ps for clk_noc at SS) lie within 15 ps. clk_cfg's tree is delayed at its
+the slices' (pin arrival plus the slice's own mean, 262 ps for clk_core and
+225 ps for clk_noc at SS, as ``make slice-means`` measures it) lie within
+15 ps. clk_cfg's tree is delayed at its
 pin in the same way until its mean register arrival lies within 15 ps of
 clk_core's, so that their paths meet as if on one tree. The insertion delays
 at the pins are given in the integration notes (Clocks).
@@ -600,7 +601,9 @@ Power grid
 ----------
 
 * Slice: M1 rails, M5 and M6 straps, and M5 grids over the SRAMs' M4 pins. The
-  M6 straps are the slice's supply pins.
+  M6 straps are the slice's supply pins. No cell sits on an M1 rail more than
+  2.0 um past the last M5 stripe of the rail's net, which the SRAM grids' halo
+  cuts beside each SRAM.
 * Top: M8 and M9 meshes, and M7 only to reach the slices' M6 and the spine's
   cells. VDD and VSS bumps lie on a 50 um pitch in a checkerboard over the
   outline, each a pad of M9, and are the only sources named to sign-off.

@@ -170,44 +170,143 @@ Sign-off's figures of run 33 at SS and FF: slice setup +49.9 ps and hold
 +10.6 ps, top +26.1 ps and +12.6 ps (release 1.3: +59.7 / +8.0 and +27.5 /
 +13.0 ps). Flat timing passes in every mode at SS and FF (+14.4 ps of setup
 at SS, +11.1 ps of hold at FF). The slice's power at peak is 26.7 mW
-(25.7 mW).
+(25.7 mW). Run 33's die is ``runs/fbc_top_die_33.png``, and run 34's table of
+the Gray-coded buses, on run 33's layout, is ``runs/gray_buses_run34.rst``.
+
+Rebuild: rail ends, clock means, port credit and M9 (runs 35 to 36)
+-------------------------------------------------------------------
+
+Each of these runs built both levels from a clean build folder on eight
+threads, from the commit named.
+
+* Run 35a (commit e3ae482): the slice's grid stage puts a placement
+  blockage on every stretch of a row more than 2.0 um past the last M5
+  stripe of its rail's net (``RAIL_END_REACH``), between the end caps and
+  taps. The rows left of ``u_line0`` had 3.9 to 4.1 um of rail there, those
+  left of ``u_blockbuf`` 3.2 um; the core's edges leave 2.7 um. The slice's
+  static IR fell to 0.61% (VDD) and 0.58% (VSS), at a clock buffer of the
+  memories' tree, and its power rose to 27.3 mW (26.7 mW). Flat timing
+  missed setup at SS by 44.3 ps at ``scan_out[428]``: the rebuilt slice's
+  clk_noc registers sit 224.6 ps behind its clock pin, not 271 ps, so the
+  top's clk_noc registers came 20.4 ps after the mean of all registers.
+* Run 35b (commit 35c4c32): the top aims at the measured means (``make
+  slice-means``: clk_core 261.6 ps, clk_noc 224.6 ps). The gaps fell to
+  -6.5 and -6.4 ps, and flat timing missed by 16.3 ps at ``scan_out[428]``,
+  whose path crosses the die from the chain's last flop. The flow kept the
+  common-path credit of the top's own reference (65 ps) for the functional
+  outputs only.
+* Run 35c: the top's own scan outputs get the credit too. Flat timing missed
+  by 9.3 ps at ``scan_in[428]`` and 5.7 ps at ``scan_out[427]``.
+* Run 35 (commit e8301b3): every top input and output but the slices' scan
+  ports keeps the credit in the flow's constraints, and each top chain runs
+  in the direction that puts its first flop nearer its start and its last
+  nearer its end (7 of 54 chains turned). Flat timing passed in every mode
+  (+26.6 ps of setup at SS, +12.3 ps of hold at FF). ``make -k -j 2
+  signoff`` with ``--record`` gave SIGNOFF PASS at the slice (28 checks;
+  setup +43.1 ps, hold +11.3 ps), whose record is committed, and the top's
+  IR failed on VSS (``fail drop/VSS: 1.6336 % (at most 1.6), 11.4 mV at
+  u_slice1 (255.312, 76.918)``; VDD 1.5894%). The run was stopped there.
+  The drop is at the node that stands for the slice's whole current, at its
+  centre, not at the rail ends: each slice draws 27.3 mW there.
+* Run 36 (commit ae69fbf): the top's M9 mesh gets a VDD and VSS pair of
+  4 um straps every 12.5 um in place of every 25 um (the deck allows no M9
+  over 4 um wide). On the grid with the slices' power alone the worst VSS
+  drop fell from 1.58% to 1.50% and VDD from 1.54% to 1.44%; halving the M7
+  strap pitch instead gave 1.24% and 1.25%, but M7 carries the through bus
+  over the slices, so it was not built. The new grid moved the top's
+  placement and repair, so run 36 is a new layout: flat timing passes with
+  +36.3 ps of setup at SS and +11.1 ps of hold at FF.
+
+Run 36 is release 1.4's layout. Its DEF files came out equal in the
+workspace's checkout and in a clean one (eight threads). The slice's
+sign-off ran whole with ``--record``; the top's ran with ``--only`` on the
+recorded groups and, after the slice's run, on power and IR, both with
+``--record``::
+
+  SIGNOFF PASS fbc_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  PASS  power        6 of 6 items passed, 467 s
+          note: each fbc_slice counts with the 27.29 mW of its own run
+  PASS  ir           2 of 2 items passed, 918 s
+  ir drop/VDD 1.4881 % (at most 1.6), 10.4 mV at u_slice5 (255.312, 295.298)
+  ir drop/VSS 1.552 % (at most 1.6), 10.9 mV at u_slice1 (255.312, 76.918)
+  PASS  slack        63 of 63 items passed, 1325 s
+  PASS  routing      6 of 6 items passed, 5231 s
+  SIGNOFF PARTIAL fbc_top (not signed off): 8 passed; not applicable: record; not run: lock, design, coverage, mutants, gatesim, equiv, rtl, structure, crossings, frozen, macros, grid, antenna, power, ir, drc, lvs, corners, parasitics, clocks, electrical, rebuilt, levels, goals, faults
+  slack setup/func/SS 0.037366 ns (at least 0), scan_in[83] to u_slice1/scan_in[35]
+
+``flow/ir_budget.py`` on the two runs' node voltages::
+
+  PASS slice VDD 0.61% (at most 0.8%)
+  PASS top VDD 1.49% (at most 1.6%)
+  PASS both at 1.25x VDD 2.62% (at most 3.0%)
+  PASS slice VSS 0.58% (at most 0.8%)
+  PASS top VSS 1.55% (at most 1.6%)
+  PASS both at 1.25x VSS 2.67% (at most 3.0%)
+
+The own checks on run 36's layout, from a clean checkout::
+
+  PASS views: 168 figures, largest difference 3.3 ps (at most 5.0 ps)
+  GRAY PASS func slow 94 buses: 0 at or over the period, 0 over the 600 ps bound
+  GRAY PASS func fast 94 buses: 0 at or over the period, 0 over the 600 ps bound
+  FLAT PASS func slow setup 36.3 ps tns 0.0 ps hold 30.2 ps
+  FLAT PASS func fast setup 197.3 ps tns 0.0 ps hold 11.1 ps
+  FOURSTATE PASS: 19 control outputs known from reset release for 600 ns
+  PASS test shares, report in build/test_shares/report.txt
+  VIEWPINS PASS SS setup: 25 classes, 10792 pins compared, 264 unconstrained, largest optimism 3.9 ps at u_slice5/rd_beat_data[30] (at most 5 ps)
+  VIEWPINS PASS SS hold: 25 classes, 10792 pins compared, 264 unconstrained, largest optimism 4.9 ps at u_slice5/hdr_out_valid (at most 5 ps)
+  scan_slice: no timing check failed
+  scan_top: no timing check failed
+  mbist_slice: no timing check failed
+  MBIST slice 0 done 1 fail 0 cycles 8168   (and slices 1 to 7 alike)
+  mbist_top: timing checks failed: 3509
+  XTALK RESULT FAIL fbc_slice func slow setup 36.7 -> -345.0 ps hold 34.2 -> -50.0 ps glitches over 9 over-slice bound misses 0 failures 0
+  FLATX RESULT FAIL func slow setup 36.3 -> -191.7 ps hold 30.2 -> -107.6 ps
+
+Each of these first refused its bad input. The top's memory BIST with the
+slow corner's routed delays completes in every slice with no fail, but
+3,509 timing checks fire between 548 and 747 ps of simulated time, 3,499
+of them in ``u_slice6`` and 10 in the through bus's output stage, nearly
+all setup checks: at the first clock edges, as the inputs' start values,
+delayed by their clocks' mean arrival, settle. No check fires later in the
+run. The same 3,509 fired on run 35's layout; the cause in the bench's
+start or in the layout is not found, and the check is listed as failing.
+The release run, a whole ``make -k -j 2 signoff SIGNOFF_FLAGS=--release`` on
+a clean checkout of the commit that holds this record, has not been made.
+
+.. image:: fbc_top_die_36.png
+   :width: 600
+   :alt: run 36's routed die: slices in two rows, the spine, the through bus on M7 and the M9 strap pairs every 12.5 um
 
 Gray-coded buses
 ----------------
 
 The worst of each bus, for a slice bus the worst of the eight slices, from
-``make gray-skew`` on run 33's layout (run 34). Skew is the largest late
+``make gray-skew`` on run 36's layout. Skew is the largest late
 arrival less clock latency at the synchronizer less the smallest early one,
 so each bit's own late-to-early spread counts in full and the figure is
 pessimistic.
 
-.. include:: gray_buses_run34.rst
+.. include:: gray_buses_run36.rst
 
 Not checked or open
 -------------------
 
-* Release 1.4 is not signed off (slice IR, above). The top's sign-off of
-  run 34 also failed IR on VSS, 1.6041% against 1.6% (``fail drop/VSS:
-  1.6041 % (at most 1.6), 11.2 mV at u_slice1 (255.312, 76.918)``); VDD
-  passed, and its slack, electrical, corners, DRC and power checks passed.
-  Its clock and routing checks had not finished when this record was
-  written and were not read.
-* Run 33's top record, with ``--only``, wrote the top's own power
-  (41.1 mW, against 34.7 mW in release 1.3) where a whole run records it
-  with the slices (240.3 mW in release 1.3), so its rows were not
-  committed: a record run must be a whole run. With the slices' 26.7 mW
-  each, the block's power at peak comes to about 254.6 mW, over the
-  249.1 mW that the top's IR limit left in release 1.3 (design review,
-  R4), so the top's IR must be read in the next whole run. The top's cell
-  area grew from 11,838 to 12,608 um2, the ``wb_`` buffer's pending set
-  among the causes.
-* The models' comparison with flat timing misses its own limit by 0.2 ps.
-* The crosstalk check fails as in release 1.3, and the slice's hold with
-  coupling in the context check is worse (-27.7 ps quiet, against -7.6 ps).
-* The bench's twelve runs take about 33 s in Verilator on a quiet machine
-  and took 48 s under load, where sign-off notes that over 40 s slows its
-  gate-level and mutant checks.
+* The crosstalk check fails as in release 1.3 (listed in the README's
+  Status); the slice's context check under the top's wires is in the
+  release run's figures (README, Release 1.4).
+* The bench's twelve runs took 43 s in the top's sign-off of run 36, where
+  sign-off notes that over 40 s slows its gate-level and mutant checks; on
+  a quiet machine they take about 33 s.
 * The bench's NoC model checks the slot-read spacing at any number of
   outstanding reads, where the interface note promises it only below 192,
   so near-raw frames with 300 ns reads fail it on release 1.3's RTL and
   this one alike; the latency test uses opaque frames.
+* The top's IR model draws each slice's whole current at one node at the
+  slice's centre, so the top's figure depends on where that node falls
+  against the M7 and M9 straps (on the grid alone, 7.5 mV at ``u_slice0``
+  against 11.1 mV at ``u_slice1`` in run 35). Halving the M7 strap pitch
+  took 0.3 points off the drop there but was not built, since M7 carries
+  the through bus over the slices.
+* GDS files carry the time they were written, so two builds of one layout
+  give equal DEF, netlists, SPEF and views but not equal GDS; a level's
+  sign-off counts for the top only on the GDS that it read.

@@ -567,6 +567,65 @@ have a typical view only, so every path through them is an estimate.
      - as run 33
      - as run 33; the slice's IR failed (1.19%), and the models' comparison
        (5.2 ps)
+   * - 35a
+     - both
+     - commit e3ae482 (no cell on a rail end past the last M5 stripe):
+       ``make layouts``, flat timing, the slice's power and IR
+     - flat -44.3 (func at SS, ``scan_out[428]``)
+     - flat -74.3
+     - flat +31.0 (SS), +11.6 (FF)
+     - not read
+     - 0
+     - 9,453 (slice)
+     - Release 1.4: frame start, scanout rate, MBIST and resets at the ports
+   * - 35b
+     - fbc_top
+     - commit 35c4c32 (the top aimed at the rebuilt slice's means): layout,
+       flat timing
+     - flat -16.3 (``scan_out[428]``)
+     - flat -17.3
+     - flat +31.1 (SS), +11.7 (FF)
+     - not read
+     - 0
+     - not read
+     - as run 35a
+   * - 35c
+     - fbc_top
+     - as 35b, with the top's own scan outputs given the common-path
+       credit (not committed on its own): layout, flat timing
+     - flat -9.3 (``scan_in[428]``)
+     - flat -14.9
+     - flat +34.2 (SS), +11.9 (FF)
+     - not read
+     - 0
+     - not read
+     - as run 35a
+   * - 35
+     - both
+     - commit e8301b3: ``make layouts``, then ``make -k -j 2 signoff`` with
+       ``--record``, stopped during the top's sign-off once its IR had
+       failed (VSS 1.6336%); the slice's sign-off passed and wrote its
+       record
+     - +43.1 slice (sign-off); flat +26.6 (func at SS)
+     - 0; flat 0
+     - +11.3 slice; flat +12.3 (FF)
+     - not read
+     - 0
+     - 9,453 (slice)
+     - as run 35a
+   * - 36
+     - both
+     - release 1.4's layout, commit ae69fbf (M9 pairs every 12.5 um):
+       ``make layouts``, flat timing, the models' comparison, the Gray
+       buses, the slice's sign-off with ``--record`` and the top's recorded
+       groups, power and IR with ``--record``
+     - +43.1 slice, +37.4 top (sign-off); flat +36.3 (func at SS)
+     - 0; flat 0
+     - +11.3 slice, +11.0 top; flat +11.1 (FF)
+     - not read
+     - 0
+     - 9,453 (slice), 12,329 (top)
+     - as run 35a
 
 From run 9 on, overflow counts gcell edges over 75% of their tracks, the
 share that the routing stage gives global routing; no edge is short of its
