@@ -17,8 +17,15 @@ module fbc_gate_mbist_tb;
   logic clk_noc = 1'b0;
   logic clk_vdec = 1'b0;
 
+  // The clocks start once the inputs' start values have crossed the input
+  // wires, which the routed delays make as long as a clock's mean arrival
+  // (about 0.5 ns), so that no timing check reads them settling from time
+  // zero. The reset holds for RESET_NS from time zero either way.
+  localparam real CLOCK_START_NS = 2.0;
+
   // clk_cfg toggles in the same statement as every rising clk_core, so the two never race.
   initial begin
+    #(CLOCK_START_NS);
     forever begin
       #0.588;
       clk_core = 1'b1;
@@ -29,7 +36,7 @@ module fbc_gate_mbist_tb;
   end
 
   initial begin
-    #0.313;
+    #(CLOCK_START_NS + 0.313);
     forever begin
       clk_noc = 1'b1;
       clk_vdec = 1'b1;
