@@ -258,18 +258,27 @@ The own checks on run 36's layout, from a clean checkout::
   scan_top: no timing check failed
   mbist_slice: no timing check failed
   MBIST slice 0 done 1 fail 0 cycles 8168   (and slices 1 to 7 alike)
-  mbist_top: timing checks failed: 3509
+  mbist_top: timing checks failed: 3509   (before commit dbfe217, below)
   XTALK RESULT FAIL fbc_slice func slow setup 36.7 -> -345.0 ps hold 34.2 -> -50.0 ps glitches over 9 over-slice bound misses 0 failures 0
   FLATX RESULT FAIL func slow setup 36.3 -> -191.7 ps hold 30.2 -> -107.6 ps
 
 Each of these first refused its bad input. The top's memory BIST with the
-slow corner's routed delays completes in every slice with no fail, but
-3,509 timing checks fire between 548 and 747 ps of simulated time, 3,499
-of them in ``u_slice6`` and 10 in the through bus's output stage, nearly
-all setup checks: at the first clock edges, as the inputs' start values,
-delayed by their clocks' mean arrival, settle. No check fires later in the
-run. The same 3,509 fired on run 35's layout; the cause in the bench's
-start or in the layout is not found, and the check is listed as failing.
+slow corner's routed delays completed in every slice with no fail, but on
+runs 35 and 36 3,509 timing checks fired between 548 and 747 ps of simulated
+time, 3,499 in ``u_slice6`` and 10 in the through bus's output stage, nearly
+all setup checks, under reset and before any test step: the bench's clocks
+started at time zero, and the routed delays bring the inputs' start values
+to the registers up to a clock's mean arrival later, so the first
+``clk_noc`` edges met them settling. With the bench's clocks starting 2 ns
+after time zero (commit dbfe217), on run 36's layout::
+
+  mbist_top: no timing check failed
+  mbist_slice: no timing check failed
+  build/gatesim/mbist_fault/check.log: fails on exactly slice 5
+  build/gatesim/mbist_slice_fault/check.log: fails on exactly slice 0
+  build/gatesim_slow/scan_fault/check.log: fails on exactly chain 17
+  scan_fault: timing checks failed: 848
+
 The release run, a whole ``make -k -j 2 signoff SIGNOFF_FLAGS=--release`` on
 a clean checkout of the commit that holds this record, has not been made.
 
