@@ -138,6 +138,11 @@ read_sdc $::env(SDC_FILE)
 repair_design {*}[wire_length_limit]
 repair_timing -setup
 repair_hold
+# Setup repair may take out the buffer between an input port and its logic,
+# and sign-off wants one at every switching port: buffer_ports -inputs puts a
+# buffer at each input that has none and leaves the others as they are.
+# (With -outputs it would buffer every output a second time.)
+buffer_ports -inputs
 
 global_route -start_incremental
 detailed_placement
