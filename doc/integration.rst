@@ -9,15 +9,15 @@ The ports and registers are in the interface note, and the design is in the
 specification.
 
 Every figure below names the run that gave it. The signed-off release is
-1.3, whose release run is run 28. Release 1.4 mends the frame start at
-``wb_``, the scanout rate at 9 to 11 blocks a line, MBIST START with frames
-in flight and the ready outputs at reset entry, and rebuilds both levels.
-Its layout is run 36, whose release run has not been made yet (README,
-Release 1.4). Its pins and bumps are release 1.3's, and its
+1.4, whose release run is run 38 (README, Release 1.4). Release 1.4 mends
+the frame start at ``wb_``, the scanout rate at 9 to 11 blocks a line,
+MBIST START with frames in flight and the ready outputs at reset entry,
+and rebuilds both levels. Its pins and bumps are release 1.3's, and its
 behaviour at the ports (interface note), views, clock insertion delays,
 ``clk_cfg`` window, flat timing, power and M9 mesh are new; Clocks, Port
-timing, Power and Bumps and keep-out give them for run 36's layout, next
-to release 1.3's. Figures in the other sections are release 1.3's (run 27)
+timing, Power and Bumps and keep-out give them for run 38's layout, next
+to release 1.3's. Run 36 is the same layout but for two input buffers at
+the top. Figures in the other sections are release 1.3's (run 27)
 or older where they name those runs. Release 1.3 rebuilt
 both levels with
 timing repair that counts crosstalk (Crosstalk, below); its pins, RTL and
@@ -111,7 +111,7 @@ every path between the two clocks against it, both ways (``clk_cfg`` to
 MBIST DONE and FAIL bits into the register file). The Liberty models cannot
 check those paths, because they lie inside the block, so the SoC's clock
 tree must keep the two pins within the window. With the pins together,
-flat timing of run 36 leaves these windows, which hold the 100 and 50 ps:
+flat timing of run 38 leaves these windows, which hold the 100 and 50 ps:
 
 .. list-table::
    :header-rows: 1
@@ -121,21 +121,21 @@ flat timing of run 36 leaves these windows, which hold the 100 and 50 ps:
      - ``clk_cfg`` early by at most (ps)
      - Release 1.3, late and early (ps)
    * - SS, func and mbist
-     - 175.6
-     - 246.2
+     - 171.3
+     - 245.9
      - 122.7, 201.5
    * - SS, shift
-     - 300.3
-     - 246.2
+     - 302.8
+     - 245.9
      - 324.5, 201.5
    * - FF, every mode
-     - 150.4
-     - 95.0
+     - 148.9
+     - 94.7
      - 145.7, 94.2
 
-In flat timing of run 36, ``clk_cfg``'s mean register arrival lies 4.5 ps
-before ``clk_core``'s over all of its registers at SS (495.1 against
-499.6 ps) and 25.2 ps before it at FF (290.8 against 316.0 ps). Release
+In flat timing of run 38, ``clk_cfg``'s mean register arrival lies 4.8 ps
+before ``clk_core``'s over all of its registers at SS (494.8 against
+499.6 ps) and 25.5 ps before it at FF (290.6 against 316.1 ps). Release
 1.3 had ``clk_cfg`` 24.4 ps late at SS and 2.7 ps late at FF (run 27).
 The windows above are read with both pins together, so they already take
 in these offsets.
@@ -153,7 +153,7 @@ registers clock together with the block's. Release 1.4 rebuilt both levels
 and moved every clock's insertion delay, ``clk_vdec``'s by the least: this
 is a change of the interface since release 1.3, and an SoC balanced to it must
 be balanced again. The figures are the models' minimum and maximum at the
-pin with an ideal input slew (run 36, estimate), with release 1.3's (run
+pin with an ideal input slew (run 38, estimate), with release 1.3's (run
 27) beside them.
 
 .. list-table::
@@ -168,29 +168,29 @@ pin with an ideal input slew (run 36, estimate), with release 1.3's (run
      - FF (ps), 1.3
    * - ``clk_core``
      - 428 to 561
-     - 326 to 428
+     - 327 to 428
      - 270 to 353
      - 458 to 544
      - 346 to 408
      - 281 to 332
    * - ``clk_cfg``
-     - 451 to 540
-     - 332 to 381
-     - 265 to 297
+     - 450 to 540
+     - 332 to 380
+     - 265 to 296
      - 507 to 534
      - 376 to 397
      - 302 to 321
    * - ``clk_noc``
-     - 407 to 490
-     - 312 to 373
-     - 256 to 313
+     - 407 to 488
+     - 312 to 372
+     - 257 to 312
      - 391 to 449
      - 303 to 344
      - 251 to 289
    * - ``clk_vdec``
-     - 255 to 300
-     - 200 to 243
-     - 170 to 215
+     - 253 to 298
+     - 198 to 241
+     - 168 to 212
      - 261 to 297
      - 203 to 245
      - 168 to 219
@@ -290,27 +290,27 @@ belong to all of the block's registers, the slices' included. The top's
 repair and sign-off see only the top's own registers, because the slices
 are timing views there; flat timing sees the slices' registers too. Release
 1.1 balances the slices' clock pins so that the two means meet at SS. In
-flat timing of run 36 the top's mean less that of all registers is -1.8
-ps (``clk_core``) and +1.5 ps (``clk_noc``) at SS, and -2.2 and +1.0 ps at
+flat timing of run 38 the top's mean less that of all registers is -1.3
+ps (``clk_core``) and +0.5 ps (``clk_noc``) at SS, and -1.8 and -0.1 ps at
 FF (run 27: +7.7, +10.0, +1.0 and +3.8 ps); ``clk_cfg`` and ``clk_vdec``
 clock no slice. The top's own reference
 register also shares the top's tree with the port registers, so the top
 alone credits that common path, where flat timing's reference, a slice's
 register, shares none. The flow therefore repairs the ports against the
 harder of the two references (``constraints/fbc_top.flow.sdc``), and the
-delivered SDC keeps the budgets of the table. Flat timing of run 36 meets
-them in every mode at SS and FF: worst setup slack +36.3 ps at SS and
-+197.3 ps at FF in the func and mbist modes, +266.7 and +484.3 ps in the
-shift mode; worst hold slack +30.2 ps at SS and +11.1 ps at FF. Release
+delivered SDC keeps the budgets of the table. Flat timing of run 38 meets
+them in every mode at SS and FF: worst setup slack +37.5 ps at SS and
++199.5 ps at FF in the func and mbist modes, +266.7 and +485.2 ps in the
+shift mode; worst hold slack +30.3 ps at SS and +11.4 ps at FF. Release
 1.3's flat timing gave +6.9 ps of setup at SS and +9.2 ps of hold at FF
 (run 27).
 
 In the Liberty models the same budgets appear relative to the clock at the
 pin, and the insertion delay moves them. At SS, for example, ``m_axi_awready``
-has a setup figure of -103.2 ps and a hold figure of 295.1 ps (the larger of
-rise and fall), and ``m_axi_awvalid`` leaves 597.1 to 629.9 ps after the
+has a setup figure of -101.5 ps and a hold figure of 292.8 ps (the larger of
+rise and fall), and ``m_axi_awvalid`` leaves 596.2 to 629.2 ps after the
 ``clk_noc`` edge at the pin, at the smallest slew and load of the tables
-(run 36, estimate; release 1.3: -73.5, 313.8 and 628.0 ps). An SoC
+(run 38, estimate; release 1.3: -73.5, 313.8 and 628.0 ps). An SoC
 whose tree is balanced against the models' clock tree paths, as above, can
 time its ports against these figures directly.
 
@@ -318,9 +318,9 @@ The models' checks already hold the block's 5% OCV, and their delay arcs do
 not, so the SoC's timer must derate the delay arcs as it derates its own
 cells. The models are compared with flat timing of the top with its eight
 slices (``make view-timing``) on 28 ports of all the interfaces, against a
-limit of 5 ps. In run 36 all 168 figures (the setup and hold figures of the
+limit of 5 ps. In run 38 all 168 figures (the setup and hold figures of the
 inputs and the clock-to-output times of the outputs, at SS, TT and FF) agree
-within 3.3 ps, the largest on ``m_axi_awready``'s hold at SS (run 27:
+within 4.4 ps, the largest on ``m_axi_awready``'s hold at SS (run 27:
 within 1.1 ps; run 22g: within 1.2 ps). In
 release 1.0.1 the model was 5.2 ps optimistic there, on a path through a
 full adder's output-to-output arc (``FAx1``, ``CON`` to ``SN``), which the
@@ -462,7 +462,7 @@ Power
 
 The peak workload is both directions at eight pixels a cycle on content that
 codes just under raw size, with the through bus toggling every cycle. The
-power below is from sign-off at TT on that workload: run 36 for release 1.4,
+power below is from sign-off at TT on that workload: run 38 for release 1.4,
 run 27 for release 1.3, run 23 for release 1.1 (and 1.2), split by
 ``flow/power_split.py``. The figures rest on the memories' typical views, so
 they are estimates.
@@ -471,7 +471,7 @@ they are estimates.
    :header-rows: 1
 
    * - Part
-     - Run 36, power at peak (mW)
+     - Run 38, power at peak (mW)
      - Run 27 (mW)
      - Run 23 (mW)
    * - One slice, with its four memories at their Liberty figures
@@ -479,11 +479,11 @@ they are estimates.
      - 25.7
      - 25.7
    * - The top without its slices
-     - 38.8
+     - 38.9
      - 34.7
      - 35.0
    * - of it, the clock network; the hold buffers
-     - 6.17; 2.09
+     - 6.17; 2.07
      - 5.82; 0.98
      - 6.65; 0.68
    * - Whole block (eight slices and the top)
@@ -501,8 +501,8 @@ through the top's grid:
 
    * - Level
      - Share at peak
-     - Run 36, VDD
-     - Run 36, VSS
+     - Run 38, VDD
+     - Run 38, VSS
      - Run 27, VDD
      - Run 27, VSS
    * - Slice
@@ -527,7 +527,7 @@ through the top's grid:
 Sign-off draws each slice's whole current at one node at the slice's
 centre, so the top's figure is that node's drop through the top's M7, M8
 and M9 straps; the worst lies at ``u_slice1`` (VSS) and ``u_slice5``
-(VDD) in run 36.
+(VDD) in run 38.
 
 The drop assumes ideal supplies at the bump pads, so the SoC's package and
 bump resistance come on top of it.
@@ -547,7 +547,7 @@ layer, box and middle, and the SoC's bumps must land on these pads.
 
 The abstract blocks M1 to M9 over the whole outline. The SoC must route no
 signal and place no supply over the block on any of these layers, and it
-must not cut the block's M8 and M9 mesh. The grid of run 36, as the
+must not cut the block's M8 and M9 mesh. The grid of run 38, as the
 flow's grid stages draw it:
 
 .. list-table::

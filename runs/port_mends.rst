@@ -279,33 +279,118 @@ after time zero (commit dbfe217), on run 36's layout::
   build/gatesim_slow/scan_fault/check.log: fails on exactly chain 17
   scan_fault: timing checks failed: 848
 
-The release run, a whole ``make -k -j 2 signoff SIGNOFF_FLAGS=--release`` on
-a clean checkout of the commit that holds this record, has not been made.
+Release runs 37 and 38, below, follow from this record.
 
 .. image:: fbc_top_die_36.png
    :width: 600
    :alt: run 36's routed die: slices in two rows, the spine, the through bus on M7 and the M9 strap pairs every 12.5 um
 
+Release runs (runs 37 and 38)
+-----------------------------
+
+Each release run is a clone of the named commit in the workspace that holds
+the lock, with an empty build folder, running ``make -k -j 2 signoff
+SIGNOFF_FLAGS=--release`` on eight threads.
+
+Run 37, commit 2db38c8 (run 36's flow, with the record and the gate-level
+MBIST bench's clock start). Its DEF files equal run 36's. The slice gave
+SIGNOFF PASS; the top failed one check::
+
+  SIGNOFF PASS fbc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  FAIL  electrical   18 of 19 items passed, 1950 s
+          fail port_buffers: 1 ports meet logic with no buffer or pad between: vdec_out_wready
+  SIGNOFF FAIL fbc_top (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, faults
+
+Run 36's top sign-off had left electrical out (``--only``). In the top's
+stage DEF files, ``vdec_out_wready`` drives a repair buffer from global
+placement on, and the routing stage's setup repair on global routes took
+that buffer out, so the port drove ``AND2x4`` ``_065589_`` directly. Of the
+3,379 signal ports, it was the only one whose net reached a cell other
+than a buffer, a delay cell or an inverter. Every own check passed after
+refusing its bad input but the crosstalk check, as on run 36.
+
+Commit 1e20b63 runs ``buffer_ports -inputs`` after the routing stage's
+repairs, which puts a buffer at each input that has none and leaves the
+others (with ``-outputs`` it buffered all 1,685 outputs a second time, so
+outputs are left out). It added two buffers at the top, at
+``vdec_out_wready`` and ``scan_in[436]`` (which drove an inverter), and
+none in the slice, whose final DEF stays equal to run 36's. The top's route
+stage ended with one cut-spacing marker after its first detailed route and
+none after its second pass; beside the two buffers, only hold buffers moved
+or took new names, and no clock-tree cell moved.
+
+Run 38, commit 1e20b63, is release 1.4's release run (2 h 24 min)::
+
+  SIGNOFF PASS fbc_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+  PASS  electrical   19 of 19 items passed, 1821 s
+  PASS  slack        63 of 63 items passed, 1827 s
+  slack setup/func/SS 0.033729 ns (at least 0), vdec_in_wstrb[2] to u_through_bus.u_stage_in.g_slot[0].data[2]$_DFF_P_/D
+  slack hold/func/FF 0.010966 ns (at least 0), u_through_bus.u_stage_out.read_copy[1]$_DFF_P_/QN to u_through_bus.u_stage_out.read_slot$_DFF_P_/SI
+  PASS  power        6 of 6 items passed, 1997 s
+          note: each fbc_slice counts with the 27.29 mW of its own run
+  PASS  ir           2 of 2 items passed, 4181 s
+  ir drop/VDD 1.4883 % (at most 1.6), 10.4 mV at u_slice5 (255.312, 295.298)
+  ir drop/VSS 1.5521 % (at most 1.6), 10.9 mV at u_slice1 (255.312, 76.918)
+  PASS  routing      6 of 6 items passed, 6200 s
+  PASS  record       19 of 19 items passed, 0 s
+  figures: ... cell_area_um2=12326 wire_length_um=1.9319e+06 power_mw=257.19 period_ns=1.176 setup_slack_ns=0.033729 hold_slack_ns=0.010966 ...
+  SIGNOFF PASS fbc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The record check compares with ``runs/signoff.csv`` from run 36 and passes
+within its 2%. The own checks on run 38's layout::
+
+  FOURSTATE PASS: 19 control outputs known from reset release for 600 ns
+  FLAT PASS func slow setup 37.5 ps tns 0.0 ps hold 30.3 ps
+  FLAT PASS func fast setup 199.5 ps tns 0.0 ps hold 11.4 ps
+  FLAT PASS shift slow setup 266.7 ps tns 0.0 ps hold 30.3 ps
+  FLAT PASS shift fast setup 485.2 ps tns 0.0 ps hold 11.4 ps
+  GRAY PASS func slow 94 buses: 0 at or over the period, 0 over the 600 ps bound
+  GRAY PASS func fast 94 buses: 0 at or over the period, 0 over the 600 ps bound
+  PASS views: 168 figures, largest difference 4.4 ps (at most 5.0 ps)
+  VIEWPINS PASS SS setup: 25 classes, 10792 pins compared, 264 unconstrained, largest optimism 3.9 ps at u_slice5/rd_beat_data[192] (at most 5 ps)
+  VIEWPINS PASS SS hold: 25 classes, 10792 pins compared, 264 unconstrained, largest optimism 4.9 ps at u_slice5/hdr_out_valid (at most 5 ps)
+  PASS test shares, report in build/test_shares/report.txt
+  scan_slice: no timing check failed
+  scan_top: no timing check failed
+  mbist_slice: no timing check failed
+  mbist_top: no timing check failed
+  PASS top VSS 1.55% (at most 1.6%)
+  PASS both at 1.25x VSS 2.67% (at most 3.0%)
+  XTALK RESULT FAIL fbc_top func slow setup 32.4 -> -188.2 ps hold 30.3 -> -42.2 ps glitches over 25 over-slice bound misses 2 failures 0
+  FLATX RESULT FAIL func slow setup 37.5 -> -198.4 ps hold 30.3 -> -107.6 ps
+  CONTEXT RESULT FAIL u_slice5 mbist slow setup -20.1 quiet, -35.2 switching; hold 8.4 quiet, 4.7 switching (ps)
+
+Each of these first refused its bad input; the crosstalk check then fails
+on the layout, as in release 1.3, and the make exits 2 on that error alone.
+
+.. image:: fbc_top_die_38.png
+   :width: 600
+   :alt: run 38's routed die: slices in two rows, the spine, the through bus on M7 and the M9 strap pairs every 12.5 um
+
 Gray-coded buses
 ----------------
 
 The worst of each bus, for a slice bus the worst of the eight slices, from
-``make gray-skew`` on run 36's layout. Skew is the largest late
+``make gray-skew`` on run 38's layout. Skew is the largest late
 arrival less clock latency at the synchronizer less the smallest early one,
 so each bit's own late-to-early spread counts in full and the figure is
 pessimistic.
 
-.. include:: gray_buses_run36.rst
+.. include:: gray_buses_run38.rst
 
 Not checked or open
 -------------------
 
 * The crosstalk check fails as in release 1.3 (listed in the README's
-  Status); the slice's context check under the top's wires is in the
-  release run's figures (README, Release 1.4).
-* The bench's twelve runs took 43 s in the top's sign-off of run 36, where
-  sign-off notes that over 40 s slows its gate-level and mutant checks; on
-  a quiet machine they take about 33 s.
+  Status), and the slice's context check under the top's wires passes 2 of
+  12 sessions (README, Release 1.4).
+* The routing stage's ``buffer_ports -inputs`` mends inputs only: an output
+  whose buffer a repair takes out would stay so, and only sign-off's
+  electrical check would show it. No output lost its buffer in run 38.
+* The bench's twelve runs took 43 s in the top's sign-off of run 36, 48 s
+  in run 37's and 47 s in run 38's, where sign-off notes that over 40 s
+  slows its gate-level and mutant checks; on a quiet machine they take
+  about 33 s.
 * The bench's NoC model checks the slot-read spacing at any number of
   outstanding reads, where the interface note promises it only below 192,
   so near-raw frames with 300 ns reads fail it on release 1.3's RTL and

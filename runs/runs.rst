@@ -626,6 +626,32 @@ have a typical view only, so every path through them is an estimate.
      - 0
      - 9,453 (slice), 12,329 (top)
      - as run 35a
+   * - 37
+     - both
+     - release run of commit 2db38c8 (run 36's layout, equal DEF): ``make -k
+       -j 2 signoff SIGNOFF_FLAGS=--release`` on a clean clone; the slice
+       passed, the top failed electrical (``vdec_out_wready`` without a
+       buffer)
+     - +43.1 slice, +37.4 top (sign-off); flat +36.3 (func at SS)
+     - 0; flat 0
+     - +11.3 slice, +11.0 top; flat +11.1 (FF)
+     - not read
+     - 0
+     - 9,453 (slice), 12,329 (top)
+     - Release 1.4: frame start, scanout rate, MBIST and resets at the
+       ports (Release runs)
+   * - 38
+     - both
+     - release 1.4's release run, commit 1e20b63 (an input buffer put back
+       after the routing stage's repairs): as run 37; SIGNOFF PASS at both
+       levels
+     - +43.1 slice, +33.7 top (sign-off); flat +37.5 (func at SS)
+     - 0; flat 0
+     - +11.3 slice, +11.0 top; flat +11.4 (FF)
+     - not read
+     - 0
+     - 9,453 (slice), 12,326 (top)
+     - as run 37
 
 From run 9 on, overflow counts gcell edges over 75% of their tracks, the
 share that the routing stage gives global routing; no edge is short of its
