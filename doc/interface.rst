@@ -148,9 +148,9 @@ STATUS.BUS_ERROR; read data is used as it arrives, and a write is not retried.
 The read master grants a slice at most once in eight NoC cycles, and once in
 twelve after the slice's two-beat read, so that the slice's skid has returned
 a credit before its next beat even when few slices have requests. While
-``arready`` stays high and fewer than 192 reads are outstanding, a slot read
-leaves the port a fixed number of cycles after its grant, and two slot reads
-of one slice are seen at least that far apart.
+``arready`` stays high and every read's last R handshake comes within 150 ns
+of its AR handshake, a slot read leaves the port a fixed number of cycles after
+its grant, and two slot reads of one slice are seen at least that far apart.
 
 The master issues no AW while 512 writes lack a response in its own count, so
 at most 513 writes await a response at the port. A NoC that tracks writes
@@ -319,7 +319,7 @@ frame and ``wb_tlast`` the last beat of each line.
 * Clearing ENC_EN lets the running frame finish.
 * The stream sustains one beat a cycle within a frame. Block n of every frame
   goes to slice n mod 8, so when the previous frame's B is not a multiple of
-  eight, up to 44 cycles are lost at the start of the next. ``wb_tready`` is
+  eight, up to 64 cycles are lost at the start of the next. ``wb_tready`` is
   low during reset.
 
 Scanout-out stream (``so_``, ``clk_core``)
